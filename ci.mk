@@ -1,0 +1,5 @@
+# Checks that run on every landing
+.PHONY: ci
+ci:
+	python3 model/gen_cases.py --out tests/cases --check
+	signoff run signoff/beam_search_decoder.toml --only lock,design,bench --out build/signoff-ci

@@ -1,0 +1,155 @@
+Design plan
+===========
+
+The beam search decoder runs the transducer beam search of the in-cabin speech
+chip for four seat-zone streams. It takes the NPU's log-probabilities at one
+256-bit beat a cycle, keeps the best ``BEAM`` (8) hypotheses of each stream,
+sends their parents' predictor states to the NPU and takes the new states
+back, and sends the best path as a partial transcript. It is built in ASAP7
+at 800 MHz (SS, 0.63 V, 100 C) and hardened flat as one level,
+``beam_search_decoder``. What is seen at the ports is specified in the
+interface specification.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - work
+   * - ingest
+     - ``score_ingest``
+     - port register, beat and hypothesis counters, frame checks, command
+       queues, stream states, stage D1
+   * - score table
+     - ``score_table``
+     - scores, links, ancestors and pruning masks of every stream, in
+       flip-flops
+   * - lanes
+     - ``lane_array``, ``score_lane``
+     - 16 lanes: add, log-add a known duplicate, insert into a sorted list of
+       ``BEAM`` entries, snapshot at the frame's end
+   * - merge
+     - ``beam_merge``
+     - pops the best ``BEAM`` from the snapshots, updates the records, finds
+       the next frame's links, writes the back-pointer word
+   * - gather, return
+     - ``state_gather``, ``state_return``
+     - parent states out of the current bank, returned states into the next
+   * - traceback
+     - ``traceback``, ``transcript_fifo``
+     - back-pointer rings, fixed-lag traceback, transcript words and the
+       crossing into ``audio_clk``
+   * - wrappers
+     - ``sram_64x256``, ``sram_256x128``, ``sram_128x64``, ``clock_gate``,
+       ``sync_cell``, ``reset_sync``
+     - macros, clock gate, synchronizers
+
+Lane pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - I0
+     - score port register
+   * - D1
+     - hypothesis and label base, duplicate match per lane, pruning mask,
+       parent score into replicated registers (lanes 0 to 7 their own, lanes
+       8 to 15 two shared copies)
+   * - A2
+     - candidate = parent score + log-probability, saturated
+   * - X3
+     - log-add difference and maximum
+   * - C4
+     - correction index, table and add (the revision B change lands here)
+   * - S5
+     - compare with every list entry and insert, the only one-cycle loop
+   * - P6
+     - snapshot after the last beat
+
+Counting from the cycle that captures a frame's last beat (c0), the list is
+final after c5 and the snapshot is taken in c6. The merge pops a winner every
+two cycles from c8, and the first parent address reaches its bank at c10. The
+word passes the macro, the spine register and the stream multiplexer register
+to the ``state_out`` register at c14, which leaves 16 of the 30 cycles of the
+turnaround budget for wire stages.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organization
+   * - predictor states
+     - ``fakeram7_64x256``
+     - 8
+     - current and next bank per stream, word = hypothesis x 8 + beat
+   * - back-pointers
+     - ``fakeram_256x128``
+     - 4
+     - one ring of 256 frames per stream
+   * - hypothesis records
+     - ``fakeram7_128x64``
+     - 1
+     - 32 words per stream, current and next half
+
+The macros take 18,430 um2: 8 x 1,556 um2, 4 x 1,404 um2 and 361 um2.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty (hold, setup)
+   * - ``clk``
+     - 1.25 ns
+     - 8 ps, 35 ps
+   * - ``audio_clk``
+     - 5.086 ns, asynchronous
+     - 8 ps, 120 ps
+   * - both in shift mode
+     - 10 ns
+     - as above
+
+The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(both 1). There are 16 scan chains, 15 on ``clk`` and one on ``audio_clk``.
+The only crossings are the transcript FIFO's Gray pointers, its words and the
+reset copies.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle less its north-east corner (40% of the
+width, 35% of the height), which the NPU's activation buffer takes. The core
+is sized for 52% utilization over the L-shape, counted on the scan netlist
+with taps. With an estimated 8,500 um2 of cells at synthesis, 1,060 um2 of
+scan, 200 um2 of taps and 18,430 um2 of macros, that is 28,190 um2 over
+0.52, or about 54,200 um2: a rectangle of about 318 x 199 um less a notch of
+127 x 70 um. The sizes are computed again from each synthesis by the flow.
+
+* East part, under the notch: the 16 lanes in order along the score pins,
+  then the merge, the score table and the records macro.
+* South-west: the 8 predictor macros in two rows of two stream pairs, the two
+  macros of a stream facing each other across a 25 um channel.
+* North-west: the 4 back-pointer macros against the north edge, in pairs
+  facing 15 um channels, with the traceback below them.
+* Between: the state ports' registers, the stream multiplexer and the gather
+  and return control, behind the notch's vertical edge.
+* West edge: clock entry, reset synchronizers, scan ports and the FIFO's
+  audio side.
+
+Score pins are on the notch's horizontal edge (M5 and M7, lane order), state
+pins on its vertical edge (M4 and M6), and the transcript, clocks, resets and
+scan on the west edge. Signals route on M1 to M7, and M8 and M9 carry power.

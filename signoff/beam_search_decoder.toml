@@ -1,0 +1,55 @@
+# Sign-off of the beam search decoder, hardened flat as one level
+include = "signoff/beam_search_decoder.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/beam_search_decoder/synth.v"
+odb = "build/beam_search_decoder/final.odb"
+gds = "build/beam_search_decoder/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/beam_search_decoder.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/beam_search_decoder.sdc"]
+vars = { MODE = "shift" }
+
+# Kit macros without a model of their own
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
+
+# Transcript FIFO and reset copies
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "audio_rst_n"]
+modes = ["func"]
+reason = "outside resets, released through reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_fifo*write_gray*", "*u_fifo*read_gray*"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_fifo*storage*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
