@@ -1,5 +1,6 @@
 # Checks that run on every landing
 .PHONY: ci
 ci:
-	python3 model/gen_cases.py --out tests/cases --check
+	python3 model/gen_cases.py
+	git diff --exit-code -- tests/cases
 	signoff run signoff/beam_search_decoder.toml --only lock,design,bench --out build/signoff-ci

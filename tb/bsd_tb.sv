@@ -76,6 +76,8 @@ module bsd_tb;
   bit    mode_toggle_transcript = 0;
   bit    mode_hold_state = 0;
   bit    finished = 0;
+  bit    started = 0;
+  bit    gather_open = 0;
   bit    gap_allowed [4];
   logic [31:0] ordered_words [4][$];
   logic [31:0] error_words [4][$];
@@ -141,7 +143,7 @@ module bsd_tb;
         fail("state_out_tvalid high in reset");
       if (state_in_tready)
         fail("state_in_tready high in reset");
-    end else if (ready_seen) begin
+    end else if (ready_seen != 0) begin
       if (!score_tready)
         fail("score_tready low out of reset");
     end else if (score_tready) begin
@@ -162,16 +164,19 @@ module bsd_tb;
   end
 
   always @(negedge rst_n) begin
-    phase = phase + 1;
-    ready_seen = 0;
-    for (int s = 0; s < 4; s++)
-      return_count[s] = 0;
-    return_data.delete();
-    return_control.delete();
-    frame_last_cycle.delete();
-    gather_beat = 0;
-    while (gather_expected[gather_head][63:56] != 8'hFF && gather_expected[gather_head][63:56] < 8'(phase))
-      gather_head++;
+    if (started) begin
+      phase = phase + 1;
+      gather_open = 0;
+      ready_seen = 0;
+      for (int s = 0; s < 4; s++)
+        return_count[s] = 0;
+      return_data.delete();
+      return_control.delete();
+      frame_last_cycle.delete();
+      gather_beat = 0;
+      while (gather_expected[gather_head][63:56] != 8'hFF && gather_expected[gather_head][63:56] < 8'(phase))
+        gather_head++;
+    end
   end
 
   always @(negedge audio_rst_n) begin
@@ -184,11 +189,13 @@ module bsd_tb;
     logic [63:0] entry;
     logic [255:0] data;
     int stream;
-    if (rst_n && state_out_tvalid && gather_beat == 0 && frame_last_cycle.size() > 0 && !mode_hold_state) begin
+    if (rst_n && state_out_tvalid && !gather_open && frame_last_cycle.size() > 0) begin
       if (cycle - frame_last_cycle[0] > worst_turnaround)
         worst_turnaround = cycle - frame_last_cycle[0];
       void'(frame_last_cycle.pop_front());
     end
+    if (rst_n && state_out_tvalid)
+      gather_open = 1;
     if (rst_n && state_out_tvalid && state_out_tready) begin
       entry = gather_expected[gather_head];
       stream = int'(entry[49:48]);
@@ -209,6 +216,7 @@ module bsd_tb;
           end
           return_count[stream]++;
           gather_beat = 0;
+          gather_open = 0;
         end else begin
           gather_beat++;
         end
@@ -344,7 +352,7 @@ module bsd_tb;
       drive_beat(data, line[80] && beat == count - 1, 0, line[257:256]);
     end
     if (line[264])
-      frame_last_cycle.push_back(cycle);
+      frame_last_cycle.push_back(cycle - 1);
     index = last - 1;
   endtask
 
@@ -377,10 +385,10 @@ module bsd_tb;
     while (word_expected[k][47:40] != 8'hFF) begin
       if (word_expected[k][39:32] != 0) begin
         error_words[word_expected[k][29:28]].push_back(word_expected[k][31:0]);
-        error_phase[word_expected[k][29:28]].push_back(word_expected[k][47:40] + 8'd1);
+        error_phase[word_expected[k][29:28]].push_back(word_expected[k][47:40]);
       end else begin
         ordered_words[word_expected[k][29:28]].push_back(word_expected[k][31:0]);
-        ordered_phase[word_expected[k][29:28]].push_back(word_expected[k][47:40] + 8'd1);
+        ordered_phase[word_expected[k][29:28]].push_back(word_expected[k][47:40]);
       end
       k++;
     end
@@ -399,6 +407,7 @@ module bsd_tb;
     $readmemh({folder, "gather.hex"}, gather_expected);
     $readmemh({folder, "transcript.hex"}, word_expected);
     load_expectations();
+    started = 1;
 
     // first reset, released away from the edges
     repeat (4) @(posedge clk);
@@ -490,7 +499,7 @@ module bsd_tb;
         fail($sformatf("stream %0d: %0d error words missing, next %h", s, error_words[s].size(), error_words[s][0]));
     end
     if (test_name == "workload") begin
-      $display("FIGURE score_accept_pct %0.2f", valid_cycles ? 100.0 * accepted_beats / valid_cycles : 0.0);
+      $display("FIGURE score_accept_pct %0.2f", valid_cycles != 0 ? 100.0 * accepted_beats / valid_cycles : 0.0);
       $display("FIGURE turnaround_cycles %0d", worst_turnaround);
       if (worst_turnaround > 30)
         fail("turnaround over 30 cycles");

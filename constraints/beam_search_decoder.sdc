@@ -1,0 +1,62 @@
+# Beam search decoder constraints (ps, fF)
+if {![info exists ::sdc_mode]} {
+  if {[info exists ::env(SIGNOFF_MODE)]} { set ::sdc_mode $::env(SIGNOFF_MODE) } else { set ::sdc_mode func }
+}
+
+# Clocks
+if {$::sdc_mode eq "shift"} {
+  set core_period 10000
+  set audio_period 10000
+} else {
+  set core_period 1250
+  set audio_period 5086
+}
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name audio_clk -period $audio_period [get_ports audio_clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup 120 [get_clocks audio_clk]
+set_clock_uncertainty -hold 8 [get_clocks audio_clk]
+
+# Test controls held by mode
+if {$::sdc_mode eq "shift"} {
+  set test_value 1
+} else {
+  set test_value 0
+}
+# Scan mode and shift enable are static within a mode, so each mode times one setting.
+set_case_analysis $test_value [get_ports scan_mode]
+set_case_analysis $test_value [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM models have only a typical view, so they take the wider derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# NPU ports
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set npu_inputs [get_ports -filter "direction == input" {score_* state_out_* state_in_*}]
+set npu_outputs [get_ports -filter "direction == output" {score_* state_out_* state_in_*}]
+set_input_delay {*}$outside -max 500 $npu_inputs
+set_input_delay {*}$outside -min 0 $npu_inputs
+set_output_delay {*}$outside -max 560 $npu_outputs
+set_output_delay {*}$outside -min 0 $npu_outputs
+
+# Transcript ports
+set audio_outside [at_mean_arrival audio_clk]
+set_input_delay {*}$audio_outside -max 2500 [get_ports transcript_ready]
+set_input_delay {*}$audio_outside -min 0 [get_ports transcript_ready]
+set_output_delay {*}$audio_outside -max 2500 [get_ports {transcript_valid transcript_data*}]
+set_output_delay {*}$audio_outside -min 0 [get_ports {transcript_valid transcript_data*}]
+
+# Asynchronous resets
+# The resets enter only reset synchronizers, so they get a bound instead of a clocked check.
+set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n audio_rst_n}]
+set_false_path -hold -from [get_ports {rst_n audio_rst_n}]

@@ -1,0 +1,3 @@
+# Shift mode
+set ::sdc_mode shift
+source constraints/beam_search_decoder.sdc

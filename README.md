@@ -11,11 +11,20 @@ No layout has been made yet, so there is no layout picture.
 
 ## Status
 
-The design is not signed off, and no stage of the physical flow has run on
-the full design yet. The specification (doc/interface.rst), the plan
-(doc/plan.rst) and the review table (doc/design_review.rst) are written. The
-RTL, reference model, testbench, constraints and flow scripts are being
-written and are listed below as they stand in this commit.
+The design is not signed off, and the RTL is not complete: no stage of the
+physical flow has run on it. What this commit holds:
+
+| part | files | state |
+|---|---|---|
+| specification, plan, review table | doc/ | written |
+| reference model and vectors | model/, tests/cases/ | written; vectors regenerate exactly in CI |
+| testbench, 9 runs | tb/bsd_tb.sv | builds in Verilator; fails on the port-only top as it must; never passed |
+| lanes | rtl/lane_array.v, rtl/score_lane.v, rtl/logadd_table.v | written; a unit simulation showed list entries 1 to 7 unknown (open) |
+| ingest, score table | rtl/score_ingest.v, rtl/score_table.v | written, lint clean, not simulated |
+| FIFO, synchronizers, clock gate, macro wrappers and models | rtl/, models/ | written, lint clean, not simulated |
+| merge, gather, return, traceback, top body | | not written |
+| constraints | constraints/ | written, never read by a timer |
+| synthesis and placement flow | | not written |
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,8 +35,14 @@ written and are listed below as they stand in this commit.
 | starting utilization | 52% | not measured | none |
 | static IR drop | at most 2% per rail | not measured | none |
 
-Open: every item of the sign-off configuration; signoff/pending lists the
-misses that the CI run reports.
+Open: every check of the sign-off configuration. signoff/pending lists the
+two that CI runs (design and bench), and CI does not yet run the flow or an
+early check, since there is no placed database.
+
+Known weaknesses of the model and bench, found while writing them: overrun
+words and the lossy error queue are neither modelled nor tested; no run uses
+the revision B index; the command and reset runs do not place every event
+in the exact cycle that their review case names.
 
 ## Tools
 
