@@ -4,15 +4,29 @@ import math
 BEAM = 8
 LANES = 16
 STREAMS = 4
+LABELS = 1024
+RING = 256
+GROUP = 32
+LAG = 128
+PRUNE_DISTANCE = 96
+ERROR_QUEUE = 4
 SCORE_MIN = -524288
 SCORE_MAX = 524287
+EMPTY_HASH = 0xFFFFFFFF
 TABLE = [int(math.floor(1024 * math.log(1 + math.exp(-i / 8)) + 0.5)) for i in range(64)]
-ERROR_IDLE = 1
-ERROR_LENGTH = 2
+
+COMMAND_START = 0x01
+COMMAND_END = 0x02
+ERROR_NOT_READY = 1
+ERROR_FRAME_LENGTH = 2
 ERROR_RETURN = 3
 ERROR_RETURN_LENGTH = 4
-ERROR_QUEUE = 5
-ERROR_CODE = 6
+ERROR_QUEUE_FULL = 5
+ERROR_COMMAND = 6
+
+
+class ModelError(Exception):
+    pass
 
 
 def sat(value):
@@ -27,7 +41,7 @@ def signed16(value):
 def log_add(a, b, revision="A"):
     d = abs(a - b)
     index = d >> 7 if revision == "A" else (d + 64) >> 7
-    return sat(max(a, b) + (TABLE[index] if index < 64 else 0))
+    return sat(max(a, b) + (TABLE[index] if index < len(TABLE) else 0))
 
 
 def hash_step(h, label):
@@ -37,16 +51,9 @@ def hash_step(h, label):
     return h
 
 
-def state_tag(stream, count, index, word):
-    tag = (0x5A << 24) | (stream << 22) | ((count & 0x3FF) << 12) | ((index & 0xFF) << 4) | (word & 0xF)
-    value = 0
-    for k in range(8):
-        value |= (tag ^ (k << 29)) << (32 * k)
-    return value
-
-
+# transcript words
 def label_word(stream, frame, label):
-    return (stream << 28) | ((frame & 0xFF) << 20) | (label & 0x3FF)
+    return (stream << 28) | ((frame % RING) << 20) | (label & 0x3FF)
 
 
 def end_word(stream):
@@ -55,6 +62,10 @@ def end_word(stream):
 
 def error_word(stream, code):
     return (2 << 30) | (stream << 28) | code
+
+
+def overrun_word(stream, frame):
+    return (3 << 30) | (stream << 28) | ((frame % RING) << 20) | GROUP
 
 
 class Hypothesis:
@@ -67,6 +78,9 @@ class Hypothesis:
         self.state = state
         self.link = None
         self.ancestors = {}
+        self.parent = 0
+        self.blank = True
+        self.label = 0
 
 
 class Stream:
@@ -74,46 +88,105 @@ class Stream:
         self.index = index
         self.state = "idle"
         self.queue = []
-        self.pending_end = False
+        self.end_pending = False
         self.hyps = []
         self.frame = 0
         self.sent = 0
         self.pointers = {}
         self.masked = set()
-        self.mask_frame = None
+        self.commit_due = False
+        self.return_length = []
 
 
 class Model:
-    """Decoder seen at its ports, one transaction at a time.
+    """The decoder as seen at its ports, one transaction at a time.
 
-    Gathers are answered by the NPU model with state_tag words, so a state is
-    (stream, return count, index) and the bench checks parents by that tag.
+    The NPU side answers every gather with words that name (stream, return
+    count, hypothesis), so a state in the model is that tuple. The caller
+    tells the model when state_out is held (no gather can finish) and when
+    the transcript is blocked with a full FIFO (no word can be handed over).
     """
 
-    def __init__(self, revision="A"):
+    def __init__(self, revision="A", links=True, pruning=True):
         self.revision = revision
+        self.links = links
+        self.pruning = pruning
+        self.stats = {"links": 0, "ties": 0, "overruns": 0, "errors_lost": 0, "masked": 0}
         self.reset()
 
     def reset(self):
         self.streams = [Stream(s) for s in range(STREAMS)]
         self.return_count = [0] * STREAMS
         self.gathers = []
+        self.gather_order = []
+        self.awaiting = []
+        self.returns = []
         self.transcript = [[] for _ in range(STREAMS)]
         self.errors = [[] for _ in range(STREAMS)]
-        self.held = []
+        self.error_queue = []
+        self.waiting_words = [[] for _ in range(STREAMS)]
+        self.hold = False
+        self.blocked = False
+        self.discarding = False
 
-    # error queue of four is never filled by the cases, so it is not modelled
+    # errors
     def error(self, stream, code):
-        self.errors[stream].append(error_word(stream, code))
+        if not self.blocked:
+            self.errors[stream].append(error_word(stream, code))
+        elif len(self.error_queue) < ERROR_QUEUE:
+            self.error_queue.append(error_word(stream, code))
+        else:
+            self.stats["errors_lost"] += 1
+
+    def emit(self, stream, word):
+        if self.blocked:
+            self.waiting_words[stream].append(word)
+        else:
+            self.transcript[stream].append(word)
+
+    # transcript blocked with the FIFO full
+    def block_transcript(self):
+        self.blocked = True
+
+    def release_transcript(self):
+        self.blocked = False
+        for word in self.error_queue:
+            self.errors[(word >> 28) & 3].append(word)
+        self.error_queue = []
+        for entry in self.streams:
+            self.transcript[entry.index].extend(self.waiting_words[entry.index])
+            self.waiting_words[entry.index] = []
+            if entry.state == "flush":
+                self.finish_flush(entry)
+            elif entry.commit_due:
+                raise ModelError("stream %d has a commit backlog after the transcript was blocked" % entry.index)
+        self.settle()
+
+    # state_out held low
+    def hold_gathers(self):
+        self.hold = True
+
+    def release_gathers(self):
+        self.hold = False
+        self.run_gathers()
+        self.settle()
+
+    def run_gathers(self):
+        while self.gather_order and not self.hold:
+            stream = self.gather_order.pop(0)
+            entry = self.streams[stream]
+            self.awaiting.append(stream)
+            length = entry.return_length.pop(0) if entry.return_length else 8 * BEAM
+            self.return_in(stream, length)
 
     # commands
     def command(self, stream, code):
         entry = self.streams[stream]
-        if code not in (1, 2):
-            self.error(stream, ERROR_CODE)
+        if code not in (COMMAND_START, COMMAND_END):
+            self.error(stream, ERROR_COMMAND)
             return
         if len(entry.queue) >= 2:
-            self.error(stream, ERROR_QUEUE)
+            self.error(stream, ERROR_QUEUE_FULL)
             return
         entry.queue.append(code)
         self.settle()
@@ -123,48 +196,53 @@ class Model:
         while changed:
             changed = False
             for entry in self.streams:
-                if entry.pending_end and entry.state in ("init", "ready"):
-                    entry.pending_end = False
+                if entry.end_pending and entry.state in ("init", "ready"):
+                    entry.end_pending = False
                     self.flush(entry)
                     changed = True
-                elif entry.pending_end and entry.state == "idle":
-                    entry.pending_end = False
+                    continue
+                if entry.end_pending and entry.state == "idle":
+                    entry.end_pending = False
                 if not entry.queue:
                     continue
                 head = entry.queue[0]
-                if head == 2 and entry.state in ("init", "ready"):
+                if head == COMMAND_END and entry.state in ("init", "ready"):
                     entry.queue.pop(0)
                     self.flush(entry)
                     changed = True
-                elif head == 2 and entry.state == "idle":
+                elif head == COMMAND_END and entry.state == "idle":
                     entry.queue.pop(0)
                     changed = True
-                elif head == 1 and entry.state == "idle":
+                elif head == COMMAND_START and entry.state == "idle":
                     entry.queue.pop(0)
                     self.start(entry)
                     changed = True
-                elif head == 1 and entry.state in ("init", "ready"):
+                elif head == COMMAND_START and entry.state in ("init", "ready"):
                     self.flush(entry)
                     changed = True
-            if self.held:
-                pending = self.held
-                self.held = []
-                for item in pending:
-                    self.return_in(*item, retry=True)
+            if self.take_returns():
+                changed = True
 
     def start(self, entry):
         entry.state = "init"
-        entry.hyps = [Hypothesis(0, 0xFFFFFFFF, 0, 0, 0xFFFFFFFF, None)]
+        entry.hyps = [Hypothesis(0, EMPTY_HASH, 0, 0, EMPTY_HASH, None)]
         entry.frame = 0
         entry.sent = 0
         entry.pointers = {}
         entry.masked = set()
+        entry.commit_due = False
 
     def flush(self, entry):
+        entry.state = "flush"
+        if not self.blocked:
+            self.finish_flush(entry)
+
+    def finish_flush(self, entry):
         last = entry.frame - 1
         if last >= entry.sent:
             self.commit(entry, last, entry.sent, last)
         self.transcript[entry.index].append(end_word(entry.index))
+        entry.commit_due = False
         entry.state = "idle"
 
     # traceback
@@ -184,120 +262,157 @@ class Model:
                 self.transcript[entry.index].append(label_word(entry.index, frame, label))
         entry.sent = upto + 1
 
-    # returns
-    def return_in(self, stream, length, retry=False):
-        entry = self.streams[stream]
-        if not retry:
-            count = self.return_count[stream]
-            self.return_count[stream] += 1
-        else:
-            count = length[1]
-            length = length[0]
-        if entry.state == "init":
-            expected = 8
-        elif entry.state == "busy" and entry.gathered and self.gathers_done_head(stream):
-            expected = 8 * BEAM
-        elif entry.queue:
-            self.held.append((stream, (length, count)))
-            return
-        else:
-            self.error(stream, ERROR_RETURN)
-            if entry.state != "idle":
-                entry.pending_end = True
-                self.settle()
-            return
-        if length != expected:
-            self.error(stream, ERROR_RETURN_LENGTH)
-            if entry.state == "busy":
-                entry.state = "ready"
-            entry.pending_end = True
-            self.settle()
-            return
-        for j, hyp in enumerate(entry.hyps):
-            hyp.state = (stream, count, j)
-        entry.state = "ready"
-        entry.gathered = False
+    # returns, taken in the order the NPU sends them
+    def return_in(self, stream, length):
+        self.returns.append((stream, length, self.return_count[stream]))
+        self.return_count[stream] += 1
+        self.take_returns()
         self.settle()
 
-    def gathers_done_head(self, stream):
-        return True
-
-    def auto_return(self, stream):
-        self.return_in(stream, 8 * BEAM)
+    def take_returns(self):
+        taken = False
+        while self.returns:
+            stream, length, count = self.returns[0]
+            entry = self.streams[stream]
+            if entry.state == "init":
+                expected = 8
+            elif entry.state == "busy" and self.awaiting[:1] == [stream]:
+                expected = 8 * BEAM
+            elif entry.queue:
+                return taken
+            else:
+                self.returns.pop(0)
+                self.error(stream, ERROR_RETURN)
+                if entry.state != "idle":
+                    entry.end_pending = True
+                taken = True
+                continue
+            self.returns.pop(0)
+            taken = True
+            if entry.state == "busy":
+                entry.state = "ready"
+                self.awaiting.pop(0)
+            if length != expected:
+                self.error(stream, ERROR_RETURN_LENGTH)
+                entry.end_pending = True
+                continue
+            for j, hyp in enumerate(entry.hyps):
+                hyp.state = (stream, count, j)
+            entry.state = "ready"
+        return taken
 
     # frames
     def frame(self, stream, beats, last_flag=True):
-        """beats: list of 16-lane lists of signed log-probabilities."""
+        """beats: list of 16-lane lists of signed log-probabilities.
+
+        Returns True when the frame is merged.
+        """
+        if self.discarding:
+            if last_flag:
+                self.discarding = False
+            return False
         entry = self.streams[stream]
-        n = len(entry.hyps) if entry.state == "ready" else None
         if entry.state != "ready":
-            self.error(stream, ERROR_IDLE)
-            return None
+            if not last_flag:
+                raise ModelError("frame for a stream not in ready needs a tlast")
+            self.error(stream, ERROR_NOT_READY)
+            return False
+        n = len(entry.hyps)
         if len(beats) != 1 + 64 * n or not last_flag:
-            self.error(stream, ERROR_LENGTH)
-            return None
+            if len(beats) < 1 + 64 * n and not last_flag:
+                raise ModelError("short frame without tlast runs into the next one")
+            self.error(stream, ERROR_FRAME_LENGTH)
+            if not last_flag:
+                self.discarding = True
+            return False
         self.merge(entry, beats)
         entry.state = "busy"
-        entry.gathered = True
         self.gathers.append((stream, [(j, hyp.state, hyp.blank, hyp.label) for j, hyp in enumerate(entry.hyps)]))
-        self.auto_return(stream)
+        self.gather_order.append(stream)
+        self.run_gathers()
+        self.settle()
         return True
 
-    def merge(self, entry, beats):
-        t = entry.frame
+    def candidates(self, entry, beats):
         old = entry.hyps
         n = len(old)
         active = [h not in entry.masked for h in range(n)]
-        candidates = {}
+        self.stats["masked"] += n - sum(active)
+        table = {}
         for h in range(n):
             if not active[h]:
                 continue
             base = old[h].score
-            candidates[("blank", h)] = [sat(base + beats[0][h]), h, 0, h, True, old[h].last_label]
-            for label in range(64 * LANES):
-                beat = 1 + 64 * h + label // 16
-                lane = label % 16
-                candidates[("label", h, label)] = [sat(base + beats[beat][lane]), lane, beat, h, False, label]
+            table[("blank", h)] = [sat(base + beats[0][h]), h, 0, h, True]
+            for label in range(LABELS):
+                beat = 1 + 64 * h + label // LANES
+                lane = label % LANES
+                table[("label", h, label)] = [sat(base + beats[beat][lane]), lane, beat, h, False, label]
         for b in range(n):
             link = old[b].link
-            if link is None or not active[b] or not active[link[0]]:
+            if link is None or not self.links or not active[b] or not active[link[0]]:
                 continue
             a, label = link
-            joined = candidates.pop(("label", a, label))
-            blank = candidates.pop(("blank", b))
-            candidates[("blank", b)] = [log_add(joined[0], blank[0], self.revision), joined[1], joined[2], b, True, old[b].last_label]
-        ranked = sorted(candidates.values(), key=lambda c: (-c[0], c[1], c[2]))[:BEAM]
+            joined = table.pop(("label", a, label))
+            blank = table.pop(("blank", b))
+            table[("blank", b)] = [log_add(joined[0], blank[0], self.revision), joined[1], joined[2], b, True]
+            self.stats["links"] += 1
+        return table
+
+    def merge(self, entry, beats):
+        t = entry.frame
+        old = entry.hyps
+        table = self.candidates(entry, beats)
+        ranked = sorted(table.values(), key=lambda c: (-c[0], c[1], c[2]))
+        if any(ranked[k][0] == ranked[k + 1][0] for k in range(BEAM)):
+            self.stats["ties"] += 1
+        ranked = ranked[:BEAM]
         best = ranked[0][0]
         new = []
         pointers = []
-        for score, lane, beat, parent, blank, label in ranked:
+        for candidate in ranked:
+            score, parent, blank = candidate[0], candidate[3], candidate[4]
             source = old[parent]
             if blank:
                 hyp = Hypothesis(sat(score - best), source.hash, source.length, source.last_label, source.prefix_hash, source.state)
+                hyp.label = 0
             else:
+                label = candidate[5]
                 hyp = Hypothesis(sat(score - best), hash_step(source.hash, label), source.length + 1, label, source.hash, source.state)
+                hyp.label = label
             hyp.parent = parent
             hyp.blank = blank
-            hyp.label = 0 if blank else label
-            hyp.ancestors = dict(source.ancestors)
+            hyp.ancestors = {f: i for f, i in source.ancestors.items() if f > t - LAG}
             hyp.ancestors[t] = len(new)
             new.append(hyp)
             pointers.append((parent, blank, hyp.label))
-        for b, hyp_b in enumerate(new):
+
+        # links for the next frame; the lowest index wins when several could be A
+        for hyp_b in new:
             if hyp_b.length < 1:
                 continue
             for a, hyp_a in enumerate(new):
                 if hyp_b.length == hyp_a.length + 1 and hyp_b.prefix_hash == hyp_a.hash:
                     hyp_b.link = (a, hyp_b.last_label)
                     break
-        for hyp in new:
-            hyp.ancestors = {f: i for f, i in hyp.ancestors.items() if f > t - 128}
+
+        # a merge that would overwrite an unsent frame drops the oldest group
+        if t >= RING and t - RING >= entry.sent:
+            if not self.blocked:
+                raise ModelError("overrun with a free transcript")
+            self.emit(entry.index, overrun_word(entry.index, entry.sent))
+            entry.sent += GROUP
+            self.stats["overruns"] += 1
         entry.pointers[t] = pointers
+        entry.pointers.pop(t - RING, None)
         entry.hyps = new
         entry.masked = set()
-        if t % 32 == 31 and t >= 127:
-            anchor = new[0].ancestors[t - 96]
-            entry.masked = {j for j, hyp in enumerate(new) if hyp.ancestors[t - 96] != anchor}
+        if t % GROUP == GROUP - 1 and t >= LAG - 1 and self.pruning:
+            anchor = new[0].ancestors[t - PRUNE_DISTANCE]
+            entry.masked = {j for j, hyp in enumerate(new) if hyp.ancestors[t - PRUNE_DISTANCE] != anchor}
         entry.frame = t + 1
-        if t % 32 == 31 and t + 1 - entry.sent >= 128:
-            self.commit(entry, t, entry.sent, entry.sent + 31)
+        if t % GROUP == GROUP - 1 and t + 1 - entry.sent >= LAG:
+            if self.blocked:
+                entry.commit_due = True
+            else:
+                self.commit(entry, t, entry.sent, entry.sent + GROUP - 1)

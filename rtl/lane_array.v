@@ -5,7 +5,7 @@
 module lane_array (
     clk,
     rst_n,
-    scan_en,
+    test_enable,
     beat_valid,
     beat_first,
     beat_last,
@@ -25,7 +25,7 @@ module lane_array (
 
 input  wire                      clk;
 input  wire                      rst_n;
-input  wire                      scan_en;
+input  wire                      test_enable;
 
 // A2 stage
 input  wire                      beat_valid;
@@ -83,7 +83,10 @@ end
 
 // blank store
 reg  [159:0]       blank_store;
+// Lanes 8 to 15 never score a blank, so their sums go unused here.
+/* verilator lint_off UNUSEDSIGNAL */
 wire [16*20-1:0]   candidate;
+/* verilator lint_on UNUSEDSIGNAL */
 wire [16*BEAM*30-1:0] list_next;
 wire [16*BEAM-1:0] list_valid_next;
 
@@ -125,7 +128,7 @@ wire snap_clk;
 clock_gate snap_gate (
     .clk(clk),
     .enable(s5_last | ~rst_n),
-    .test_enable(scan_en),
+    .test_enable(test_enable),
     .gated_clk(snap_clk)
 );
 

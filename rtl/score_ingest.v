@@ -40,7 +40,6 @@ module score_ingest (
     output reg  [1:0]   frame_stream,
     output reg          frame_first,
     output reg  [15:0]  frame_index,
-    output wire [3:0]   stream_page,
 
     // stream events
     output reg          start_valid,
@@ -53,6 +52,9 @@ module score_ingest (
     input  wire [1:0]   return_done_stream,
     input  wire         return_bad_valid,
     input  wire [1:0]   return_bad_stream,
+    input  wire         return_error_valid,
+    input  wire [1:0]   return_error_stream,
+    input  wire [3:0]   return_error_code,
     output wire [3:0]   stream_init,
     output wire [3:0]   command_queued,
 
@@ -96,7 +98,6 @@ wire is_command = port_valid & port_user;
 reg [2:0]  state [0:3];
 reg [1:0]  queue_count [0:3];
 reg [1:0]  queue_code [0:3];
-reg [3:0]  page;
 reg [15:0] frame_count [0:3];
 reg [3:0]  end_pending;
 
@@ -107,13 +108,15 @@ reg [1:0]  stream;
 reg        single;
 reg [5:0]  index;
 reg [2:0]  hyp;
-reg        at_blank;
 
 wire [2:0] stream_state = state[port_dest];
 wire       accept_first = is_beat & ~in_frame;
-wire       start_ok = accept_first & (stream_state == READY);
+// A stream whose queue head or pending end acts in this cycle takes no frame.
+wire       stream_free = (queue_count[port_dest] == 2'd0) & ~end_pending[port_dest];
+wire       start_ok = accept_first & (stream_state == READY) & stream_free & ~port_last;
+wire       start_short = accept_first & (stream_state == READY) & stream_free & port_last;
 wire       last_hyp = single ? (hyp == 3'd0) : (hyp == 3'd7);
-wire       final_beat = ~at_blank & (index == 6'd63) & last_hyp;
+wire       final_beat = (index == 6'd63) & last_hyp;
 wire       frame_beat = is_beat & in_frame;
 wire       frame_good = frame_beat & ~frame_drop & final_beat & port_last;
 wire       frame_short = frame_beat & ~frame_drop & ~final_beat & port_last;
@@ -143,16 +146,12 @@ always @(posedge clk) begin
         single <= table_first[port_dest];
         index <= 6'd0;
         hyp <= 3'd0;
-        at_blank <= 1'b1;
     end else if (frame_beat) begin
         in_frame <= ~port_last;
         frame_drop <= frame_drop | frame_long;
-        at_blank <= 1'b0;
-        if (!at_blank) begin
-            index <= index + 6'd1;
-            if (index == 6'd63)
-                hyp <= hyp + 3'd1;
-        end
+        index <= index + 6'd1;
+        if (index == 6'd63)
+            hyp <= hyp + 3'd1;
     end
 end
 
@@ -245,115 +244,128 @@ end
 // command queues and stream states
 wire       command_known = (port_data[7:0] == 8'h01) | (port_data[7:0] == 8'h02);
 wire       command_full = queue_count[port_dest] == 2'd2;
-reg  [1:0] next_count;
-reg        head_start;
-reg        act_pop;
+wire       command_take = is_command & command_known & ~command_full;
+wire       length_error = frame_short | frame_long | start_short;
+
+// queue heads, one start or flush per cycle, lowest stream first
+reg  [3:0] wants_flush;
+reg  [3:0] wants_start;
+reg  [3:0] drop_end;
+reg  [3:0] grant;
+
+always @(*) begin
+    for (i = 0; i < 4; i = i + 1) begin
+        wants_flush[i] = ((state[i] == INIT) | (state[i] == READY)) & (end_pending[i] | (queue_count[i] != 2'd0));
+        wants_start[i] = (state[i] == IDLE) & (queue_count[i] != 2'd0) & queue_code[i][0];
+        drop_end[i] = (state[i] == IDLE) & (queue_count[i] != 2'd0) & ~queue_code[i][0];
+    end
+    grant = 4'd0;
+    for (i = 3; i >= 0; i = i - 1) begin
+        if (wants_flush[i] | wants_start[i])
+            grant = 4'd1 << i;
+    end
+end
+
+// An end pops when it acts, a start when the stream leaves idle.
+wire [3:0] pop = (grant & wants_start & ~wants_flush) | drop_end
+               | (grant & wants_flush & ~end_pending & {~queue_code[3][0], ~queue_code[2][0], ~queue_code[1][0], ~queue_code[0][0]});
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        for (i = 0; i < 4; i = i + 1) begin
-            state[i] <= IDLE;
-            queue_count[i] <= 2'd0;
-            frame_count[i] <= 16'd0;
-        end
-        page <= 4'd0;
-        end_pending <= 4'd0;
         start_valid <= 1'b0;
         flush_valid <= 1'b0;
         error_valid <= 1'b0;
     end else begin
-        start_valid <= 1'b0;
-        flush_valid <= 1'b0;
-        error_valid <= 1'b0;
+        start_valid <= |(grant & wants_start & ~wants_flush);
+        flush_valid <= |(grant & wants_flush);
+        error_valid <= (is_command & ~command_take) | (accept_first & ~start_ok & ~start_short) | length_error;
+    end
+end
 
-        // errors
-        if (is_command && (!command_known || command_full)) begin
-            error_valid <= 1'b1;
-            error_stream <= port_dest;
-            error_code <= command_known ? 4'd5 : 4'd6;
-        end else if (accept_first && !start_ok) begin
-            error_valid <= 1'b1;
-            error_stream <= port_dest;
-            error_code <= 4'd1;
-        end else if (frame_short || frame_long) begin
-            error_valid <= 1'b1;
-            error_stream <= stream;
-            error_code <= 4'd2;
-        end
+always @(posedge clk) begin
+    start_stream <= {grant[3] | grant[2], grant[3] | grant[1]};
+    flush_stream <= {grant[3] | grant[2], grant[3] | grant[1]};
+    if (is_command) begin
+        error_stream <= port_dest;
+        error_code <= command_known ? 4'd5 : 4'd6;
+    end else if (length_error && !start_short) begin
+        error_stream <= stream;
+        error_code <= 4'd2;
+    end else begin
+        error_stream <= port_dest;
+        error_code <= start_short ? 4'd2 : 4'd1;
+    end
+end
 
-        // frame events
-        if (start_ok)
-            state[port_dest] <= BUSY;
-        if ((frame_short || frame_long) && in_frame)
-            state[stream] <= READY;
-        if (frame_good)
-            frame_count[stream] <= frame_count[stream] + 16'd1;
-        if (return_done_valid) begin
-            page[return_done_stream] <= ~page[return_done_stream];
-            state[return_done_stream] <= READY;
-        end
-        if (return_bad_valid)
-            end_pending[return_bad_stream] <= state[return_bad_stream] != IDLE;
-        if (flush_done_valid)
-            state[flush_done_stream] <= IDLE;
+// The later assignments win: a queue head acts after the frame and return events of its cycle.
+always @(posedge clk) begin
+    for (i = 0; i < 4; i = i + 1) begin
+        if (!rst_n) begin
+            state[i] <= IDLE;
+            queue_count[i] <= 2'd0;
+            frame_count[i] <= 16'd0;
+            end_pending[i] <= 1'b0;
+        end else begin
+            // frame events
+            if (start_ok && port_dest == i[1:0])
+                state[i] <= BUSY;
+            if ((frame_short || frame_long) && stream == i[1:0])
+                state[i] <= READY;
+            if (frame_good && stream == i[1:0])
+                frame_count[i] <= frame_count[i] + 16'd1;
 
-        // queue heads
-        for (i = 0; i < 4; i = i + 1) begin
-            next_count = queue_count[i];
-            head_start = queue_code[i][0];
-            act_pop = 1'b0;
-            if (end_pending[i] && (state[i] == INIT || state[i] == READY)) begin
-                state[i] <= FLUSH;
-                flush_valid <= 1'b1;
-                flush_stream <= i[1:0];
+            // return events
+            if (return_done_valid && return_done_stream == i[1:0])
+                state[i] <= READY;
+            if (return_error_valid && return_error_stream == i[1:0] && return_error_code == 4'd4 && state[i] == BUSY)
+                state[i] <= READY;
+            if (flush_done_valid && flush_done_stream == i[1:0])
+                state[i] <= IDLE;
+
+            // pending end
+            if (grant[i] && wants_flush[i])
                 end_pending[i] <= 1'b0;
-            end else if (queue_count[i] != 2'd0) begin
-                if (head_start) begin
-                    if (state[i] == IDLE) begin
-                        state[i] <= INIT;
-                        frame_count[i] <= 16'd0;
-                        start_valid <= 1'b1;
-                        start_stream <= i[1:0];
-                        act_pop = 1'b1;
-                    end else if (state[i] == INIT || state[i] == READY) begin
-                        state[i] <= FLUSH;
-                        flush_valid <= 1'b1;
-                        flush_stream <= i[1:0];
-                    end
-                end else begin
-                    if (state[i] == IDLE) begin
-                        act_pop = 1'b1;
-                    end else if (state[i] == INIT || state[i] == READY) begin
-                        state[i] <= FLUSH;
-                        flush_valid <= 1'b1;
-                        flush_stream <= i[1:0];
-                        act_pop = 1'b1;
-                    end
-                end
+            else if (return_bad_valid && return_bad_stream == i[1:0] && state[i] != IDLE)
+                end_pending[i] <= 1'b1;
+            else if (state[i] == IDLE)
+                end_pending[i] <= 1'b0;
+
+            // queue head
+            if (grant[i] && wants_flush[i]) begin
+                state[i] <= FLUSH;
+            end else if (grant[i]) begin
+                state[i] <= INIT;
+                frame_count[i] <= 16'd0;
             end
-            if (act_pop) begin
-                next_count = next_count - 2'd1;
-                queue_code[i] <= {1'b0, queue_code[i][1]};
-            end
-            if (is_command && command_known && !command_full && port_dest == i[1:0]) begin
-                if (next_count == 2'd0)
-                    queue_code[i][0] <= port_data[0];
-                else
-                    queue_code[i][1] <= port_data[0];
-                next_count = next_count + 2'd1;
-            end
-            queue_count[i] <= next_count;
+
+            // queue contents
+            case ({command_take && port_dest == i[1:0], pop[i]})
+                2'b01: queue_count[i] <= queue_count[i] - 2'd1;
+                2'b10: queue_count[i] <= queue_count[i] + 2'd1;
+                default: queue_count[i] <= queue_count[i];
+            endcase
         end
     end
 end
 
-assign stream_page = page;
+always @(posedge clk) begin
+    for (i = 0; i < 4; i = i + 1) begin
+        if (pop[i])
+            queue_code[i][0] <= queue_code[i][1];
+        if (command_take && port_dest == i[1:0]) begin
+            if (queue_count[i] == 2'd0 || (queue_count[i] == 2'd1 && pop[i]))
+                queue_code[i][0] <= port_data[0];
+            else
+                queue_code[i][1] <= port_data[0];
+        end
+    end
+end
 
 genvar s;
 generate
     for (s = 0; s < 4; s = s + 1) begin : g_flags
         assign stream_init[s] = state[s] == INIT;
-        assign command_queued[s] = queue_count[s] != 2'd0;
+        assign command_queued[s] = (queue_count[s] != 2'd0) | (command_take & (port_dest == s));
     end
 endgenerate
 

@@ -81,11 +81,14 @@ end
 wire [20:0] x3_forward = {x3_candidate[19], x3_candidate} - {x3_blank[19], x3_blank};
 wire [20:0] x3_backward = {x3_blank[19], x3_blank} - {x3_candidate[19], x3_candidate};
 wire        x3_blank_larger = x3_forward[20];
+// Revision A reads the distance in whole table steps, so the low bits are left over.
+/* verilator lint_off UNUSEDSIGNAL */
 wire [20:0] x3_difference = x3_blank_larger ? x3_backward : x3_forward;
+/* verilator lint_on UNUSEDSIGNAL */
 wire        x3_far = |x3_difference[20:14];
 
 reg  [19:0] c4_maximum;
-reg  [13:0] c4_distance;
+reg  [6:0]  c4_distance;
 reg         c4_insert;
 reg  [3:0]  c4_tag;
 
@@ -97,15 +100,15 @@ always @(posedge clk) begin
 end
 
 // A plain candidate takes the largest distance so that its correction is zero.
+// Only the distance in table steps (2^-3 nat) is kept.
 always @(posedge clk) begin
     c4_maximum <= (x3_dup & x3_blank_larger) ? x3_blank : x3_candidate;
-    c4_distance <= (x3_dup & ~x3_far) ? x3_difference[13:0] : 14'h3fff;
+    c4_distance <= (x3_dup & ~x3_far) ? x3_difference[13:7] : 7'h7f;
     c4_tag <= x3_tag;
 end
 
 // C4 correction
-wire [14:0] rounded_distance = {1'b0, c4_distance};
-wire [7:0]  correction_index = rounded_distance[14:7];
+wire [7:0]  correction_index = {1'b0, c4_distance};
 wire [9:0]  c4_correction;
 
 logadd_table table_unit (
@@ -158,7 +161,11 @@ generate
 
         assign chosen = take[j] ? above : {list_key[j], list_tag[j]};
         assign list_next[j*30 +: 30] = {~chosen[29], chosen[28:0]};
-        assign list_valid_next[j] = live[j] | take[j];
+        if (j == 0) begin : head_valid
+            assign list_valid_next[j] = live[j] | s5_insert;
+        end else begin : body_valid
+            assign list_valid_next[j] = live[j] | (s5_insert & live[j-1]);
+        end
 
         always @(posedge clk) begin
             if (!rst_n)

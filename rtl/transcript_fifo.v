@@ -45,12 +45,14 @@ module transcript_fifo (
     reg  [3:0]  write_binary;
     reg  [3:0]  write_gray;
     wire [3:0]  read_gray_core;
+    reg  [3:0]  read_gray;
 
     wire [3:0] write_binary_next = write_binary + 4'd1;
     wire       full = (write_gray == {~read_gray_core[3:2], read_gray_core[1:0]});
     wire       write_enable = word_valid & ~full;
 
-    assign word_ready = ~full;
+    // Words wait while the write side is held in reset by the audio side.
+    assign word_ready = ~full & write_rst_n;
 
     always @(posedge clk) begin
         if (!write_rst_n) begin
@@ -76,7 +78,6 @@ module transcript_fifo (
 
     // read side
     reg  [3:0] read_binary;
-    reg  [3:0] read_gray;
     wire [3:0] write_gray_audio;
 
     wire [3:0] read_binary_next = read_binary + 4'd1;
@@ -94,12 +95,15 @@ module transcript_fifo (
         if (!read_rst_n) begin
             read_binary <= 4'd0;
             read_gray <= 4'd0;
-            transcript_data <= 32'd0;
         end else if (read_enable) begin
             read_binary <= read_binary_next;
             read_gray <= read_binary_next ^ (read_binary_next >> 1);
-            transcript_data <= words[read_binary[2:0]];
         end
+    end
+
+    always @(posedge audio_clk) begin
+        if (read_enable)
+            transcript_data <= words[read_binary[2:0]];
     end
 
     // Unscanned with asynchronous reset so that valid falls with the reset itself.

@@ -1,0 +1,61 @@
+# Physical flow of the beam search decoder: Yosys and OpenROAD, one script a stage
+
+BUILD ?= build
+DESIGN := beam_search_decoder
+OUT := $(BUILD)/$(DESIGN)
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= python3
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE ?= rtl
+
+export BUILD_DIR := $(abspath $(BUILD))
+export RTL_FILES RTL_INCLUDE
+
+ROUTE := $(OPENROAD) -no_init -exit -threads 8
+
+.PHONY: synth floorplan place ci-flow early checks clean-flow
+synth: $(OUT)/synth.v
+floorplan: $(OUT)/4_pins.odb
+place: $(OUT)/placed.odb checks
+
+# Liberty unpacked once for every corner
+LIB_STAMP := $(BUILD)/lib/.unpacked
+$(LIB_STAMP):
+	mkdir -p $(BUILD)/lib
+	for lib in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SFT][ST]_nldm_*.lib*; do \
+	  case $$lib in *SRAM*|*FAKE*|*250407*) continue;; esac; \
+	  base=$$(basename $$lib .gz); \
+	  if [ "$${lib%.gz}" != "$$lib" ]; then gunzip -c $$lib > $(BUILD)/lib/$$base; else cp $$lib $(BUILD)/lib/$$base; fi; \
+	done
+	touch $@
+
+$(OUT)/synth.v: $(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/clock_gate_map.v $(LIB_STAMP)
+	mkdir -p $(OUT)/reports $(OUT)/logs
+	$(YOSYS) -c flow/synth.tcl -l $(OUT)/logs/1_synth.log > /dev/null
+	$(PYTHON) scripts/check_slvt.py $@ | tee $(OUT)/reports/synth_slvt.txt
+
+# Floorplan: outline, macros, pins
+$(OUT)/2_floorplan.odb: $(OUT)/synth.v flow/floorplan.tcl
+	$(ROUTE) flow/floorplan.tcl -log $(OUT)/logs/2_floorplan.log
+$(OUT)/3_macros.odb: $(OUT)/2_floorplan.odb flow/macros.tcl
+	$(ROUTE) flow/macros.tcl -log $(OUT)/logs/3_macros.log
+$(OUT)/4_pins.odb: $(OUT)/3_macros.odb flow/pins.tcl
+	$(ROUTE) flow/pins.tcl -log $(OUT)/logs/4_pins.log
+
+# Scan flops, taps and power grid
+$(OUT)/5_scan.odb: $(OUT)/4_pins.odb flow/scan.tcl
+	$(ROUTE) flow/scan.tcl -log $(OUT)/logs/5_scan.log
+$(OUT)/6_grid.odb: $(OUT)/5_scan.odb flow/grid.tcl
+	$(ROUTE) flow/grid.tcl -log $(OUT)/logs/6_grid.log
+
+# Placement
+$(OUT)/7_global.odb: $(OUT)/6_grid.odb flow/global_place.tcl constraints/$(DESIGN).sdc
+	$(ROUTE) flow/global_place.tcl -log $(OUT)/logs/7_global.log
+$(OUT)/placed.odb: $(OUT)/7_global.odb flow/detail_place.tcl
+	$(ROUTE) flow/detail_place.tcl -log $(OUT)/logs/8_detail.log
+
+clean-flow:
+	rm -rf $(OUT)

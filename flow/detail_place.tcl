@@ -1,0 +1,39 @@
+# Electrical repair, detailed placement and the placed timing report at SS
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+read_physical_views
+read_timing_views
+read_db [stage_db 7_global]
+set ::sdc_mode func
+source constraints/$design.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set reports $build_dir/$design/reports
+
+# Port buffers and electrical repair on placement parasitics. The test
+# controls are released from case analysis meanwhile, or their nets (scan_en
+# reaches every scan flop) would be left unbuffered.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports
+repair_design -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Legal placement
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+
+# Timing at SS with placement parasitics
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1 > $reports/placed_slack.txt
+report_tns -digits 1 >> $reports/placed_slack.txt
+report_worst_slack -min -digits 1 >> $reports/placed_slack.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/placed_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt
+puts [exec cat $reports/placed_slack.txt]
+
+write_db [stage_db placed]

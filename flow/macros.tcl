@@ -1,0 +1,98 @@
+# Macro placement: predictor banks south-west, back-pointer rings north-west, records east
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+read_physical_views
+read_timing_views
+read_db [stage_db 2_floorplan]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc macro_size {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cell [[ord::get_db] findMaster $master]
+  return [list [expr {double([$cell getWidth]) / $dbu}] [expr {double([$cell getHeight]) / $dbu}]]
+}
+
+proc put {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+set core [$block getCoreArea]
+set core_west [expr {double([$core xMin]) / $dbu}]
+set core_south [expr {double([$core yMin]) / $dbu}]
+set core_east [expr {double([$core xMax]) / $dbu}]
+set core_north [expr {double([$core yMax]) / $dbu}]
+
+# Predictor banks, 2 x stream + bank in name order. The banks of a stream face
+# each other across a channel (pins on the MY macro's east edge and the R0
+# macro's west edge), and the channels line up into two spines that open north.
+set banks [macros_of fakeram7_64x256]
+if {[llength $banks] != 8} {
+  error "expected 8 fakeram7_64x256, found [llength $banks]"
+}
+lassign [macro_size fakeram7_64x256] bank_width bank_height
+set pair_width [expr {2 * $bank_width + $bank_channel}]
+foreach name $banks index {0 1 2 3 4 5 6 7} {
+  set stream [expr {$index / 2}]
+  set column [expr {$stream % 2}]
+  set row [expr {$stream / 2}]
+  set x [expr {$core_west + $column * $pair_width}]
+  set y [expr {$core_south + $row * $bank_height}]
+  if {$index % 2 == 0} {
+    put $name $x $y MY
+  } else {
+    put $name [expr {$x + $bank_width + $bank_channel}] $y R0
+  }
+}
+
+# Back-pointer rings against the north edge, in facing pairs
+set rings [macros_of fakeram_256x128]
+if {[llength $rings] != 4} {
+  error "expected 4 fakeram_256x128, found [llength $rings]"
+}
+lassign [macro_size fakeram_256x128] ring_width ring_height
+# place_macro moves a macro's pins onto the M4 tracks (0.048 um), which can push
+# it past the north edge: start from the track below.
+set y [expr {floor(($core_north - $ring_height) / 0.048) * 0.048}]
+foreach name $rings index {0 1 2 3} {
+  set x [expr {$core_west + $ring_west_gap + ($index / 2) * (2 * $ring_width + $ring_channel)}]
+  if {$index % 2 == 0} {
+    put $name $x $y MY
+  } else {
+    put $name [expr {$x + $ring_width + $ring_channel}] $y R0
+  }
+}
+
+# Records in the east part's south-east corner, pins facing the merge
+set records [macros_of fakeram7_128x64]
+if {[llength $records] != 1} {
+  error "expected 1 fakeram7_128x64, found [llength $records]"
+}
+lassign [macro_size fakeram7_128x64] records_width records_height
+put [lindex $records 0] [expr {$core_east - $records_width}] $core_south R0
+
+# Keep-outs: no cells within the halo of a macro
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                  [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  puts [format "%-40s %-16s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] \
+          [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
+}
+
+write_db [stage_db 3_macros]

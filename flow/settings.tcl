@@ -1,0 +1,108 @@
+# Flow settings of the beam search decoder, read by every stage
+
+set design beam_search_decoder
+set build_dir $::env(BUILD_DIR)
+set threads 8
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set vt_list {LVT RVT SLVT}
+set vt_tags {L R SL}
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+# Liberty, unpacked by make into the build folder
+proc corner_libs {corner} {
+  global build_dir vt_list
+  set libs {}
+  foreach vt $vt_list {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend libs [glob $build_dir/lib/asap7sc7p5t_${group}_${vt}_${corner}_*.lib]
+    }
+  }
+  return $libs
+}
+
+# Macros
+set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram7_128x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform/lef/$master.lef
+  lappend macro_libs $platform/lib/NLDM/$master.lib
+}
+
+# Synthesis
+set clock_period_ps 1250
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set flop_lib_vt LVT
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# Floorplan
+set site asap7sc7p5t
+set target_utilization 0.52
+set aspect_ratio 1.6
+set notch_width_fraction 0.40
+set notch_height_fraction 0.35
+set core_margin 2.16
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Macros
+set macro_halo 2.0
+set min_macro_edge_gap 14.0
+set bank_channel 25.0
+set ring_channel 15.0
+set ring_west_gap 15.0
+
+# Pins
+set score_pin_layers {M5 M7}
+set state_pin_layers {M4 M6}
+set west_pin_layers {M4 M6}
+
+# Scan
+set scan_chains 16
+set audio_chain 15
+set scan_flop SDFHx1_ASAP7_75t_L
+set plain_flop_pattern DFFHQNx*
+set scan_exclude {*_sync*}
+
+# Power grid
+set rail_width 0.018
+set lower_strap_pitch 5.4
+set upper_strap_width 1.6
+set upper_strap_pitch 12.5
+
+# Placement
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
+set place_density 0.62
+set lane_max_density 0.65
+
+# Views for OpenROAD sessions
+proc read_physical_views {} {
+  global tech_lef cell_lefs macro_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+}
+
+proc read_timing_views {{corner SS}} {
+  global macro_libs
+  foreach lib [concat [corner_libs $corner] $macro_libs] {
+    read_liberty $lib
+  }
+}
+
+proc stage_db {name} {
+  global build_dir design
+  return $build_dir/$design/$name.odb
+}

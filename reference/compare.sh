@@ -1,0 +1,49 @@
+#!/bin/bash
+# Show that rtl/ behaves exactly as the frozen cycle reference in reference/rtl/
+set -euo pipefail
+cd "$(dirname "$0")/.."
+out=${BUILD:-build}/reference
+rm -rf "$out"
+mkdir -p "$out/ref_rtl"
+
+# reference copy with every module renamed ref_*
+modules=$(sed -n 's/^module \([a-z_0-9]*\).*/\1/p' reference/rtl/*.v)
+pattern=$(echo $modules | sed 's/ /\\|/g')
+for file in reference/rtl/*.v; do
+    sed "s/\b\($pattern\)\b/ref_\1/g" "$file" > "$out/ref_rtl/$(basename "$file")"
+done
+cp reference/rtl/*.vh "$out/ref_rtl/" 2>/dev/null || true
+
+# sequential equivalence of the two tops, macros as black boxes
+yosys -q -l "$out/equiv.log" -p "
+read_slang -I$out/ref_rtl $out/ref_rtl/*.v --top ref_beam_search_decoder --ignore-unknown-modules
+read_slang -Irtl rtl/*.v --top beam_search_decoder --ignore-unknown-modules
+hierarchy -check
+proc; flatten; opt_clean
+rename ref_beam_search_decoder gold
+rename beam_search_decoder gate
+async2sync
+equiv_make gold gate equiv
+hierarchy -top equiv
+equiv_simple -seq 2
+equiv_induct -seq 2
+equiv_status -assert
+"
+echo "equivalence: PASS"
+
+# port traces over the workload
+for side in reference current; do
+    if [ $side = reference ]; then sources="$out/ref_rtl/*.v"; include=$out/ref_rtl; top_rename=1; else sources="rtl/*.v"; include=rtl; top_rename=0; fi
+    mkdir -p "$out/$side"
+    if [ $top_rename = 1 ]; then
+        sed 's/\bbeam_search_decoder dut\b/ref_beam_search_decoder dut/' tb/bsd_tb.sv > "$out/$side/bsd_tb.sv"
+    else
+        cp tb/bsd_tb.sv "$out/$side/bsd_tb.sv"
+    fi
+    verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -I$include $sources \
+        "$out/$side/bsd_tb.sv" reference/trace_top.sv models/*.v --top-module trace_top \
+        -Mdir "$out/$side/obj" -o trace_sim > "$out/$side/build.log" 2>&1
+    "$out/$side/obj/trace_sim" +test=workload +verilator+quiet +dump="$out/$side/trace.vcd" > "$out/$side/run.log"
+    tail -n 1 "$out/$side/run.log" | grep -q "BENCH PASS"
+done
+python3 reference/compare_trace.py "$out/reference/trace.vcd" "$out/current/trace.vcd"
