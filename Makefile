@@ -16,7 +16,9 @@ export RTL_FILES RTL_INCLUDE
 
 ROUTE := $(OPENROAD) -no_init -exit -threads 8
 
-.PHONY: synth floorplan place ci-flow early checks clean-flow
+SIGNOFF_OUT ?= $(BUILD)/signoff-early
+
+.PHONY: synth floorplan place ci-flow early checks check-sdc clean-flow
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/4_pins.odb
 place: $(OUT)/placed.odb checks
@@ -37,25 +39,50 @@ $(OUT)/synth.v: $(RTL_FILES) flow/synth.tcl flow/settings.tcl flow/clock_gate_ma
 	$(YOSYS) -c flow/synth.tcl -l $(OUT)/logs/1_synth.log > /dev/null
 	$(PYTHON) scripts/check_slvt.py $@ | tee $(OUT)/reports/synth_slvt.txt
 
+# Every OpenROAD stage also follows the flow settings
+SETTINGS := flow/settings.tcl
+
 # Floorplan: outline, macros, pins
-$(OUT)/2_floorplan.odb: $(OUT)/synth.v flow/floorplan.tcl
+$(OUT)/2_floorplan.odb: $(OUT)/synth.v flow/floorplan.tcl $(SETTINGS)
 	$(ROUTE) flow/floorplan.tcl -log $(OUT)/logs/2_floorplan.log
-$(OUT)/3_macros.odb: $(OUT)/2_floorplan.odb flow/macros.tcl
+$(OUT)/3_macros.odb: $(OUT)/2_floorplan.odb flow/macros.tcl $(SETTINGS)
 	$(ROUTE) flow/macros.tcl -log $(OUT)/logs/3_macros.log
-$(OUT)/4_pins.odb: $(OUT)/3_macros.odb flow/pins.tcl
+$(OUT)/4_pins.odb: $(OUT)/3_macros.odb flow/pins.tcl $(SETTINGS)
 	$(ROUTE) flow/pins.tcl -log $(OUT)/logs/4_pins.log
 
 # Scan flops, taps and power grid
-$(OUT)/5_scan.odb: $(OUT)/4_pins.odb flow/scan.tcl
+$(OUT)/5_scan.odb: $(OUT)/4_pins.odb flow/scan.tcl $(SETTINGS)
 	$(ROUTE) flow/scan.tcl -log $(OUT)/logs/5_scan.log
-$(OUT)/6_grid.odb: $(OUT)/5_scan.odb flow/grid.tcl
+$(OUT)/6_grid.odb: $(OUT)/5_scan.odb flow/grid.tcl $(SETTINGS)
 	$(ROUTE) flow/grid.tcl -log $(OUT)/logs/6_grid.log
 
 # Placement
-$(OUT)/7_global.odb: $(OUT)/6_grid.odb flow/global_place.tcl constraints/$(DESIGN).sdc
+$(OUT)/7_global.odb: $(OUT)/6_grid.odb flow/global_place.tcl constraints/$(DESIGN).sdc $(SETTINGS)
 	$(ROUTE) flow/global_place.tcl -log $(OUT)/logs/7_global.log
-$(OUT)/placed.odb: $(OUT)/7_global.odb flow/detail_place.tcl
+$(OUT)/placed.odb: $(OUT)/7_global.odb flow/detail_place.tcl $(SETTINGS)
 	$(ROUTE) flow/detail_place.tcl -log $(OUT)/logs/8_detail.log
+
+# Project checks: SLVT share, starting utilization, floorplan, constraints
+CHECK_ENV := BUILD_DIR=$(BUILD_DIR)
+checks: $(OUT)/placed.odb
+	$(PYTHON) scripts/check_slvt.py $(OUT)/placed.v
+	$(CHECK_ENV) START_DB=$(OUT)/6_grid.odb CHECK_DB=$(OUT)/placed.odb $(ROUTE) scripts/check_floorplan.tcl
+	$(MAKE) check-sdc CHECK_DB=$(OUT)/placed.odb
+
+CHECK_DB ?= $(OUT)/7_global.odb
+check-sdc:
+	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) CHECK_MODE=func $(ROUTE) scripts/check_sdc.tcl
+	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) CHECK_MODE=shift $(ROUTE) scripts/check_sdc.tcl
+
+# Continuous integration: through global placement, then the early sign-off on that database
+ci-flow: $(OUT)/7_global.odb
+	$(PYTHON) scripts/check_slvt.py $(OUT)/synth.v
+	$(CHECK_ENV) START_DB=$(OUT)/6_grid.odb CHECK_DB=$(OUT)/7_global.odb CHECK_STAGE=global $(ROUTE) scripts/check_floorplan.tcl
+	$(MAKE) check-sdc CHECK_DB=$(OUT)/7_global.odb
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/7_global.odb --out $(SIGNOFF_OUT)
+
+early: $(OUT)/placed.odb
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/placed.odb --out $(SIGNOFF_OUT)
 
 clean-flow:
 	rm -rf $(OUT)

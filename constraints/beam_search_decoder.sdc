@@ -88,11 +88,17 @@ set_false_path -hold -from [get_ports {rst_n audio_rst_n}]
 # Transcript FIFO crossings
 # The Gray pointers cross through two-flop synchronizers. Each bound is one core
 # period, so that the bits of a pointer arrive within one write of each other.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_cells *u_fifo*u_write_pointer_sync*meta*]
-set_false_path -hold -from [get_clocks clk] -to [get_cells *u_fifo*u_write_pointer_sync*meta*]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks audio_clk] -to [get_cells *u_fifo*u_read_pointer_sync*meta*]
-set_false_path -hold -from [get_clocks audio_clk] -to [get_cells *u_fifo*u_read_pointer_sync*meta*]
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_cells *u_write_pointer_sync.meta*]
+set_false_path -hold -from [get_clocks clk] -to [get_cells *u_write_pointer_sync.meta*]
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks audio_clk] -to [get_cells *u_read_pointer_sync.meta*]
+set_false_path -hold -from [get_clocks audio_clk] -to [get_cells *u_read_pointer_sync.meta*]
 # A word is read only after the write pointer that covers it has passed the
 # synchronizer, two audio periods later, so one core period is ample.
-set_max_delay -ignore_clock_latency 1250 -from [get_cells *u_fifo*words*] -to [get_clocks audio_clk]
-set_false_path -hold -from [get_cells *u_fifo*words*] -to [get_clocks audio_clk]
+set_max_delay -ignore_clock_latency 1250 -from [get_cells *transcript.words*] -to [get_clocks audio_clk]
+set_false_path -hold -from [get_cells *transcript.words*] -to [get_clocks audio_clk]
+# Each side's synchronized reset is copied into the other domain through a
+# reset synchronizer, whose asynchronous inputs get the same bound.
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_cells *u_core_reset_audio.stages*]
+set_false_path -hold -from [get_clocks clk] -to [get_cells *u_core_reset_audio.stages*]
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks audio_clk] -to [get_cells *u_audio_reset_core.stages*]
+set_false_path -hold -from [get_clocks audio_clk] -to [get_cells *u_audio_reset_core.stages*]

@@ -8,9 +8,11 @@ states back to the NPU, take the updated states in return, and send the best
 path as a partial transcript. This page gives everything that is seen at the
 ports, so that the design can be verified from it.
 
-``BEAM`` is 8 (``rtl/bsd_params.vh``). Every figure below that depends on it
+``BEAM`` is 6 (``rtl/bsd_params.vh``). Every figure below that depends on it
 is written for ``n`` hypotheses, where ``n`` is 1 for the first frame after a
-start and ``BEAM`` for every later frame.
+start and ``BEAM`` for every later frame. With ``BEAM`` at 6, a frame is 385
+beats (65 for the first frame after a start), and a gather or a return is 48
+beats.
 
 Ports
 -----

@@ -4,6 +4,7 @@ set_thread_count $threads
 read_physical_views
 read_timing_views
 read_db [stage_db 7_global]
+apply_dont_use
 set ::sdc_mode func
 source constraints/$design.sdc
 source $platform/setRC.tcl
@@ -36,4 +37,6 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt
 puts [exec cat $reports/placed_slack.txt]
 
+global_connect
 write_db [stage_db placed]
+write_verilog $build_dir/$design/placed.v

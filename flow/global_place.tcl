@@ -4,10 +4,15 @@ set_thread_count $threads
 read_physical_views
 read_timing_views
 read_db [stage_db 6_grid]
+apply_dont_use
 set ::sdc_mode func
 source constraints/$design.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+# One tie cell for each constant input, placed beside it
+repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation 0 [lindex $tie_low 0]/[lindex $tie_low 1]
 
 global_placement -density $place_density -pad_left 1 -pad_right 1
 set block [ord::get_db_block]
@@ -133,4 +138,5 @@ foreach inst [$block getInsts] {
   }
 }
 
+global_connect
 write_db [stage_db 7_global]

@@ -96,9 +96,18 @@ proc read_physical_views {} {
 }
 
 proc read_timing_views {{corner SS}} {
-  global macro_libs
+  global macro_libs platform
+  source $platform/liberty_suppressions.tcl
   foreach lib [concat [corner_libs $corner] $macro_libs] {
     read_liberty $lib
+  }
+}
+
+# The synthesis dont_use list also binds every repair, once a design is loaded
+proc apply_dont_use {} {
+  global dont_use
+  foreach pattern $dont_use {
+    set_dont_use [get_lib_cells -quiet */$pattern]
   }
 }
 

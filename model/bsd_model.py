@@ -1,7 +1,24 @@
 # Transaction-level reference model of the beam search decoder
 import math
+import os
+import re
 
-BEAM = 8
+PARAMS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "bsd_params.vh")
+BEAM_RANGE = range(6, 9)
+
+
+def read_beam(path=PARAMS):
+    with open(path) as f:
+        found = re.findall(r"^\s*localparam\s+integer\s+BEAM\s*=\s*(\d+)\s*;", f.read(), re.MULTILINE)
+    if len(found) != 1:
+        raise ValueError("%s: expected one 'localparam integer BEAM = N;' line, found %d" % (path, len(found)))
+    beam = int(found[0])
+    if beam not in BEAM_RANGE:
+        raise ValueError("%s: BEAM %d is outside 6 to 8" % (path, beam))
+    return beam
+
+
+BEAM = read_beam()
 LANES = 16
 STREAMS = 4
 LABELS = 1024
@@ -107,11 +124,13 @@ class Model:
     the transcript is blocked with a full FIFO (no word can be handed over).
     """
 
-    def __init__(self, revision="A", links=True, pruning=True):
+    def __init__(self, revision="A", links=True, pruning=True, beam=None):
+        self.beam = BEAM if beam is None else beam
         self.revision = revision
         self.links = links
         self.pruning = pruning
-        self.stats = {"links": 0, "ties": 0, "overruns": 0, "errors_lost": 0, "masked": 0}
+        self.stats = {"links": 0, "ties": 0, "cut_ties": 0, "lane_ties": 0, "beat_ties": 0, "overruns": 0,
+                      "errors_lost": 0, "masked": 0, "widest_mask": 0}
         self.reset()
 
     def reset(self):
@@ -176,7 +195,7 @@ class Model:
             stream = self.gather_order.pop(0)
             entry = self.streams[stream]
             self.awaiting.append(stream)
-            length = entry.return_length.pop(0) if entry.return_length else 8 * BEAM
+            length = entry.return_length.pop(0) if entry.return_length else 8 * self.beam
             self.return_in(stream, length)
 
     # commands
@@ -277,7 +296,7 @@ class Model:
             if entry.state == "init":
                 expected = 8
             elif entry.state == "busy" and self.awaiting[:1] == [stream]:
-                expected = 8 * BEAM
+                expected = 8 * self.beam
             elif entry.queue:
                 return taken
             else:
@@ -364,9 +383,14 @@ class Model:
         old = entry.hyps
         table = self.candidates(entry, beats)
         ranked = sorted(table.values(), key=lambda c: (-c[0], c[1], c[2]))
-        if any(ranked[k][0] == ranked[k + 1][0] for k in range(BEAM)):
+        if any(ranked[k][0] == ranked[k + 1][0] for k in range(self.beam)):
             self.stats["ties"] += 1
-        ranked = ranked[:BEAM]
+        if ranked[self.beam - 1][0] == ranked[self.beam][0]:
+            self.stats["cut_ties"] += 1
+        for upper, lower in zip(ranked[:self.beam], ranked[1:self.beam + 1]):
+            if upper[0] == lower[0]:
+                self.stats["lane_ties" if upper[1] != lower[1] else "beat_ties"] += 1
+        ranked = ranked[:self.beam]
         best = ranked[0][0]
         new = []
         pointers = []
@@ -410,6 +434,7 @@ class Model:
         if t % GROUP == GROUP - 1 and t >= LAG - 1 and self.pruning:
             anchor = new[0].ancestors[t - PRUNE_DISTANCE]
             entry.masked = {j for j, hyp in enumerate(new) if hyp.ancestors[t - PRUNE_DISTANCE] != anchor}
+            self.stats["widest_mask"] = max(self.stats["widest_mask"], len(entry.masked))
         entry.frame = t + 1
         if t % GROUP == GROUP - 1 and t + 1 - entry.sent >= LAG:
             if self.blocked:

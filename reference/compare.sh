@@ -16,12 +16,13 @@ cp reference/rtl/*.vh "$out/ref_rtl/" 2>/dev/null || true
 
 # sequential equivalence of the two tops, macros as black boxes
 yosys -q -l "$out/equiv.log" -p "
-read_slang -I$out/ref_rtl $out/ref_rtl/*.v --top ref_beam_search_decoder --ignore-unknown-modules
-read_slang -Irtl rtl/*.v --top beam_search_decoder --ignore-unknown-modules
-hierarchy -check
-proc; flatten; opt_clean
+read_verilog -lib models/fakeram7_64x256.v models/fakeram7_128x64.v tb/unit/traceback_ram.v
+read_slang -I$out/ref_rtl $out/ref_rtl/*.v --top ref_beam_search_decoder
 rename ref_beam_search_decoder gold
+read_slang -Irtl rtl/*.v --top beam_search_decoder
 rename beam_search_decoder gate
+proc; memory; opt_clean
+expose -evert t:fakeram*
 async2sync
 equiv_make gold gate equiv
 hierarchy -top equiv
@@ -41,7 +42,7 @@ for side in reference current; do
         cp tb/bsd_tb.sv "$out/$side/bsd_tb.sv"
     fi
     verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -I$include $sources \
-        "$out/$side/bsd_tb.sv" reference/trace_top.sv models/*.v --top-module trace_top \
+        "$out/$side/bsd_tb.sv" reference/trace_top.sv models/*.v tb/unit/traceback_ram.v --top-module trace_top \
         -Mdir "$out/$side/obj" -o trace_sim > "$out/$side/build.log" 2>&1
     "$out/$side/obj/trace_sim" +test=workload +verilator+quiet +dump="$out/$side/trace.vcd" > "$out/$side/run.log"
     tail -n 1 "$out/$side/run.log" | grep -q "BENCH PASS"

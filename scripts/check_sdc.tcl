@@ -1,5 +1,5 @@
 # Constraint check: every object query in the SDC matches something, and check_setup is clean
-# Usage: openroad -exit scripts/check_sdc.tcl, with BUILD_DIR, CHECK_DB and CHECK_MODE set
+# Usage: openroad -exit scripts/check_sdc.tcl, with BUILD_DIR, CHECK_DB and CHECK_MODE set (CHECK_SDC optional)
 source [file dirname [info script]]/../flow/settings.tcl
 set_thread_count $threads
 read_timing_views
@@ -19,7 +19,12 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 
 set ::sdc_mode $::env(CHECK_MODE)
-source [file dirname [info script]]/../constraints/$design.sdc
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc_file $::env(CHECK_SDC)
+} else {
+  set sdc_file [file dirname [info script]]/../constraints/$design.sdc
+}
+source $sdc_file
 
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks

@@ -45,11 +45,23 @@ modes = ["func"]
 reason = "outside resets, released through reset_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "audio_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets still while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset.stages", "audio_reset.stages"]
+modes = ["func"]
+reason = "each domain's synchronized reset also resets the FIFO's far side through a reset synchronizer of that side"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["*u_fifo*write_gray*", "*u_fifo*read_gray*"]
-reason = "Gray-coded FIFO pointers"
+from = ["transcript.write_gray", "transcript.read_gray", "transcript.write_binary[3]"]
+reason = "Gray-coded FIFO pointers; synthesis merges the write pointer's top Gray bit with the equal top bit of the binary count"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_fifo*storage*"]
+from = ["transcript.words"]
 reason = "FIFO words, read only behind the synchronized write pointer"

@@ -3,6 +3,9 @@
 
 module bsd_tb;
 
+`include "bsd_params.vh"
+
+  localparam int GATHER_BEATS = 8 * BEAM;
   localparam int STIMULUS_DEPTH = 8192;
   localparam int GATHER_DEPTH = 4096;
   localparam int WORD_DEPTH = 1024;
@@ -281,15 +284,15 @@ module bsd_tb;
       end else begin
         data = state_word(stream, int'(entry[27:16]), int'(entry[7:0]), gather_beat % 8);
         if (state_out_tdata !== data || state_out_tdest !== 2'(stream) || state_out_tuser !== entry[45:32]
-            || state_out_tlast !== (gather_beat == 63))
+            || state_out_tlast !== (gather_beat == GATHER_BEATS - 1))
           fail($sformatf("state_out beat %0d of row %0d: got %h/%0d/%h/%b, expected %h/%0d/%h/%b", gather_beat,
                          gather_head, state_out_tdata[31:0], state_out_tdest, state_out_tuser, state_out_tlast,
-                         data[31:0], stream, entry[45:32], gather_beat == 63));
+                         data[31:0], stream, entry[45:32], gather_beat == GATHER_BEATS - 1));
         if (gather_beat % 8 == 7)
           gather_head++;
         gathers_checked++;
-        if (gather_beat == 63) begin
-          automatic int length = 64;
+        if (gather_beat == GATHER_BEATS - 1) begin
+          automatic int length = GATHER_BEATS;
           if (return_length[stream].size() > 0)
             length = return_length[stream].pop_front();
           push_return(stream, length);
@@ -647,6 +650,12 @@ module bsd_tb;
     $readmemh({folder, "gather.hex"}, gather_expected);
     $readmemh({folder, "transcript.hex"}, word_expected);
     load_expectations();
+
+    // The generator writes its BEAM into the first line, so vectors left over from another size stop here.
+    if (stimulus[0][287:280] != 8'h0E || int'(stimulus[0][7:0]) != BEAM) begin
+      $display("BENCH FAIL %s was generated for BEAM %0d, the RTL has BEAM %0d", folder, stimulus[0][7:0], BEAM);
+      $finish(0);
+    end
 
     // both resets asserted with an edge, released away from the clock edges
     // a register whose reset input starts low sees no edge, so it resets only at its first clock edge

@@ -1,4 +1,6 @@
 // Model of the back-pointer macro for the unit testbenches, with whole-word writes
+// The module carries the macro's name so that it replaces the kit model.
+/* verilator lint_off DECLFILENAME */
 module fakeram_256x128 (
     output reg  [127:0] rd_out,
     input  wire [7:0]   addr_in,
