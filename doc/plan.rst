@@ -3,7 +3,7 @@ Design plan
 
 The beam search decoder runs the transducer beam search of the in-cabin speech
 chip for four seat-zone streams. It takes the NPU's log-probabilities at one
-256-bit beat a cycle, keeps the best ``BEAM`` (8) hypotheses of each stream,
+256-bit beat a cycle, keeps the best ``BEAM`` (6) hypotheses of each stream,
 sends their parents' predictor states to the NPU and takes the new states
 back, and sends the best path as a partial transcript. It is built in ASAP7
 at 800 MHz (SS, 0.63 V, 100 C) and hardened flat as one level,
@@ -153,3 +153,32 @@ scan, 200 um2 of taps and 18,430 um2 of macros, that is 28,190 um2 over
 Score pins are on the notch's horizontal edge (M5 and M7, lane order), state
 pins on its vertical edge (M4 and M6), and the transcript, clocks, resets and
 scan on the west edge. Signals route on M1 to M7, and M8 and M9 carry power.
+
+Size
+----
+
+The plan's estimate was about 46,200 cells at synthesis and 52,000 placed
+instances at a beam of 8. ``BEAM`` can be set from 6 to 8, and it is set to
+the value that comes nearest the estimate. Trial synthesis of the complete
+RTL with the flow's settings gave these counts (run record "Trial synthesis
+for the BEAM choice"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BEAM``
+     - cells
+     - cell area (um2)
+   * - 8
+     - 104,285
+     - 13,387
+   * - 7
+     - 97,417
+     - 12,587
+   * - 6
+     - 91,585
+     - 11,785
+
+So ``BEAM`` is 6. Even so, the design is about twice the estimate, mostly in
+the lanes, the merge and the gather, and the floorplan is sized from the
+synthesized area by the flow, not from the estimate above.

@@ -36,15 +36,20 @@ echo "equivalence: PASS"
 for side in reference current; do
     if [ $side = reference ]; then sources="$out/ref_rtl/*.v"; include=$out/ref_rtl; top_rename=1; else sources="rtl/*.v"; include=rtl; top_rename=0; fi
     mkdir -p "$out/$side"
-    if [ $top_rename = 1 ]; then
-        sed 's/\bbeam_search_decoder dut\b/ref_beam_search_decoder dut/' tb/bsd_tb.sv > "$out/$side/bsd_tb.sv"
-    else
-        cp tb/bsd_tb.sv "$out/$side/bsd_tb.sv"
-    fi
-    verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -I$include $sources \
-        "$out/$side/bsd_tb.sv" reference/trace_top.sv models/*.v tb/unit/traceback_ram.v --top-module trace_top \
-        -Mdir "$out/$side/obj" -o trace_sim > "$out/$side/build.log" 2>&1
-    "$out/$side/obj/trace_sim" +test=workload +verilator+quiet +dump="$out/$side/trace.vcd" > "$out/$side/run.log"
-    tail -n 1 "$out/$side/run.log" | grep -q "BENCH PASS"
+    ln -sfn "$PWD/tests" "$out/$side/tests"
+    # bench copy that also prints the design's ports at every edge
+    bench_copy=$(sed 's/\bbeam_search_decoder dut\b/ref_beam_search_decoder dut/' tb/bsd_tb.sv)
+    [ $top_rename = 1 ] || bench_copy=$(cat tb/bsd_tb.sv)
+    printf '%s\n' "$bench_copy" | sed '$d' > "$out/$side/bsd_tb.sv"
+    tail -n 1 tb/bsd_tb.sv | grep -q '^endmodule' || { echo "FAIL: bench does not end in endmodule"; exit 1; }
+    cat reference/port_monitor.svh >> "$out/$side/bsd_tb.sv"
+    echo endmodule >> "$out/$side/bsd_tb.sv"
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -I$include $sources \
+        "$out/$side/bsd_tb.sv" models/*.v tb/unit/traceback_ram.v --top-module bsd_tb \
+        -Mdir "$out/$side/obj" -o trace_sim > "$out/$side/build.log" 2>&1 \
+        || { tail -n 20 "$out/$side/build.log"; echo "FAIL: $side trace build"; exit 1; }
+    (cd "$out/$side" && obj/trace_sim +test=workload +verilator+quiet > run.log) \
+        || { tail -n 5 "$out/$side/run.log"; echo "FAIL: $side workload run"; exit 1; }
+    grep -qx "BENCH PASS" "$out/$side/run.log" && ! grep -q "BENCH FAIL" "$out/$side/run.log" || { echo "FAIL: $side workload run did not pass"; exit 1; }
 done
-python3 reference/compare_trace.py "$out/reference/trace.vcd" "$out/current/trace.vcd"
+python3 reference/compare_trace.py "$out/reference/run.log" "$out/current/run.log"

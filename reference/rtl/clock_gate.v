@@ -8,10 +8,13 @@ module clock_gate (
 
     reg enable_latched;
 
+    // The enable latch is the gate's own, open while clk is low.
+    /* verilator lint_off LATCH */
     always @(*) begin
         if (!clk)
             enable_latched = enable | test_enable;
     end
+    /* verilator lint_on LATCH */
 
     assign gated_clk = clk & enable_latched;
 

@@ -64,6 +64,10 @@ module score_ingest (
     output reg  [3:0]   error_code
 );
 
+`include "bsd_params.vh"
+
+localparam integer LAST_HYP_COUNT = BEAM - 1;
+localparam [2:0] LAST_HYP = LAST_HYP_COUNT[2:0];
 localparam [2:0] IDLE = 3'd0;
 localparam [2:0] INIT = 3'd1;
 localparam [2:0] READY = 3'd2;
@@ -71,6 +75,7 @@ localparam [2:0] BUSY = 3'd3;
 localparam [2:0] FLUSH = 3'd4;
 
 integer i;
+integer lane;
 
 // score port register
 reg         port_valid;
@@ -115,7 +120,7 @@ wire       accept_first = is_beat & ~in_frame;
 wire       stream_free = (queue_count[port_dest] == 2'd0) & ~end_pending[port_dest];
 wire       start_ok = accept_first & (stream_state == READY) & stream_free & ~port_last;
 wire       start_short = accept_first & (stream_state == READY) & stream_free & port_last;
-wire       last_hyp = single ? (hyp == 3'd0) : (hyp == 3'd7);
+wire       last_hyp = single ? (hyp == 3'd0) : (hyp == LAST_HYP);
 wire       final_beat = (index == 6'd63) & last_hyp;
 wire       frame_beat = is_beat & in_frame;
 wire       frame_good = frame_beat & ~frame_drop & final_beat & port_last;
@@ -173,6 +178,24 @@ always @(*) begin
     end
 end
 
+// duplicate per lane
+// Decode the lane with constant indices. A write at a computed part-select
+// position is lowered by read_slang into a shift that Verilator reads as zero.
+reg [15:0] lane_dup;
+reg [47:0] lane_dup_hyp;
+always @(*) begin
+    lane_dup = 16'd0;
+    lane_dup_hyp = 48'd0;
+    for (i = 0; i < 8; i = i + 1) begin
+        for (lane = 0; lane < 16; lane = lane + 1) begin
+            if (link_match[i] && context_link_label[10*i +: 4] == lane[3:0]) begin
+                lane_dup[lane] = 1'b1;
+                lane_dup_hyp[3*lane +: 3] = i[2:0];
+            end
+        end
+    end
+end
+
 // D1 stage
 wire send = start_ok | (frame_beat & ~frame_drop & ~frame_long);
 wire [7:0] blank_linked = table_stream_links;
@@ -196,17 +219,9 @@ always @(posedge clk) begin
             insert[i] <= (i < 8) && (table_first[port_dest] ? (i == 0) : 1'b1) && !blank_linked[i % 8] && !table_stream_mask[i % 8];
         else
             insert[i] <= ~context_mask[hyp];
-        dup[i] <= 1'b0;
-        dup_hyp[3*i +: 3] <= 3'd0;
     end
-    if (!accept_first) begin
-        for (i = 0; i < 8; i = i + 1) begin
-            if (link_match[i]) begin
-                dup[context_link_label[10*i +: 4]] <= 1'b1;
-                dup_hyp[3*context_link_label[10*i +: 4] +: 3] <= i[2:0];
-            end
-        end
-    end
+    dup <= accept_first ? 16'd0 : lane_dup;
+    dup_hyp <= accept_first ? 48'd0 : lane_dup_hyp;
     for (i = 0; i < 8; i = i + 1) begin
         if (accept_first)
             blank_score[i] <= table_stream_scores[20*i +: 20];
