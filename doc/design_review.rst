@@ -6,7 +6,8 @@ requirements and the plan, and the cases below were worked through it. A
 second set of cases (S1 to S5) was found later by reading the plan and the
 requirements. Each row gives the failing case, its severity, the fix that went
 into the specification and the test or run that is meant to cover it. A test
-that is named here but has not yet passed on the RTL is marked open.
+named here passes on the RTL of the commit that the README names, unless it
+is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -24,34 +25,34 @@ that is named here but has not yet passed on the RTL is marked open.
      - high
      - Each record keeps its last label, copied on a blank extension, and the
        merge takes the link's label from the record.
-     - bench ``duplicates`` (open)
+     - bench ``duplicates``
    * - R2
      - After a start (n = 1) the first frame's survivors all point at
        hypothesis 0, whose state word was never written.
      - high
      - A start waits for an 8-beat initial return that is written like any
        return. A frame before it is dropped with an error word.
-     - bench ``errors`` and every run's start sequence (open)
+     - bench ``errors`` and every run's start sequence
    * - R3
      - At beat 0 lanes 0 to 7 need eight different parent scores, but D1 had
        one copy for four lanes.
      - high
      - Lanes 0 to 7 have their own parent-score register, loaded with
        score_i on beat 0 and score_h after.
-     - bench ``workload`` with distinct scores; mutants (open)
+     - bench ``workload`` with distinct scores
    * - R4
      - The merge moves the score table on, then the return is dropped for
        being short, so scores and states describe different frames.
      - high
      - A bad return ends the utterance with an error word.
-     - bench ``errors`` (open)
+     - bench ``errors``
    * - R5
      - A clear of the lane lists at the snapshot and the next frame's beat 0
        insert hit one register in one cycle.
      - high
      - No separate clear. A first-beat flag masks the valid bits in the
        insertion compare.
-     - bench ``workload``, frames back to back (open)
+     - bench ``workload``, frames of all four streams back to back
    * - R6
      - End of utterance in the cycle after a last beat lets the traceback read
        a ring slot before the merge writes it, and a start right after is
@@ -59,21 +60,21 @@ that is named here but has not yet passed on the RTL is marked open.
      - high
      - A command waits until its stream has no frame, merge, gather or return
        in flight.
-     - bench ``commands`` (open)
+     - bench ``commands``
    * - R7
      - A return for stream Y arrives while X's gather is stalled and before
        Y's gather, and is written into Y's bank.
      - high
      - A return is accepted only for the stream at the head of the gather
        order once its gather has ended, and is otherwise a bad return.
-     - bench ``errors`` (open)
+     - bench ``errors``
    * - R8
      - rst_n falls between edges and score_tready stays high until the next
        edge, where a beat is counted as sent but lost.
      - medium
      - The handshake outputs are gated by unscanned flip-flops with
        asynchronous reset.
-     - bench ``reset_core`` and ``reset_audio`` (open)
+     - bench ``reset_core`` and ``reset_audio``
    * - R9
      - The early macro clock branch, set at 60 ps at SS, shrinks to about
        35 ps at FF and misses the macros' 50 ps hold.
@@ -93,21 +94,22 @@ that is named here but has not yet passed on the RTL is marked open.
        starts at 54.5% rather than 52%.
      - medium
      - The 52% is counted on the scan netlist with taps, before the tree.
-     - floorplan check in CI (open)
+     - floorplan check in CI (scripts/check_floorplan.tcl)
    * - S1
      - A start right after an end acts while the traceback still needs the
        old utterance's back-pointers, and the new frame 0 overwrites them.
      - high
      - A start acts only in idle, which a stream reaches after its flush has
        sent every label and the end word.
-     - bench ``commands`` (open)
+     - bench ``commands`` (end, then start at once). No run ends an
+       utterance with 100 unsent frames, so the long case is open.
    * - S2
      - End and start arrive in consecutive cycles while a return is in
        flight, and one register per stream loses one of them.
      - high
      - Each stream has a queue of two commands that act in order. A third is
        dropped with an error word.
-     - bench ``commands`` (open)
+     - bench ``commands``
    * - S3
      - Successive tracebacks follow different hypotheses, so the transcript
        joins labels that no hypothesis ever held.
@@ -115,14 +117,14 @@ that is named here but has not yet passed on the RTL is marked open.
      - Each record keeps its ancestors at the next four commit frames. The
        merge of a commit frame masks, for one frame, every hypothesis whose
        ancestor differs from that of the best.
-     - bench ``traceback`` (open)
+     - bench ``traceback``
    * - S4
      - The initial return arrives before its start has acted, is taken as a
        bad return, and the start then waits for a return that never comes.
      - high
      - A return that cannot be accepted is held with state_in_tready low
        while its stream has a command queued.
-     - bench ``commands`` (open)
+     - bench ``commands``
    * - S5
      - The plan gives no order for equal scores, so the lanes, merge and
        model can keep different survivors.
@@ -130,4 +132,4 @@ that is named here but has not yet passed on the RTL is marked open.
      - Higher score first, then lower lane, then earlier beat. An equal
        candidate is inserted behind existing entries and the lower lane wins
        in the merge.
-     - bench ``ties`` (open)
+     - bench ``ties``
