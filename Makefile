@@ -14,14 +14,14 @@ RTL_INCLUDE ?= rtl
 export BUILD_DIR := $(abspath $(BUILD))
 export RTL_FILES RTL_INCLUDE
 
-ROUTE := $(OPENROAD) -no_init -exit -threads 8
+RUN_OPENROAD := $(OPENROAD) -no_init -exit -threads 8
 
 SIGNOFF_OUT ?= $(BUILD)/signoff-early
 
-.PHONY: synth floorplan place ci-flow early checks check-sdc clean-flow
+.PHONY: synth floorplan place picture ci-flow ci-slvt ci-floorplan ci-sdc ci-early early checks check-sdc clean-flow
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/4_pins.odb
-place: $(OUT)/placed.odb checks
+place: $(OUT)/placed.odb
 
 # Liberty unpacked once for every corner
 LIB_STAMP := $(BUILD)/lib/.unpacked
@@ -44,42 +44,56 @@ SETTINGS := flow/settings.tcl
 
 # Floorplan: outline, macros, pins
 $(OUT)/2_floorplan.odb: $(OUT)/synth.v flow/floorplan.tcl $(SETTINGS)
-	$(ROUTE) flow/floorplan.tcl -log $(OUT)/logs/2_floorplan.log
+	$(RUN_OPENROAD) flow/floorplan.tcl -log $(OUT)/logs/2_floorplan.log
 $(OUT)/3_macros.odb: $(OUT)/2_floorplan.odb flow/macros.tcl $(SETTINGS)
-	$(ROUTE) flow/macros.tcl -log $(OUT)/logs/3_macros.log
+	$(RUN_OPENROAD) flow/macros.tcl -log $(OUT)/logs/3_macros.log
 $(OUT)/4_pins.odb: $(OUT)/3_macros.odb flow/pins.tcl $(SETTINGS)
-	$(ROUTE) flow/pins.tcl -log $(OUT)/logs/4_pins.log
+	$(RUN_OPENROAD) flow/pins.tcl -log $(OUT)/logs/4_pins.log
 
 # Scan flops, taps and power grid
 $(OUT)/5_scan.odb: $(OUT)/4_pins.odb flow/scan.tcl $(SETTINGS)
-	$(ROUTE) flow/scan.tcl -log $(OUT)/logs/5_scan.log
+	$(RUN_OPENROAD) flow/scan.tcl -log $(OUT)/logs/5_scan.log
 $(OUT)/6_grid.odb: $(OUT)/5_scan.odb flow/grid.tcl $(SETTINGS)
-	$(ROUTE) flow/grid.tcl -log $(OUT)/logs/6_grid.log
+	$(RUN_OPENROAD) flow/grid.tcl -log $(OUT)/logs/6_grid.log
 
 # Placement
 $(OUT)/7_global.odb: $(OUT)/6_grid.odb flow/global_place.tcl constraints/$(DESIGN).sdc $(SETTINGS)
-	$(ROUTE) flow/global_place.tcl -log $(OUT)/logs/7_global.log
+	$(RUN_OPENROAD) flow/global_place.tcl -log $(OUT)/logs/7_global.log
 $(OUT)/placed.odb: $(OUT)/7_global.odb flow/detail_place.tcl $(SETTINGS)
-	$(ROUTE) flow/detail_place.tcl -log $(OUT)/logs/8_detail.log
+	$(RUN_OPENROAD) flow/detail_place.tcl -log $(OUT)/logs/8_detail.log
+
+picture: $(OUT)/placed.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl
 
 # Project checks: SLVT share, starting utilization, floorplan, constraints
 CHECK_ENV := BUILD_DIR=$(BUILD_DIR)
 checks: $(OUT)/placed.odb
 	$(PYTHON) scripts/check_slvt.py $(OUT)/placed.v
-	$(CHECK_ENV) START_DB=$(OUT)/6_grid.odb CHECK_DB=$(OUT)/placed.odb $(ROUTE) scripts/check_floorplan.tcl
+	$(CHECK_ENV) START_DB=$(OUT)/6_grid.odb CHECK_DB=$(OUT)/placed.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl
 	$(MAKE) check-sdc CHECK_DB=$(OUT)/placed.odb
 
 CHECK_DB ?= $(OUT)/7_global.odb
 check-sdc:
-	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) CHECK_MODE=func $(ROUTE) scripts/check_sdc.tcl
-	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) CHECK_MODE=shift $(ROUTE) scripts/check_sdc.tcl
+	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) CHECK_MODE=func $(RUN_OPENROAD) scripts/check_sdc.tcl
+	$(CHECK_ENV) CHECK_DB=$(CHECK_DB) CHECK_MODE=shift $(RUN_OPENROAD) scripts/check_sdc.tcl
 
-# Continuous integration: through global placement, then the early sign-off on that database
-ci-flow: $(OUT)/7_global.odb
+# Continuous integration: through detailed placement, then the project's
+# checks and the early sign-off on the placed database. Each check is a target
+# of its own, so make -k reports them all.
+ci-flow: ci-slvt ci-floorplan ci-sdc ci-timing ci-revb ci-early
+ci-slvt: $(OUT)/placed.odb
 	$(PYTHON) scripts/check_slvt.py $(OUT)/synth.v
-	$(CHECK_ENV) START_DB=$(OUT)/6_grid.odb CHECK_DB=$(OUT)/7_global.odb CHECK_STAGE=global $(ROUTE) scripts/check_floorplan.tcl
-	$(MAKE) check-sdc CHECK_DB=$(OUT)/7_global.odb
-	signoff run signoff/$(DESIGN).toml --early $(OUT)/7_global.odb --out $(SIGNOFF_OUT)
+	$(PYTHON) scripts/check_slvt.py $(OUT)/placed.v
+ci-floorplan: $(OUT)/placed.odb
+	$(CHECK_ENV) START_DB=$(OUT)/6_grid.odb CHECK_DB=$(OUT)/placed.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl
+ci-sdc: $(OUT)/placed.odb
+	$(MAKE) check-sdc CHECK_DB=$(OUT)/placed.odb
+ci-timing: $(OUT)/placed.odb
+	$(PYTHON) scripts/check_placed_slack.py $(OUT)/reports/placed_slack.txt
+ci-revb: $(OUT)/placed.odb
+	$(CHECK_ENV) CHECK_DB=$(OUT)/placed.odb $(RUN_OPENROAD) scripts/check_revb.tcl
+ci-early: $(OUT)/placed.odb
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/placed.odb --out $(SIGNOFF_OUT)
 
 early: $(OUT)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/placed.odb --out $(SIGNOFF_OUT)

@@ -172,7 +172,9 @@ at the end of each merge, for the next frame, by comparing hashes and lengths:
 survivors A and B form a link exactly when B's length is at least 1, B's
 length is A's length plus 1, and the hash of B's prefix without its last label
 equals A's hash. ``l`` is B's last label. A hypothesis is the B of at most one
-link, and may be the A of several.
+link, and may be the A of several. If several survivors could be B's A (two
+unmerged copies of one prefix, or a hash collision), the one with the lowest
+index is taken.
 
 **Order.** All candidates of a frame are ranked by score, higher first. Equal
 scores are ranked by lane, lower first, and then by beat, earlier first. A
@@ -200,7 +202,10 @@ time, in the order in which the merges finish.
 **Return.** The NPU returns ``8n'`` beats with ``tdest = s`` in the same order
 and with ``tlast`` on the last, and the returned words become the states of
 the new hypotheses. Returns come back in gather order. When the return ends,
-the stream is ready for its next frame.
+the stream is ready for its next frame. The NPU must leave at least three
+cycles between the edge that transfers the return's last beat and the first
+beat of the stream's next frame, and a frame that starts earlier is dropped
+with error word 1.
 
 **Latency and rate.** The turnaround of a frame, from the rising edge that
 transfers its last beat to the first rising edge at which ``state_out_tvalid``
@@ -272,7 +277,10 @@ hypothesis 0 of the last frame ``t``, when 128 frames are not yet sent, and
 sends the labels of the oldest 32 of them. The back-pointers of 256 frames are
 kept for every stream. If the transcript is blocked so long that a merge would
 overwrite the back-pointers of a frame not yet sent, the oldest 32 frames not
-yet sent are dropped and an overrun word is sent first.
+yet sent are dropped and an overrun word is sent first. One overrun word is
+sent for every 32 frames dropped. A group of 32 frames counts as sent once its
+walk has handed every label to the transcript FIFO, and an overrun that falls
+while the stream's walk is running cancels that walk.
 
 .. list-table::
    :header-rows: 1

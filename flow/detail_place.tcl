@@ -20,8 +20,12 @@ buffer_ports
 repair_design -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# Legal placement
+# Legal placement, setup repair on it, and legal again
 set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -verbose
+repair_design
 detailed_placement
 optimize_mirroring
 set_placement_padding -global -left 0 -right 0

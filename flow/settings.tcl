@@ -84,7 +84,6 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
 set place_density 0.62
-set lane_max_density 0.65
 
 # Views for OpenROAD sessions
 proc read_physical_views {} {
@@ -103,10 +102,11 @@ proc read_timing_views {{corner SS}} {
   }
 }
 
-# The synthesis dont_use list also binds every repair, once a design is loaded
+# The synthesis dont_use list also binds every repair, once a design is loaded.
+# Scan flops are exempt, so that repair can size the swapped SDFH cells.
 proc apply_dont_use {} {
   global dont_use
-  foreach pattern $dont_use {
+  foreach pattern [lsearch -all -inline -not -exact $dont_use SDF*] {
     set_dont_use [get_lib_cells -quiet */$pattern]
   }
 }

@@ -73,7 +73,24 @@ proc endpoint_behind_gate {endpoint} {
   return 1
 }
 
+# check_setup also lists register inputs that only an unclocked input reaches,
+# even when a set_max_delay times that path (the resets in shift mode, where
+# scan_mode bypasses their synchronizers). Such an endpoint counts as constrained
+# when report_checks finds a timed path to it.
+proc endpoint_timed {endpoint} {
+  if {[string first / $endpoint] >= 0} {
+    set target [get_pins $endpoint]
+  } else {
+    set target [get_ports $endpoint]
+  }
+  sta::redirect_string_begin
+  report_checks -to $target -path_delay max -format end
+  set report [sta::redirect_string_end]
+  return [regexp {\(MET\)|\(VIOLATED\)|\s-?[0-9.]+\s+(MET|VIOLATED)} $report]
+}
+
 set problems {}
+set timed {}
 set gated {}
 set in_list 0
 foreach line [split $report "\n"] {
@@ -84,6 +101,8 @@ foreach line [split $report "\n"] {
   if {$in_list && [regexp {^  (\S+)$} $line -> endpoint]} {
     if {$::sdc_mode eq "shift" && [endpoint_behind_gate $endpoint]} {
       lappend gated $endpoint
+    } elseif {[endpoint_timed $endpoint]} {
+      lappend timed $endpoint
     } else {
       lappend problems "unconstrained endpoint $endpoint"
     }
@@ -93,6 +112,9 @@ foreach line [split $report "\n"] {
   if {[string trim $line] ne ""} {
     lappend problems $line
   }
+}
+if {[llength $timed] > 0} {
+  puts "NOTE: [llength $timed] endpoints timed only by set_max_delay in mode $::sdc_mode: [lrange $timed 0 5]"
 }
 if {[llength $gated] > 0} {
   puts "NOTE: [llength $gated] endpoints behind clock gates held open in mode $::sdc_mode, untimed by OpenSTA, for example [lrange $gated 0 2]"

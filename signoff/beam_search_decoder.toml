@@ -18,6 +18,26 @@ name = "shift"
 sdc = ["constraints/beam_search_decoder.sdc"]
 vars = { MODE = "shift" }
 
+# Port budgets that the specification leaves open. The scan ports take the NPU
+# ports' budgets in both modes, and in shift mode every functional port keeps
+# its func budget, so that no port goes untimed while the chains shift.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["score_*", "state_out_*", "state_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["transcript_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 # Kit macros without a model of their own
 [[macro]]
 name = "fakeram7_64x256"

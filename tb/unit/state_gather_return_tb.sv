@@ -50,7 +50,7 @@ module state_gather_return_tb;
   wire  [3:0]   return_error_code;
 
   state_gather u_gather (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .port_rst_n(rst_n),
     .winner_valid(winner_valid), .winner_stream(winner_stream), .winner_index(winner_index),
     .winner_parent(winner_parent), .winner_blank(winner_blank), .winner_label(winner_label),
     .winner_last(winner_last), .page(page),
@@ -63,7 +63,7 @@ module state_gather_return_tb;
   );
 
   state_return u_return (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .port_rst_n(rst_n),
     .state_in_tvalid(state_in_tvalid), .state_in_tready(state_in_tready),
     .state_in_tdata(state_in_tdata), .state_in_tlast(state_in_tlast), .state_in_tdest(state_in_tdest),
     .stream_init(stream_init), .command_queued(command_queued),

@@ -29,6 +29,9 @@ module state_gather_tb;
   wire          gather_done_valid;
   wire  [1:0]   gather_done_stream;
 
+  // the handshake flop's own reset
+  wire          port_rst_n = rst_n;
+
   state_gather dut (.*);
 
   always #(PERIOD / 2.0) clk = ~clk;
@@ -126,6 +129,17 @@ module state_gather_tb;
   always @(posedge clk) begin
     if (!rst_n && state_out_tvalid)
       fail("state_out_tvalid high in reset");
+  end
+
+  // queue occupancy against its five entries
+  int queue_peak = 0;
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.queue_count > 5)
+        fail($sformatf("queue holds %0d words", dut.queue_count));
+      if (dut.queue_count > queue_peak)
+        queue_peak = dut.queue_count;
+    end
   end
 
   task automatic write_word(input int stream, input int address, input logic [255:0] data);
@@ -310,7 +324,7 @@ module state_gather_tb;
     merge(2, 1, started);
     wait_idle();
 
-    $display("beats %0d, gathers %0d, bubbles %0d", beats, gathers_done, bubbles);
+    $display("beats %0d, gathers %0d, bubbles %0d, queue peak %0d", beats, gathers_done, bubbles, queue_peak);
     if (expected_data.size() != 0)
       fail("beats missing");
     if (failures == 0)

@@ -32,6 +32,9 @@ module state_return_tb;
   wire  [1:0]   return_error_stream;
   wire  [3:0]   return_error_code;
 
+  // the handshake flop's own reset
+  wire          port_rst_n = rst_n;
+
   state_return dut (.*);
 
   always #(PERIOD / 2.0) clk = ~clk;

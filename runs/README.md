@@ -1,0 +1,11 @@
+# Runs
+
+Each row is a run that decided something. The records beside this table give
+the cause, the fix and excerpts of the reports. Figures are at SS (0.63 V,
+100 C) with ideal clocks and placement parasitics unless a record says
+otherwise.
+
+| run | commit of the RTL | what it decided | record |
+|---|---|---|---|
+| trial synthesis at BEAM 8, 7 and 6 | b9ed2fc | BEAM is 6 | beam-size.md |
+| first placement, BEAM 8 | b9ed2fc | three RTL timing fixes | place-beam8.md |
