@@ -2,59 +2,96 @@
 
 A transducer beam-search decoder for the four seat-zone speech streams of an
 in-cabin speech chip. It takes the NPU's log-probabilities at one 256-bit beat
-a cycle, keeps the best 8 hypotheses of each stream, exchanges their predictor
-states with the NPU, and sends the best path as a partial transcript. The
-target is ASAP7 at 800 MHz (SS, 0.63 V, 100 C), about 52,000 instances and 13
-SRAM macros in an L-shaped outline beside the NPU.
+a cycle, keeps the best 6 hypotheses of each stream (`BEAM`, set from trial
+synthesis), exchanges their predictor states with the NPU, and sends the best
+path as a partial transcript. The target is ASAP7 at 800 MHz (SS, 0.63 V,
+100 C) with 13 SRAM macros in an L-shaped outline beside the NPU, hardened
+flat as one level, `beam_search_decoder`.
 
-No layout has been made yet, so there is no layout picture.
+![Placed design at commit f9d880c](doc/images/placed-f9d880c.png)
+
+The picture is the detailed-placed design of the RTL of commit f9d880c
+(`make place`): the predictor-state macros in the south-west, the
+back-pointer macros against the north edge, and the lanes, merge and records
+macro in the east part under the notch.
 
 ## Status
 
-The design is not signed off, and the RTL is not complete: no stage of the
-physical flow has run on it. What this commit holds:
+The RTL of every unit is complete at full size and passes the bench. The
+design is placed on its floorplan with timing met at SS. Nothing is signed
+off: clock tree, routing, GDS and the sign-off run in both modes have not been
+done yet.
 
-| part | files | state |
-|---|---|---|
-| specification, plan, review table | doc/ | written |
-| reference model and vectors | model/, tests/cases/ | written; vectors regenerate exactly in CI |
-| testbench, 9 runs | tb/bsd_tb.sv | builds in Verilator; fails on the port-only top as it must; never passed |
-| lanes | rtl/lane_array.v, rtl/score_lane.v, rtl/logadd_table.v | written; a unit simulation showed list entries 1 to 7 unknown (open) |
-| ingest, score table | rtl/score_ingest.v, rtl/score_table.v | written, lint clean, not simulated |
-| FIFO, synchronizers, clock gate, macro wrappers and models | rtl/, models/ | written, lint clean, not simulated |
-| merge, gather, return, traceback, top body | | not written |
-| constraints | constraints/ | written, never read by a timer |
-| synthesis and placement flow | | not written |
-
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 800 MHz at SS | not measured | none |
-| score port acceptance | 100% | not measured | none |
-| turnaround | 30 cycles | not measured | none |
-| SLVT share | at most 25% of cells | not measured | none |
-| starting utilization | 52% | not measured | none |
+| core clock, placed | 800 MHz at SS, worst setup slack no worse than -62 ps | +8.2 ps, TNS 0, hold +11.2 ps (ideal clocks, placement parasitics) | `make place`, f9d880c |
+| score port acceptance | 100% | 100% | bench `workload`, f9d880c |
+| turnaround | at most 30 cycles | 16 cycles | bench `workload`, f9d880c |
+| SLVT share | at most 25% of cells | 9.1% at synthesis, 8.2% placed | `make place`, f9d880c |
+| starting utilization over the L-shaped core | 52% | 52.03% (placed 53.30%) | `make place`, f9d880c |
+| size | about 52,000 placed instances | 93,992 cells at synthesis, 104,927 placed, at BEAM 6 | `make place`, f9d880c |
+| stage C4 setup slack, placed (revision B headroom) | at least 150 ps | 201.4 ps | scripts/check_revb.tcl, f9d880c |
+| lanes' placement density | at most 65% | at most 49.0% | scripts/check_revb.tcl, f9d880c |
+| coverage | 90% of lines and branches | see the latest CI run | CI |
+| mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30, 18 of 20 (open) | `signoff --only mutants`, 68f283e with the log-add ROM |
 | static IR drop | at most 2% per rail | not measured | none |
 
-Open: every check of the sign-off configuration. signoff/pending lists the
-two that CI runs (design and bench), and CI does not yet run the flow or an
-early check, since there is no placed database.
+The die is 344.7 x 215.5 um less its north-east notch of 137.9 x 75.3 um,
+sized by the flow from the synthesized area. Every setting of `BEAM` gives far
+more cells than the plan's estimate (run record "Trial synthesis for the BEAM choice"), so `BEAM` is 6, the
+nearest.
 
-Known weaknesses of the model and bench, found while writing them: overrun
-words and the lossy error queue are neither modelled nor tested; no run uses
-the revision B index; the command and reset runs do not place every event
-in the exact cycle that their review case names.
+Open:
+
+- Mutants: the benches catch 23 of the 30 mutants drawn over all modules, and
+  26 are needed. signoff/pending lists it.
+- Clock tree, scan shift simulation, routing, GDS, the full sign-off in both
+  modes, IR drop and power. The placed figures use ideal clocks.
+- Global routing of the BEAM 8 placement did not converge within the time
+  given it and was stopped, so routing congestion has not been measured.
+- The placer does not keep the 16 lanes in lane order along the score pins:
+  lanes 8 to 13 sit at the east edge and lanes 0 to 7 further west.
+- The unit testbenches in tb/unit/ are written for BEAM 8 and fail at BEAM 6.
+  They are not part of the sign-off bench.
+- One review case (an end with 100 unsent frames followed at once by a
+  start) is specified but has no run.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| doc/ | interface specification, plan, review table |
+| rtl/ | the RTL, one module a file; `bsd_params.vh` holds `BEAM` |
+| models/ | behavioural models of the two kit macros that ship as stubs |
+| model/ | Python reference model and the generators of the bench's vectors and the log-add table |
+| tb/ | top-level testbench; unit testbenches in tb/unit/ |
+| tests/cases/ | the bench's vectors, generated by model/gen_cases.py |
+| constraints/ | SDC for the func and shift modes |
+| flow/, Makefile | Yosys and OpenROAD flow, one script a stage |
+| scripts/ | the project's own checks |
+| reference/ | the frozen cycle reference and the script that compares the RTL with it |
+| signoff/ | sign-off configuration, locked limits and the pending list |
+| runs/ | table of runs and their records |
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
 Yosys with read_slang, OpenROAD, Verilator and Python 3 with its standard
-library. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+library. The layout picture in doc/images/ was reduced from the flow's
+`make picture` output with ImageMagick's `convert`. The ASAP7
+platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Test command
 
     bash .ci/run
 
-It generates the bench's vectors from the reference model and runs
-`signoff run signoff/beam_search_decoder.toml --only lock,design,bench`.
+It regenerates the bench's vectors and checks them unchanged, runs
+`signoff run signoff/beam_search_decoder.toml --only lock,design,bench,coverage,mutants`,
+then `make ci-flow`: the flow through detailed placement, the SLVT, floorplan,
+constraint, placed-slack and revision B checks, and `signoff run --early` on
+the placed database.
+
+The cycle reference is compared with `bash reference/compare.sh` (about five
+minutes; not in CI).
 
 `build/` is where every result goes. It is not committed.

@@ -9,3 +9,5 @@ otherwise.
 |---|---|---|---|
 | trial synthesis at BEAM 8, 7 and 6 | b9ed2fc | BEAM is 6 | beam-size.md |
 | first placement, BEAM 8 | b9ed2fc | three RTL timing fixes | place-beam8.md |
+| placement, BEAM 6 with the timing fixes | f9d880c | placed timing met (+8.2 ps); the figures of the README | place-f9d880c.md |
+| cycle-reference comparison | f9d880c against 68f283e, then against itself | the reference was frozen again at f9d880c | cycle-reference.md |

@@ -1,0 +1,24 @@
+# Cycle reference
+
+The bench first passed on the complete RTL at commit b9ed2fc (BEAM 8). BEAM
+then moved to 6 and two ingest bugs were fixed (68f283e), and the timing fixes
+of the first placement added register stages at the ports and in the lanes
+(f9d880c). Since those stages belong in the reference, the reference in
+reference/rtl is the RTL of f9d880c.
+
+`bash reference/compare.sh` proves the current RTL sequentially equal to the
+reference (Yosys equiv_make, equiv_simple and equiv_induct, with the macros
+cut out as ports) and compares every port at every clock edge over the
+workload run.
+
+| reference | RTL | equivalence | port traces | time |
+|---|---|---|---|---|
+| 68f283e | f9d880c | FAIL, 834 unproven points | not reached | 11 min |
+| f9d880c | f9d880c | PASS | equal over 17,779 lines | 4.5 min |
+
+A working copy whose score_tready rose a cycle later than the reference's
+also failed the trace comparison at its first differing line:
+
+    reference: PORT clk 9000 1 1 1 ...
+    current:   PORT clk 9000 1 1 0 ...
+    FAIL: port traces differ at line 22
