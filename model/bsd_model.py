@@ -1,4 +1,5 @@
 # Transaction-level reference model of the beam search decoder
+import heapq
 import math
 import os
 import re
@@ -112,6 +113,7 @@ class Stream:
         self.pointers = {}
         self.masked = set()
         self.commit_due = False
+        self.walking = False
         self.return_length = []
 
 
@@ -130,7 +132,7 @@ class Model:
         self.links = links
         self.pruning = pruning
         self.stats = {"links": 0, "ties": 0, "cut_ties": 0, "lane_ties": 0, "beat_ties": 0, "overruns": 0,
-                      "errors_lost": 0, "masked": 0, "widest_mask": 0}
+                      "errors_lost": 0, "masked": 0, "widest_mask": 0, "walks_cut": 0}
         self.reset()
 
     def reset(self):
@@ -167,7 +169,9 @@ class Model:
     def block_transcript(self):
         self.blocked = True
 
-    def release_transcript(self):
+    def release_transcript(self, walking=False):
+        """With walking set, the caller releases the transcript just before a merge of each stream with a walk due,
+        so that the walk starts once the waiting words are gone and is still running when that merge comes."""
         self.blocked = False
         for word in self.error_queue:
             self.errors[(word >> 28) & 3].append(word)
@@ -177,6 +181,9 @@ class Model:
             self.waiting_words[entry.index] = []
             if entry.state == "flush":
                 self.finish_flush(entry)
+            elif entry.commit_due and walking:
+                entry.commit_due = False
+                entry.walking = True
             elif entry.commit_due:
                 raise ModelError("stream %d has a commit backlog after the transcript was blocked" % entry.index)
         self.settle()
@@ -196,7 +203,10 @@ class Model:
             entry = self.streams[stream]
             self.awaiting.append(stream)
             length = entry.return_length.pop(0) if entry.return_length else 8 * self.beam
-            self.return_in(stream, length)
+            if isinstance(length, tuple):
+                self.return_run_on(stream, *length)
+            else:
+                self.return_in(stream, length)
 
     # commands
     def command(self, stream, code):
@@ -278,8 +288,17 @@ class Model:
         for frame in range(first, upto + 1):
             parent, blank, label = entry.pointers[frame][path[frame]]
             if not blank:
-                self.transcript[entry.index].append(label_word(entry.index, frame, label))
+                self.emit(entry.index, label_word(entry.index, frame, label))
         entry.sent = upto + 1
+
+    def traceback_busy(self):
+        """While the transcript is blocked, a walk can hand every label to the FIFO only if nothing waits before it.
+
+        The model takes the FIFO to have room for one group of labels but not for a flush or a second group, so a
+        walk behind waiting words or a flush keeps running until the release, and an overrun of its stream
+        cancels it.
+        """
+        return any(self.waiting_words) or any(entry.state == "flush" for entry in self.streams)
 
     # returns, taken in the order the NPU sends them
     def return_in(self, stream, length):
@@ -287,6 +306,11 @@ class Model:
         self.return_count[stream] += 1
         self.take_returns()
         self.settle()
+
+    def return_run_on(self, stream, length, follower):
+        """A return without tlast, followed at once by an 8-beat return of follower, which ends both."""
+        self.return_count[follower] += 1
+        self.return_in(stream, length + 8)
 
     def take_returns(self):
         taken = False
@@ -382,7 +406,7 @@ class Model:
         t = entry.frame
         old = entry.hyps
         table = self.candidates(entry, beats)
-        ranked = sorted(table.values(), key=lambda c: (-c[0], c[1], c[2]))
+        ranked = heapq.nsmallest(self.beam + 1, table.values(), key=lambda c: (-c[0], c[1], c[2]))
         if any(ranked[k][0] == ranked[k + 1][0] for k in range(self.beam)):
             self.stats["ties"] += 1
         if ranked[self.beam - 1][0] == ranked[self.beam][0]:
@@ -422,11 +446,16 @@ class Model:
 
         # a merge that would overwrite an unsent frame drops the oldest group
         if t >= RING and t - RING >= entry.sent:
-            if not self.blocked:
+            if not self.blocked and not entry.walking:
                 raise ModelError("overrun with a free transcript")
             self.emit(entry.index, overrun_word(entry.index, entry.sent))
             entry.sent += GROUP
             self.stats["overruns"] += 1
+            if entry.walking:
+                entry.walking = False
+                self.stats["walks_cut"] += 1
+        if entry.walking:
+            raise ModelError("stream %d: a walk that no overrun cuts ends at a time the model does not know" % entry.index)
         entry.pointers[t] = pointers
         entry.pointers.pop(t - RING, None)
         entry.hyps = new
@@ -436,8 +465,9 @@ class Model:
             entry.masked = {j for j, hyp in enumerate(new) if hyp.ancestors[t - PRUNE_DISTANCE] != anchor}
             self.stats["widest_mask"] = max(self.stats["widest_mask"], len(entry.masked))
         entry.frame = t + 1
+        # a walk with the FIFO to itself finishes, and its group counts as sent
         if t % GROUP == GROUP - 1 and t + 1 - entry.sent >= LAG:
-            if self.blocked:
+            if self.blocked and self.traceback_busy():
                 entry.commit_due = True
             else:
                 self.commit(entry, t, entry.sent, entry.sent + GROUP - 1)

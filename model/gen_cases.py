@@ -2,6 +2,7 @@
 # Writes the testbench vectors of every run into tests/cases/RUN/
 import argparse
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -32,14 +33,17 @@ MODE_TOGGLE_STATE = 1
 MODE_TOGGLE_TRANSCRIPT = 2
 MODE_HOLD_STATE = 4
 MODE_BLOCK_TRANSCRIPT = 8
+MODE_STALL_ENDS = 16
 
 TRIGGER_CORE_RESET = 1
 TRIGGER_AUDIO_RESET = 2
+TRIGGER_RELEASE_TRANSCRIPT = 3
 
 KIND_ORDERED = 0
 KIND_ERROR = 1
 
 READY_SLACK = 4
+EARLIEST_FRAME = 3
 
 
 def xorshift(x):
@@ -129,19 +133,32 @@ class Run:
         self.collect()
         self.estimate += 16
 
-    def return_length(self, stream, length):
-        self.wait_ready(stream)
-        self.emit(OP_RETURN_LENGTH, (length << 4) | stream)
-        self.model.streams[stream].return_length.append(length)
+    def give_return_run_on(self, stream, length, follower):
+        self.emit(OP_RETURN, (length << 4) | 4 | stream)
+        self.emit(OP_RETURN, (8 << 4) | follower)
+        self.model.return_run_on(stream, length, follower)
+        self.collect()
+        self.estimate += length + 12
 
-    def wait_ready(self, stream):
+    def return_length(self, stream, length, follower=None):
+        """Length of the stream's next return after a gather; with a follower, it has no tlast and that stream's
+        8-beat return comes right behind it."""
+        self.wait_ready(stream)
+        if follower is None:
+            self.emit(OP_RETURN_LENGTH, (length << 4) | stream)
+            self.model.streams[stream].return_length.append(length)
+        else:
+            self.emit(OP_RETURN_LENGTH, (((follower << 14) | (1 << 13) | (1 << 12) | length) << 4) | stream)
+            self.model.streams[stream].return_length.append((length, follower))
+
+    def wait_ready(self, stream, slack=READY_SLACK):
         count = self.model.return_count[stream]
         if count > self.waited[stream]:
-            self.emit(OP_WAIT_RETURNED, (READY_SLACK << 16) | (count << 4) | stream)
+            self.emit(OP_WAIT_RETURNED, (slack << 16) | (count << 4) | stream)
             self.waited[stream] = count
 
     def frame(self, stream, n=None, seed=1, base=-2048, mask=0x1FFF, overrides=None, count=None, last=True,
-              inserts=(), wait=True, trigger=0, cut=False):
+              inserts=(), wait=True, trigger=0, cut=False, slack=READY_SLACK):
         overrides = overrides or {}
         entry = self.model.streams[stream]
         if n is None:
@@ -149,7 +166,7 @@ class Run:
         if count is None:
             count = 1 + 64 * n
         if wait:
-            self.wait_ready(stream)
+            self.wait_ready(stream, slack)
         beats = frame_beats(count, seed, base, mask, overrides)
         data = (seed & 0xFFFFFFFF) | ((base & 0xFFFF) << 32) | ((mask & 0xFFFF) << 48) | (count << 64) | (int(last) << 80)
         data |= trigger
@@ -187,6 +204,10 @@ class Run:
         self.mode(flags)
         self.model.release_gathers()
         self.collect()
+
+    def stall_ends(self, hypothesis_cycles, gather_cycles):
+        self.mode(MODE_STALL_ENDS | (hypothesis_cycles << 8) | ((gather_cycles // 8) << 16))
+        self.estimate += 8 * 6 * hypothesis_cycles + 8 * gather_cycles
 
     def wait_stall(self):
         self.emit(OP_WAIT_STALL)
@@ -341,9 +362,101 @@ def errors():
     run.wait_stall()
     run.give_return(2, 8 * bsd.BEAM)
     run.release_gathers()
+    run.frame(2, seed=0x30, slack=EARLIEST_FRAME)
     run.settle()
     run.start(2)
     run.frame(2, seed=20)
+    run.end_all()
+
+    # bad returns of one stream right after another stream's initial return
+    run.start(1)
+    run.frame(1, seed=90)
+    run.start(2)
+    run.return_length(1, 40)
+    run.frame(1, seed=91)
+    run.frame(2, seed=92)
+    run.settle()
+    run.start(3)
+    run.return_length(2, 8 * bsd.BEAM + 8)
+    run.frame(2, seed=93)
+    run.frame(3, seed=94)
+    run.frame(3, seed=95)
+    run.settle()
+    run.start(0)
+    run.frame(0, seed=96)
+    run.wait_ready(0)
+    run.wait_ready(3)
+    run.give_return(3, 8 * bsd.BEAM)
+    run.frame(0, seed=97)
+    run.settle()
+
+    # the same with another stream's initial return right behind the bad one, and right ahead of it
+    for length in (40, 8 * bsd.BEAM + 8, 8 * bsd.BEAM):
+        run.end_all()
+        run.start(0)
+        run.start(1)
+        run.frame(0, seed=0x200 + length)
+        run.frame(1, seed=0x300 + length)
+        run.wait_ready(0)
+        if length == 8 * bsd.BEAM:
+            run.give_return(0, length)
+        else:
+            run.return_length(0, length)
+            run.frame(0, seed=0x400 + length)
+            run.wait_return(0, 4)
+        run.start(2)
+        run.frame(1, seed=0x500 + length)
+        run.frame(2, seed=0x600 + length)
+        run.settle()
+    for length in (40, 8 * bsd.BEAM + 8):
+        run.end_all()
+        run.start(3)
+        run.frame(3, seed=0x700 + length)
+        run.wait_ready(3)
+        run.return_length(3, length)
+        run.frame(3, seed=0x800 + length)
+        run.wait_stall()
+        run.idle(8 * bsd.BEAM - 10)
+        run.start(1)
+        run.frame(1, seed=0x900 + length)
+        run.settle()
+
+    # a return without its tlast runs into another stream's initial return, which is dropped with it
+    run.end_all()
+    run.command(2, bsd.COMMAND_START)
+    run.command(1, bsd.COMMAND_START)
+    run.give_return_run_on(1, 8, 2)
+    run.settle()
+    run.give_return(2, 8)
+    run.frame(2, seed=0xA00)
+    run.start(3)
+    run.frame(3, seed=0xA01)
+    run.command(0, bsd.COMMAND_START)
+    run.return_length(3, 8 * bsd.BEAM, follower=0)
+    run.frame(3, seed=0xA02)
+    run.frame(2, seed=0xA03)
+    run.settle()
+    run.give_return(0, 8)
+    run.frame(0, seed=0xA04)
+    run.frame(2, seed=0xA05)
+    run.settle()
+
+    # length errors on every stream, each followed by a good frame
+    for s in range(4):
+        if run.model.streams[s].state == "idle":
+            run.start(s)
+    for s in (1, 0, 2, 3):
+        n = len(run.model.streams[s].hyps)
+        run.frame(s, seed=100 + s, count=1)
+        run.frame(s, seed=104 + s)
+        run.frame(s, seed=108 + s, count=64 * n)
+        run.frame(s, seed=112 + s)
+        run.frame(s, seed=116 + s, count=64 * bsd.BEAM + 9)
+        run.frame(s, seed=120 + s, count=64 * bsd.BEAM + 4, last=False)
+        run.frame(s, seed=124 + s, count=2)
+        run.frame(s, seed=128 + s)
+        run.frame(s, seed=132 + s, slack=EARLIEST_FRAME)
+    run.settle()
     run.end_all()
     return run.finish()
 
@@ -406,6 +519,33 @@ def commands():
     run.frame(1, seed=28, inserts=[(30, 3, 0x55), (31, 2, bsd.COMMAND_END), (32, 1, bsd.COMMAND_END)])
     run.settle()
     run.end_all()
+
+    # two commands queued on a busy stream while the other streams hold a beam, in both orders
+    for s in range(4):
+        run.start(s)
+    for s in range(4):
+        run.frame(s, seed=130 + s)
+    for round_index in range(2):
+        for s in range(4):
+            pair = (bsd.COMMAND_END, bsd.COMMAND_START) if (s + round_index) % 2 == 0 else (bsd.COMMAND_START, bsd.COMMAND_END)
+            run.wait_ready(s)
+            run.hold_gathers()
+            run.frame(s, seed=140 + 4 * round_index + s)
+            run.wait_stall()
+            for code in pair:
+                run.command(s, code)
+            run.release_gathers()
+            run.settle()
+            if run.model.streams[s].state == "init":
+                run.give_return(s, 8)
+            else:
+                run.start(s)
+            run.frame(s, n=1, seed=150 + 4 * round_index + s)
+            for o in range(4):
+                if o != s:
+                    run.frame(o, seed=160 + 16 * round_index + 4 * s + o)
+            run.settle()
+    run.end_all()
     return run.finish()
 
 
@@ -439,7 +579,134 @@ def duplicates(revision="A", name="duplicates", links=True):
     run.frame(0, seed=0, base=-16000, overrides=close)
     run.frame(0, seed=31, base=-3000, mask=0x3FF)
     run.end_all()
+
+    # log-add over every table step in a few lanes and over some steps in the rest, on streams 2 and 3
+    rng = random.Random(5)
+    steps = []
+    for lane in (14, 7, 15, 1):
+        steps += [(lane, index) for index in range(66)]
+    for lane in (0, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12, 13):
+        steps += [(lane, index) for index in rng.sample(range(66), 8)]
+    half = len(steps) // 2
+    sweeps = {2: LinkSweep(run, 2, steps[:half], rng), 3: LinkSweep(run, 3, steps[half:], rng)}
+    run.start(2)
+    run.start(3)
+    for sweep in sweeps.values():
+        sweep.setup()
+    restart = len(steps[half:]) // 2
+    for k in range(half + 1):
+        for stream, sweep in sweeps.items():
+            if stream == 3 and k == restart:
+                run.wait_ready(3)
+                run.command(3, bsd.COMMAND_END)
+                sweeps[2].step()
+                run.start(3)
+                sweep.setup()
+            sweep.step()
+    run.end_all()
     return run.finish()
+
+
+class LinkSweep:
+    """Hypothesis 0 keeps its prefix P by blank, and labels of it give new hypotheses P + l linked to it.
+
+    In each frame one such link is merged at a chosen distance, with two competitors one above and one below the
+    expected log-add, and a label in the lane of the next step is planted for the following frame.
+    """
+
+    JOINED = -1000
+
+    def __init__(self, run, stream, steps, rng):
+        self.run = run
+        self.stream = stream
+        self.steps = list(steps)
+        self.rng = rng
+        self.planted = None
+
+    def label_in(self, lane, taken):
+        while True:
+            label = 16 * self.rng.randrange(64) + lane
+            if label not in taken:
+                taken.add(label)
+                return label
+
+    def distance(self, index):
+        if index >= 64:
+            return 128 * index + self.rng.randrange(4096)
+        return 128 * index + (0, 127, self.rng.randrange(128))[index % 3]
+
+    def setup(self):
+        taken = set()
+        overrides = {(0, 0): -50}
+        self.planted = self.label_in(self.steps[0][0], taken) if self.steps else None
+        labels = [self.planted] + [self.label_in(self.rng.randrange(16), taken) for _ in range(bsd.BEAM - 2)]
+        for rank, label in enumerate(labels):
+            overrides[label_beat(0, label)] = -900 - 100 * rank
+        self.run.frame(self.stream, n=1, seed=0, base=-16000, overrides=overrides)
+
+    def step(self):
+        if not self.steps:
+            return
+        lane, index = self.steps.pop(0)
+        entry = self.run.model.streams[self.stream]
+        hyps = entry.hyps
+        b = next(j for j, hyp in enumerate(hyps) if hyp.link == (0, self.planted))
+        assert b not in entry.masked and 0 not in entry.masked
+        distance = self.distance(index)
+        overrides = {(0, 0): -50, label_beat(0, self.planted): self.JOINED}
+        overrides[(0, b)] = self.JOINED - distance - hyps[b].score
+        result = bsd.log_add(self.JOINED, self.JOINED - distance, self.run.model.revision)
+        taken = {self.planted} | {hyp.link[1] for hyp in hyps if hyp.link is not None}
+        following = self.steps[0][0] if self.steps else self.rng.randrange(16)
+        upper = self.label_in(following, taken)
+        lower = self.label_in(self.rng.randrange(16), taken)
+        overrides[label_beat(0, upper)] = result + 1
+        overrides[label_beat(0, lower)] = result - 1
+        for rank in range(bsd.BEAM - 4):
+            overrides[label_beat(0, self.label_in(self.rng.randrange(16), taken))] = -2500 - 100 * rank
+        self.planted = upper
+        self.run.frame(self.stream, seed=0, base=-16000, overrides=overrides)
+        new = self.run.model.streams[self.stream].hyps
+        if self.run.model.links:
+            assert [(hyp.blank, hyp.parent) for hyp in new[1:4]] == [(False, 0), (True, b), (False, 0)]
+
+
+def lane_overrides(run, stream, lane, rng):
+    """The best BEAM candidates and the first one cut all lie in one lane, with a tie inside the beam and one at the cut."""
+    hyps = run.model.streams[stream].hyps
+    tags = set()
+    while len(tags) < bsd.BEAM + 1:
+        tags.add((rng.randrange(len(hyps)), rng.randrange(64)))
+    values = [-1000 - 40 * rank for rank in range(bsd.BEAM + 1)]
+    values[3] = values[2]
+    values[-1] = values[-2]
+    overrides = {}
+    for (h, k), value in zip(sorted(tags, key=lambda tag: rng.random()), values):
+        overrides[label_beat(h, 16 * k + lane)] = value - hyps[h].score
+    overrides[label_beat(rng.randrange(len(hyps)), 16 * rng.randrange(64) + (lane + 5) % 16)] = values[-1] - 500
+    return overrides
+
+
+def blank_order_overrides(run, stream, kinds, rng):
+    """Candidates in the order given by kinds ("blank" or "label"), each blank from a shuffled hypothesis."""
+    hyps = run.model.streams[stream].hyps
+    order = list(range(len(hyps)))
+    rng.shuffle(order)
+    overrides = {}
+    used = set()
+    for rank, kind in enumerate(kinds):
+        value = -200 - 90 * rank
+        if kind == "blank":
+            h = order.pop(0)
+            overrides[(0, h)] = value - hyps[h].score
+        else:
+            while True:
+                h, label = rng.randrange(len(hyps)), rng.randrange(bsd.LABELS)
+                if (h, label) not in used:
+                    break
+            used.add((h, label))
+            overrides[label_beat(h, label)] = value - hyps[h].score
+    return overrides
 
 
 def ties():
@@ -456,6 +723,26 @@ def ties():
     run.start(1)
     run.frame(1, n=1, seed=0, base=-1000, overrides={(0, 0): -3000})
     run.frame(1, seed=0, base=-4000, overrides=equal)
+
+    # every lane in turn holds the whole beam
+    rng = random.Random(6)
+    run.start(2)
+    for lane in range(16):
+        run.frame(2, seed=0, base=-16000, overrides=lane_overrides(run, 2, lane, rng))
+        assert all(not hyp.blank and hyp.label % 16 == lane for hyp in run.model.streams[2].hyps)
+
+    # blanks of hypotheses with distinct scores rank among each other in a shuffled order
+    run.start(3)
+    first = {(0, 0): -6000}
+    for rank, label in enumerate(rng.sample(range(bsd.LABELS), bsd.BEAM + 1)):
+        first[label_beat(0, label)] = -100 - 250 * rank
+    run.frame(3, n=1, seed=0, base=-16000, overrides=first)
+    blanks = ["blank"] * bsd.BEAM
+    for kinds in (blanks, blanks, blanks, ["blank", "label", "blank", "blank", "label", "blank", "blank"]):
+        run.frame(3, seed=0, base=-16000, overrides=blank_order_overrides(run, 3, kinds, rng))
+        hyps = run.model.streams[3].hyps
+        assert [hyp.blank for hyp in hyps] == [kind == "blank" for kind in kinds[:bsd.BEAM]]
+        assert [hyp.parent for hyp in hyps if hyp.blank] != sorted(hyp.parent for hyp in hyps if hyp.blank)
     run.end_all()
     return run.finish()
 
@@ -468,6 +755,20 @@ def backpressure():
     for k in range(3):
         run.frame(0, seed=40 + k)
         run.frame(1, seed=50 + k)
+    run.end_all()
+
+    # long stalls at the last beat of each hypothesis and of each gather, with the next gather queued behind
+    run.mode(0)
+    for s in range(4):
+        run.start(s)
+    for hypothesis_cycles, gather_cycles in ((6, 8), (9, 480)):
+        run.stall_ends(hypothesis_cycles, gather_cycles)
+        for k in range(2):
+            for s in range(4):
+                run.frame(s, seed=170 + 8 * k + s + hypothesis_cycles)
+            for s in range(4):
+                run.wait_ready(s)
+    run.mode(0)
     run.end_all()
     return run.finish()
 
@@ -540,14 +841,31 @@ def traceback(pruning=True):
         run.give_return(3 - step, 8)
         run.idle(40)
 
-    # stream 0 runs past the ring while nothing is sent
-    for t in range(140, 295):
+    # stream 0 runs past the ring while nothing is sent, with two overruns
+    for t in range(140, 322):
         run.frame(0, seed=0, base=-12000, overrides=lineage_overrides(t, bsd.BEAM))
     run.command(0, bsd.COMMAND_END)
     run.idle(200)
     run.mode(0)
     run.model.release_transcript()
     run.collect()
+    run.end_all()
+
+    # The FIFO is empty when stream 2 blocks, so its first walk finishes and its labels wait. Its next walk waits
+    # behind them. We release the transcript 170 beats into frame 288, so that walk starts once the labels are out
+    # and the overrun of that frame's merge cuts it. On the RTL of this writing, a release up to beat 70 lets the
+    # walk finish first, and one after beat 270 or so comes before the walk starts.
+    run.start(2)
+    for t in range(300):
+        trigger = 0
+        if t == 64:
+            run.mode(MODE_BLOCK_TRANSCRIPT)
+            run.model.block_transcript()
+        if t == 288:
+            trigger = (170 << 96) | (TRIGGER_RELEASE_TRANSCRIPT << 112)
+            run.model.release_transcript(walking=True)
+        run.frame(2, seed=0, base=-12000, overrides=lineage_overrides(t, bsd.BEAM if t else 1), trigger=trigger)
+    run.mode(0)
     run.end_all()
     return run.finish()
 
@@ -569,7 +887,8 @@ def checks(runs):
     assert stats["ties"]["lane_ties"] > 0 and stats["ties"]["beat_ties"] > 0, "ties: no tie decided by lane and by beat"
     assert stats["traceback"]["widest_mask"] == bsd.BEAM - 1, "traceback: no commit frame masks all but one lineage"
     assert stats["traceback"]["masked"] > stats["traceback"]["widest_mask"], "traceback: only one commit frame masks"
-    assert stats["traceback"]["overruns"] == 1
+    assert stats["traceback"]["overruns"] == 3
+    assert stats["traceback"]["walks_cut"] == 1
     assert stats["traceback"]["errors_lost"] == 4
     unlinked = duplicates("A", "duplicates_unlinked", links=False)
     revb = revision_b()

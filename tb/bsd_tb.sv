@@ -83,6 +83,12 @@ module bsd_tb;
   bit    mode_toggle_transcript = 0;
   bit    mode_hold_state = 0;
   bit    mode_block_transcript = 0;
+  bit    mode_stall_ends = 0;
+  int    stall_hypothesis_cycles = 0;
+  int    stall_gather_cycles = 0;
+  int    stall_beat = 0;
+  int    stall_left = 0;
+  bit    stall_done = 0;
 
   // gathers and returns
   int    gather_head = 0;
@@ -95,7 +101,7 @@ module bsd_tb;
   int    return_done_cycle [4];
   int    return_length [4][$];
   logic [255:0] return_data [$];
-  logic [2:0]   return_control [$];
+  logic [3:0]   return_control [$];
   bit    edge_in_valid = 0;
   logic [1:0] edge_in_dest = 0;
   int    edge_in_beat = 0;
@@ -295,7 +301,9 @@ module bsd_tb;
           automatic int length = GATHER_BEATS;
           if (return_length[stream].size() > 0)
             length = return_length[stream].pop_front();
-          push_return(stream, length);
+          push_return(stream, length % 4096, length[12]);
+          if (length[13])
+            push_return(length[15:14], 8, 0);
           gather_beat = 0;
           gather_started = 0;
         end else begin
@@ -306,10 +314,11 @@ module bsd_tb;
   end
 
   // NPU returns
-  task automatic push_return(input int stream, input int length);
+  // A return may leave out its tlast, so a return counts as done when its last pushed beat is taken.
+  task automatic push_return(input int stream, input int length, input bit no_last = 0);
     for (int k = 0; k < length; k++) begin
       return_data.push_back(state_word(stream, return_count[stream], (k / 8) % 256, k % 8));
-      return_control.push_back({k == length - 1, 2'(stream)});
+      return_control.push_back({k == length - 1, k == length - 1 && !no_last, 2'(stream)});
     end
     return_count[stream]++;
   endtask
@@ -322,9 +331,7 @@ module bsd_tb;
       state_in_tvalid <= #(DRIVE_DELAY) 0;
     end else begin
       if (state_in_tvalid && state_in_tready) begin
-        void'(return_data.pop_front());
-        void'(return_control.pop_front());
-        if (state_in_tlast) begin
+        if (return_control[0][3]) begin
           if (verbose)
             $display("%0d return of stream %0d ends", cycle, state_in_tdest);
           returns_done[state_in_tdest]++;
@@ -333,6 +340,8 @@ module bsd_tb;
         end else begin
           return_beat[state_in_tdest]++;
         end
+        void'(return_data.pop_front());
+        void'(return_control.pop_front());
       end
       if (return_data.size() > 0) begin
         state_in_tvalid <= #(DRIVE_DELAY) 1;
@@ -346,8 +355,23 @@ module bsd_tb;
   end
 
   // ready patterns
+  // A stall counts only cycles in which the beat is presented, so every stall holds a waiting beat.
   always @(posedge clk) begin
-    if (mode_hold_state)
+    if (!rst_n) begin
+      stall_beat = 0;
+      stall_left = 0;
+      stall_done = 0;
+    end else if (state_out_tvalid && state_out_tready) begin
+      stall_beat = (stall_beat + 1) % GATHER_BEATS;
+      stall_done = 0;
+    end else if (state_out_tvalid && stall_left > 0) begin
+      stall_left--;
+    end
+    if (mode_stall_ends && !stall_done && stall_left == 0 && stall_beat % 8 == 7) begin
+      stall_left = stall_beat == GATHER_BEATS - 1 ? stall_gather_cycles : stall_hypothesis_cycles;
+      stall_done = 1;
+    end
+    if (mode_hold_state || stall_left > 0)
       state_out_tready <= #(DRIVE_DELAY) 0;
     else if (mode_toggle_state)
       state_out_tready <= #(DRIVE_DELAY) (($urandom % 3) != 0);
@@ -574,6 +598,10 @@ module bsd_tb;
         join_none
         fired = 1;
       end
+      if (trigger_kind == 3 && !fired && beat == trigger_beat) begin
+        mode_block_transcript = 0;
+        fired = 1;
+      end
       // only beat 0 carries the stream
       drive_beat(data, line[80] && beat == count - 1, 0, beat == 0 ? line[257:256] : line[257:256] + 2'(beat));
     end
@@ -694,7 +722,7 @@ module bsd_tb;
           #(DRIVE_DELAY);
         end
         8'h04: drive_frame(index);
-        8'h06: push_return(int'(arg[1:0]), int'(arg[15:4]));
+        8'h06: push_return(int'(arg[1:0]), int'(arg[15:4]), arg[2]);
         8'h07: begin
           push_return(int'(arg[1:0]), 8);
           @(posedge clk);
@@ -703,12 +731,15 @@ module bsd_tb;
           if (!(edge_in_valid && edge_in_dest == arg[1:0] && edge_in_beat == 0))
             fail("initial return not presented in the cycle of its start");
         end
-        8'h08: return_length[arg[1:0]].push_back(int'(arg[15:4]));
+        8'h08: return_length[arg[1:0]].push_back(int'(arg[23:4]));
         8'h09: begin
           mode_toggle_state = arg[0];
           mode_toggle_transcript = arg[1];
           mode_hold_state = arg[2];
           mode_block_transcript = arg[3];
+          mode_stall_ends = arg[4];
+          stall_hypothesis_cycles = int'(arg[15:8]);
+          stall_gather_cycles = 8 * int'(arg[23:16]);
         end
         8'h0A: begin
           while (!state_out_tvalid)

@@ -32,8 +32,8 @@ done yet.
 | size | about 52,000 placed instances | 93,992 cells at synthesis, 104,927 placed, at BEAM 6 | `make place`, f9d880c |
 | stage C4 setup slack, placed (revision B headroom) | at least 150 ps | 201.4 ps | scripts/check_revb.tcl, f9d880c |
 | lanes' placement density | at most 65% | at most 49.0% | scripts/check_revb.tcl, f9d880c |
-| coverage | 90% of lines and branches | see the latest CI run | CI |
-| mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30, 18 of 20 (open) | `signoff --only mutants`, 68f283e with the log-add ROM |
+| coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | `signoff --only coverage`, the bench of this commit on the RTL of f9d880c |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff --only mutants`, the bench of this commit on the RTL of f9d880c |
 | static IR drop | at most 2% per rail | not measured | none |
 
 The die is 344.7 x 215.5 um less its north-east notch of 137.9 x 75.3 um,
@@ -43,8 +43,10 @@ nearest.
 
 Open:
 
-- Mutants: the benches catch 23 of the 30 mutants drawn over all modules, and
-  26 are needed. signoff/pending lists it.
+- Two mutants survive the default draw: a stuck select of the bad return's
+  stream that a return with a constant tdest cannot reach, and an inverted
+  clock on one clock gate that a zero-delay simulation cannot show. A second
+  draw (--seed 2) catches 27 of 30 and 18 of 20.
 - Clock tree, scan shift simulation, routing, GDS, the full sign-off in both
   modes, IR drop and power. The placed figures use ideal clocks.
 - Global routing of the BEAM 8 placement did not converge within the time
