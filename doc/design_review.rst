@@ -101,8 +101,8 @@ is marked open.
      - high
      - A start acts only in idle, which a stream reaches after its flush has
        sent every label and the end word.
-     - bench ``commands`` (end, then start at once). No run ends an
-       utterance with 100 unsent frames, so the long case is open.
+     - bench ``commands``: two utterances of 100 frames, each ended and
+       restarted in consecutive cycles, one with the transcript blocked
    * - S2
      - End and start arrive in consecutive cycles while a return is in
        flight, and one register per stream loses one of them.

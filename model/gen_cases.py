@@ -133,6 +133,15 @@ class Run:
         self.collect()
         self.estimate += 16
 
+    def restart_with_return(self, stream):
+        """End, then start in the next cycle with its initial return presented at once."""
+        self.emit(OP_RETURN_START, (1 << 2) | stream)
+        self.model.command(stream, bsd.COMMAND_END)
+        self.model.command(stream, bsd.COMMAND_START)
+        self.model.return_in(stream, 8)
+        self.collect()
+        self.estimate += 600
+
     def give_return_run_on(self, stream, length, follower):
         self.emit(OP_RETURN, (length << 4) | 4 | stream)
         self.emit(OP_RETURN, (8 << 4) | follower)
@@ -546,7 +555,64 @@ def commands():
                     run.frame(o, seed=160 + 16 * round_index + 4 * s + o)
             run.settle()
     run.end_all()
+
+    # Restart right behind a 100-frame utterance, with the transcript free and then blocked for a while. None of
+    # its labels is sent before the end, so the flush still has to read the old frame 0 when the new frame 0 could
+    # take its ring slot.
+    # The initial return goes with the start and is held until the start acts, which is only after the flush. We
+    # send each new frame 3 cycles after the stream's return ends, the earliest the NPU may, so a start that acts
+    # early shows as a wrong label and one whose return is taken before the stream is ready as error 1.
+    run.start(RESTART_STREAM)
+    long_utterance(run, RESTART_STREAM)
+    restart(run, RESTART_STREAM)
+    long_utterance(run, RESTART_STREAM)
+    restart(run, RESTART_STREAM, blocked_cycles=RESTART_BLOCK)
+    for t in range(4):
+        long_utterance_frame(run, RESTART_STREAM, t)
+    run.end_all()
     return run.finish()
+
+
+RESTART_STREAM = 2
+RESTART_FRAMES = 100
+RESTART_BLOCK = 1500
+
+
+def long_utterance_frame(run, stream, t):
+    overrides = lineage_overrides(t, bsd.BEAM if t else 1, labels_only=True)
+    run.frame(stream, seed=0, base=-12000, overrides=overrides, slack=EARLIEST_FRAME)
+
+
+def long_utterance(run, stream):
+    for t in range(RESTART_FRAMES):
+        long_utterance_frame(run, stream, t)
+    run.wait_ready(stream, EARLIEST_FRAME)
+    entry = run.model.streams[stream]
+    path = run.model.path(entry, entry.frame - 1, 0)
+    labels = [f for f in sorted(path) if not entry.pointers[f][path[f]][1]]
+    assert entry.state == "ready" and entry.frame == RESTART_FRAMES and entry.sent == 0, \
+        "restart: not %d unsent frames" % RESTART_FRAMES
+    assert len(labels) >= RESTART_FRAMES - 10, "restart: only %d labels on the best path" % len(labels)
+
+
+def restart(run, stream, blocked_cycles=0):
+    entry = run.model.streams[stream]
+    path = run.model.path(entry, entry.frame - 1, 0)
+    expected = [bsd.label_word(stream, f, entry.pointers[f][path[f]][2]) for f in sorted(path)
+                if not entry.pointers[f][path[f]][1]]
+    expected.append(bsd.end_word(stream))
+    before = len(run.model.transcript[stream])
+    if blocked_cycles:
+        run.mode(MODE_BLOCK_TRANSCRIPT)
+        run.model.block_transcript()
+    run.restart_with_return(stream)
+    if blocked_cycles:
+        run.idle(blocked_cycles)
+        run.mode(0)
+        run.model.release_transcript()
+        run.collect()
+    assert run.model.transcript[stream][before:] == expected, "restart: flush words differ from the old best path"
+    assert entry.state == "ready" and entry.frame == 0, "restart: the start has not acted"
 
 
 DUPLICATE_LABEL = 503

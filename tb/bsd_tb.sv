@@ -670,6 +670,7 @@ module bsd_tb;
     logic [23:0] arg;
     int index;
     int drained;
+    int end_cycle;
     int lost;
     string folder;
     #0;
@@ -725,11 +726,18 @@ module bsd_tb;
         8'h06: push_return(int'(arg[1:0]), int'(arg[15:4]), arg[2]);
         8'h07: begin
           push_return(int'(arg[1:0]), 8);
-          @(posedge clk);
-          #(DRIVE_DELAY);
+          if (arg[2]) begin
+            drive_command(int'(arg[1:0]), 8'h02);
+            end_cycle = cycle;
+          end else begin
+            @(posedge clk);
+            #(DRIVE_DELAY);
+          end
           drive_command(int'(arg[1:0]), 8'h01);
           if (!(edge_in_valid && edge_in_dest == arg[1:0] && edge_in_beat == 0))
             fail("initial return not presented in the cycle of its start");
+          if (arg[2] && cycle != end_cycle + 1)
+            fail("start not taken in the cycle after its end");
         end
         8'h08: return_length[arg[1:0]].push_back(int'(arg[23:4]));
         8'h09: begin

@@ -55,8 +55,6 @@ Open:
   lanes 8 to 13 sit at the east edge and lanes 0 to 7 further west.
 - The unit testbenches in tb/unit/ are written for BEAM 8 and fail at BEAM 6.
   They are not part of the sign-off bench.
-- One review case (an end with 100 unsent frames followed at once by a
-  start) is specified but has no run.
 
 ## Layout of the repository
 
