@@ -18,7 +18,7 @@ RUN_OPENROAD := $(OPENROAD) -no_init -exit -threads 8
 
 SIGNOFF_OUT ?= $(BUILD)/signoff-early
 
-.PHONY: synth floorplan place picture ci-flow ci-slvt ci-floorplan ci-sdc ci-early early checks check-sdc clean-flow
+.PHONY: synth floorplan place picture ci-flow ci-slvt ci-floorplan ci-sdc ci-timing ci-revb ci-scan ci-early early checks check-sdc scan-shift clean-flow
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/4_pins.odb
 place: $(OUT)/placed.odb
@@ -80,7 +80,7 @@ check-sdc:
 # Continuous integration: through detailed placement, then the project's
 # checks and the early sign-off on the placed database. Each check is a target
 # of its own, so make -k reports them all.
-ci-flow: ci-slvt ci-floorplan ci-sdc ci-timing ci-revb ci-early
+ci-flow: ci-slvt ci-floorplan ci-sdc ci-timing ci-revb ci-scan ci-early
 ci-slvt: $(OUT)/placed.odb
 	$(PYTHON) scripts/check_slvt.py $(OUT)/synth.v
 	$(PYTHON) scripts/check_slvt.py $(OUT)/placed.v
@@ -92,11 +92,42 @@ ci-timing: $(OUT)/placed.odb
 	$(PYTHON) scripts/check_placed_slack.py $(OUT)/reports/placed_slack.txt
 ci-revb: $(OUT)/placed.odb
 	$(CHECK_ENV) CHECK_DB=$(OUT)/placed.odb $(RUN_OPENROAD) scripts/check_revb.tcl
+ci-scan: scan-shift
 ci-early: $(OUT)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/placed.odb --out $(SIGNOFF_OUT)
+
+# Shift through every scan chain of the placed netlist
+scan-shift: $(OUT)/placed.odb
+	$(PYTHON) scripts/scan_shift.py $(OUT)/placed.v --work $(BUILD)/scan_shift
 
 early: $(OUT)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/placed.odb --out $(SIGNOFF_OUT)
 
 clean-flow:
 	rm -rf $(OUT)
+
+# Clock trees and global routing. The FF Liberty is unpacked by a rule of its
+# own, since the rule above takes no FF files.
+.PHONY: cts groute check-clock
+FF_LIB_STAMP := $(BUILD)/lib/.unpacked_ff
+$(FF_LIB_STAMP): $(LIB_STAMP)
+	for lib in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_FF_nldm_*.lib*; do \
+	  case $$lib in *SRAM*|*FAKE*|*250407*) continue;; esac; \
+	  base=$$(basename $$lib .gz); \
+	  if [ "$${lib%.gz}" != "$$lib" ]; then gunzip -c $$lib > $(BUILD)/lib/$$base; else cp $$lib $(BUILD)/lib/$$base; fi; \
+	done
+	touch $@
+
+cts: $(OUT)/9_cts.odb check-clock
+groute: $(OUT)/10_groute.odb
+
+$(OUT)/9_cts.odb: $(OUT)/placed.odb flow/cts.tcl $(SETTINGS) $(FF_LIB_STAMP)
+	$(RUN_OPENROAD) flow/cts.tcl -log $(OUT)/logs/9_cts.log
+$(OUT)/10_groute.odb: $(OUT)/9_cts.odb flow/global_route.tcl $(SETTINGS)
+	$(RUN_OPENROAD) flow/global_route.tcl -log $(OUT)/logs/10_groute.log
+
+check-clock: $(OUT)/9_cts.odb
+	$(CHECK_ENV) CHECK_DB=$(OUT)/9_cts.odb CHECK_CORNER=SS $(RUN_OPENROAD) scripts/check_clock.tcl > $(OUT)/reports/clock_SS.txt; \
+	  status=$$?; cat $(OUT)/reports/clock_SS.txt; exit $$status
+	$(CHECK_ENV) CHECK_DB=$(OUT)/9_cts.odb CHECK_CORNER=FF $(RUN_OPENROAD) scripts/check_clock.tcl > $(OUT)/reports/clock_FF.txt; \
+	  status=$$?; cat $(OUT)/reports/clock_FF.txt; exit $$status

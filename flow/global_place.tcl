@@ -105,9 +105,31 @@ dict for {chain flops} $chains {
       [$inst findITerm QN] connect $previous
     }
   }
-  # The scan output leaves its tie-off and takes the last flop's output.
+  # The scan output leaves its tie-off and takes the last flop's output. The
+  # tie-off buffer goes with the old net, or write_verilog keeps it driving the
+  # port's name and the netlist has two drivers on scan_out.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$bterm getNet]
   $bterm disconnect
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$old_net getITerms] {
+        set driver [$iterm getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+          error "scan_out\[$chain\] is driven by [$driver getName], not a tie-off buffer"
+        }
+        puts "removing tie-off buffer [$driver getName] of scan_out\[$chain\]"
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
   if {[llength [$previous getBTerms]] > 0} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
     $buffer setLocation {*}[[lindex $flops end] getLocation]
