@@ -34,6 +34,7 @@ done yet.
 | lanes' placement density | at most 65% | at most 49.0% | scripts/check_revb.tcl, f9d880c |
 | coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | `signoff --only coverage`, the bench of this commit on the RTL of f9d880c |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff --only mutants`, the bench of this commit on the RTL of f9d880c |
+| scan chains | 16 chains, 15 on clk and one on audio_clk | 16 chains shift: 14 x 1,152 and 1,144 flops on clk, 29 on audio_clk | `make scan-shift`, flow of 719f133 |
 | static IR drop | at most 2% per rail | not measured | none |
 
 The die is 344.7 x 215.5 um less its north-east notch of 137.9 x 75.3 um,
@@ -47,8 +48,8 @@ Open:
   stream that a return with a constant tdest cannot reach, and an inverted
   clock on one clock gate that a zero-delay simulation cannot show. A second
   draw (--seed 2) catches 27 of 30 and 18 of 20.
-- Clock tree, scan shift simulation, routing, GDS, the full sign-off in both
-  modes, IR drop and power. The placed figures use ideal clocks.
+- Clock tree, routing, GDS, the full sign-off in both modes, IR drop and
+  power. The placed figures use ideal clocks.
 - Global routing of the BEAM 8 placement did not converge within the time
   given it and was stopped, so routing congestion has not been measured.
 - The placer does not keep the 16 lanes in lane order along the score pins:
@@ -88,8 +89,9 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 It regenerates the bench's vectors and checks them unchanged, runs
 `signoff run signoff/beam_search_decoder.toml --only lock,design,bench,coverage,mutants`,
 then `make ci-flow`: the flow through detailed placement, the SLVT, floorplan,
-constraint, placed-slack and revision B checks, and `signoff run --early` on
-the placed database.
+constraint, placed-slack and revision B checks, a shift through every scan
+chain of the placed netlist, and `signoff run --early` on the placed
+database. It takes about 20 minutes with 8 threads.
 
 The cycle reference is compared with `bash reference/compare.sh` (about five
 minutes; not in CI).

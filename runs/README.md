@@ -11,3 +11,4 @@ otherwise.
 | first placement, BEAM 8 | b9ed2fc | three RTL timing fixes | place-beam8.md |
 | placement, BEAM 6 with the timing fixes | f9d880c | placed timing met (+8.2 ps); the figures of the README | place-f9d880c.md |
 | cycle-reference comparison | f9d880c against 68f283e, then against itself | the reference was frozen again at f9d880c | cycle-reference.md |
+| scan shift of the placed netlist | f9d880c, flow of 719f133 | tie-off buffers removed from scan_out at stitching; all 16 chains shift | scan-shift.md |
