@@ -20,7 +20,8 @@ macro in the east part under the notch.
 The RTL of every unit is complete at full size and passes the bench. The
 design is placed on its floorplan with timing met at SS. Nothing is signed
 off: clock tree, routing, GDS and the sign-off run in both modes have not been
-done yet.
+done yet. The figures below come from the RTL of commit f9d880c, the flow of
+commit 719f133 and the bench of commit abd30d5, and CI passed on 719f133.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -29,18 +30,18 @@ done yet.
 | turnaround | at most 30 cycles | 16 cycles | bench `workload`, f9d880c |
 | SLVT share | at most 25% of cells | 9.1% at synthesis, 8.2% placed | `make place`, f9d880c |
 | starting utilization over the L-shaped core | 52% | 52.03% (placed 53.30%) | `make place`, f9d880c |
-| size | about 52,000 placed instances | 93,992 cells at synthesis, 104,927 placed, at BEAM 6 | `make place`, f9d880c |
+| size | about 52,000 placed instances | 93,992 cells at synthesis, 104,927 placed, at BEAM 6 (about twice the estimate; open) | `make place`, f9d880c |
 | stage C4 setup slack, placed (revision B headroom) | at least 150 ps | 201.4 ps | scripts/check_revb.tcl, f9d880c |
 | lanes' placement density | at most 65% | at most 49.0% | scripts/check_revb.tcl, f9d880c |
-| coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | `signoff --only coverage`, the bench of this commit on the RTL of f9d880c |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff --only mutants`, the bench of this commit on the RTL of f9d880c |
+| coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | `signoff --only coverage`, bench of abd30d5, RTL of f9d880c |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff --only mutants`, bench of abd30d5, RTL of f9d880c |
 | scan chains | 16 chains, 15 on clk and one on audio_clk | 16 chains shift: 14 x 1,152 and 1,144 flops on clk, 29 on audio_clk | `make scan-shift`, flow of 719f133 |
 | static IR drop | at most 2% per rail | not measured | none |
 
 The die is 344.7 x 215.5 um less its north-east notch of 137.9 x 75.3 um,
 sized by the flow from the synthesized area. Every setting of `BEAM` gives far
-more cells than the plan's estimate (run record "Trial synthesis for the BEAM choice"), so `BEAM` is 6, the
-nearest.
+more cells than the plan's estimate (run record "Trial synthesis for the BEAM
+choice"), so `BEAM` is 6, the nearest.
 
 Open:
 
