@@ -1,0 +1,337 @@
+# Clock trees, the macros' early branch, and timing repair at SS and FF
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+read_physical_views
+source $platform/liberty_suppressions.tcl
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [corner_libs $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db [stage_db placed]
+apply_dont_use
+set ::sdc_mode func
+source constraints/$design.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set reports $build_dir/$design/reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock wires are estimated on M5, where the trunk and upper levels run. The
+# platform's default assumes 51 ohm/um, well above M5's 19.
+set_wire_rc -clock -layer M5
+
+# Macro clock pins off the tree
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clocks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clocks $iterm
+  }
+}
+foreach iterm $macro_clocks {
+  $iterm disconnect
+}
+puts "macro clock pins taken off clk: [llength $macro_clocks]"
+
+# Trunk from the west-edge port to the register centroid
+proc register_centroid {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set gated [$inst findITerm GCLK]
+    lassign [$inst getLocation] x y
+    set weight 1
+    if {$gated ne "NULL"} {
+      set weight [llength [[$gated getNet] getITerms]]
+    }
+    set sum_x [expr {$sum_x + $weight * $x}]
+    set sum_y [expr {$sum_y + $weight * $y}]
+    incr count $weight
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+lassign [register_centroid $clock_net] centroid_x centroid_y
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [$port_box xMax]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+puts [format "clk port at %.1f %.1f um, register centroid at %.1f %.1f um" \
+        [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}] \
+        [expr {$centroid_x / $dbu}] [expr {$centroid_y / $dbu}]]
+
+# The trunk runs east along the port's row, then north or south to the
+# centroid. Repeaters split it into equal parts, the last one being the root.
+set trunk_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set trunk_stages 3
+set run_x [expr {$centroid_x - $port_x}]
+set run_y [expr {$centroid_y - $port_y}]
+set trunk_length [expr {abs($run_x) + abs($run_y)}]
+set sinks [$clock_net getITerms]
+set upstream $clock_net
+for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+  set along [expr {$trunk_length * $stage / $trunk_stages}]
+  if {$along <= abs($run_x)} {
+    set x [expr {$port_x + $along * ($run_x < 0 ? -1 : 1)}]
+    set y $port_y
+  } else {
+    set x $centroid_x
+    set y [expr {$port_y + ($along - abs($run_x)) * ($run_y < 0 ? -1 : 1)}]
+  }
+  set buffer [odb::dbInst_create $block $trunk_cell clk_trunk_$stage]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $upstream
+  set upstream [odb::dbNet_create $block clk_trunk_$stage]
+  $upstream setSigType CLOCK
+  [$buffer findITerm Y] connect $upstream
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $upstream
+}
+set tree_root $upstream
+
+# Double width and spacing on the trunk's nets
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+assign_ndr -ndr clock_trunk -net clk
+for {set stage 1} {$stage < $trunk_stages} {incr stage} {
+  assign_ndr -ndr clock_trunk -net clk_trunk_$stage
+}
+
+detailed_placement
+
+# Register trees below the root and for audio_clk, with sink clustering
+# The gated nets are listed too, or their registers would be left unbuffered.
+set tree_nets [list [$tree_root getName] [[[$block findBTerm audio_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL"} {
+    lappend tree_nets [[$gated getNet] getName]
+  }
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [join $tree_nets " "] \
+  -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+
+# From here on clocks are propagated and port budgets count from the tree.
+set ::clock_tree_built 1
+source constraints/$design.sdc
+estimate_parasitics -placement
+report_worst_slack -max
+
+proc rise_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Registers behind a macro's inputs, through at most two gates. Deeper paths
+# have delay to spare for hold and would only hide the near drivers.
+proc fanin_registers {macro} {
+  set found {}
+  set seen {}
+  set pending {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend pending [list [$iterm getNet] 0]
+    }
+  }
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+          lappend found $inst
+        }
+        continue
+      }
+      if {$depth >= 2} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [list [$input getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Worst lead of a macro's clock over the registers that feed it
+proc macro_lead {macro_clocks} {
+  report_worst_slack -max
+  set worst 1e9
+  foreach iterm $macro_clocks {
+    set macro [$iterm getInst]
+    set drivers {}
+    foreach register [fanin_registers $macro] {
+      lappend drivers [rise_arrival [sta::find_pin [[$register findITerm CLK] getName]]]
+    }
+    set arrival [rise_arrival [sta::find_pin [$iterm getName]]]
+    set lead [expr {[tcl::mathfunc::min {*}$drivers] - $arrival}]
+    puts [format "macro %s at %.1f ps leads its drivers by %.1f ps" [$macro getName] $arrival $lead]
+    set worst [expr {min($worst, $lead)}]
+  }
+  return $worst
+}
+
+# Pins of the clk tree, from the port down to the clock gates, with their
+# arrival and place: the points where a macro's branch can start.
+proc tree_points {clock_net} {
+  report_worst_slack -max
+  set points {}
+  set pending [list $clock_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_macro_tap* [$inst getName]]} {
+        continue
+      }
+      lassign [box_center [$iterm getBBox]] x y
+      lappend points [list $net $x $y [rise_arrival [sta::find_pin [$iterm getName]]]]
+      if {[$iterm isInputSignal] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $points
+}
+
+# Early branch: each macro gets a buffer beside its clock pin, fed from the
+# tree point whose arrival puts the macro the target lead ahead of the
+# registers that drive it. The stubs load the tree and the estimate runs
+# about 45 ps early, so the target is set that much above the 130 ps wanted.
+set lead_target_ps 175
+set tap_delay_ps 20
+set wire_delay_ps_per_um 0.3
+set tap_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+estimate_parasitics -placement
+set points [tree_points $clock_net]
+proc best_point {points pin_x pin_y target} {
+  global dbu tap_delay_ps wire_delay_ps_per_um
+  set best_cost 1e9
+  foreach point $points {
+    lassign $point net x y point_arrival
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set estimate [expr {$point_arrival + $tap_delay_ps + $wire_delay_ps_per_um * $distance}]
+    set cost [expr {abs($estimate - $target) + 0.1 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $estimate]
+    }
+  }
+  return $best
+}
+
+proc earliest_driver {macro} {
+  set drivers {}
+  foreach register [fanin_registers $macro] {
+    lappend drivers [rise_arrival [sta::find_pin [[$register findITerm CLK] getName]]]
+  }
+  return [tcl::mathfunc::min {*}$drivers]
+}
+
+set tap_index 0
+set estimates {}
+foreach iterm $macro_clocks {
+  set macro [$iterm getInst]
+  set target [expr {[earliest_driver $macro] - $lead_target_ps}]
+  lassign [box_center [$iterm getBBox]] pin_x pin_y
+  lassign [best_point $points $pin_x $pin_y $target] net estimate
+  set tap [odb::dbInst_create $block $tap_cell clk_macro_tap_$tap_index]
+  $tap setLocation $pin_x $pin_y
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $net
+  set branch [odb::dbNet_create $block clk_macro_tap_$tap_index]
+  $branch setSigType CLOCK
+  [$tap findITerm Y] connect $branch
+  $iterm connect $branch
+  dict set estimates $iterm $estimate
+  puts [format "macro %s: target %.1f ps, tap on %s (estimate %.1f)" [$macro getName] $target [$net getName] $estimate]
+  incr tap_index
+}
+detailed_placement
+
+# A macro still short of the lead gets one more choice, its first miss taken
+# off the estimate. Only those move, so the others keep their measured lead.
+set lead_floor_ps 110
+estimate_parasitics -placement
+set points [tree_points $clock_net]
+foreach iterm $macro_clocks {
+  set macro [$iterm getInst]
+  set earliest [earliest_driver $macro]
+  set arrival [rise_arrival [sta::find_pin [$iterm getName]]]
+  if {$earliest - $arrival >= $lead_floor_ps} {
+    continue
+  }
+  set miss [expr {$arrival - [dict get $estimates $iterm]}]
+  set target [expr {$earliest - $lead_target_ps + 45 - $miss}]
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set tap [$candidate getInst]
+    }
+  }
+  lassign [box_center [[$tap findITerm A] getBBox]] tap_x tap_y
+  lassign [best_point $points $tap_x $tap_y $target] net estimate
+  set input [$tap findITerm A]
+  $input disconnect
+  $input connect $net
+  puts [format "macro %s: lead %.1f, missed by %.1f, tap moved to %s" [$macro getName] \
+          [expr {$earliest - $arrival}] $miss [$net getName]]
+}
+
+detailed_placement
+
+estimate_parasitics -placement
+set lead [macro_lead $macro_clocks]
+puts [format "macro branch: worst lead %.1f ps (SS)" $lead]
+
+# Setup, then hold, at both corners
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 10 -verbose
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+check_placement -verbose
+
+# Timing at both corners with placement parasitics
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1 > $reports/cts_slack.txt
+report_tns -max -digits 1 >> $reports/cts_slack.txt
+report_worst_slack -min -digits 1 >> $reports/cts_slack.txt
+report_tns -min -digits 1 >> $reports/cts_slack.txt
+report_clock_skew -digits 1 >> $reports/cts_slack.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $reports/cts_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+puts [exec cat $reports/cts_slack.txt]
+
+global_connect
+write_db [stage_db 9_cts]

@@ -1,0 +1,43 @@
+# Global routing on the signal layers, with the congestion report and timing at SS and FF
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+read_physical_views
+source $platform/liberty_suppressions.tcl
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [corner_libs $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db [stage_db 9_cts]
+apply_dont_use
+set ::sdc_mode func
+set ::clock_tree_built 1
+source constraints/$design.sdc
+source $platform/setRC.tcl
+set reports $build_dir/$design/reports
+
+# Layers and capacity
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# A run that is not converging stops early with its congestion report, so
+# that the cause can be read from the map instead of waiting it out.
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $reports/groute_congestion.rpt
+
+# Timing at both corners on the routes' parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/groute_slack.txt
+report_tns -max -digits 1 >> $reports/groute_slack.txt
+report_worst_slack -min -digits 1 >> $reports/groute_slack.txt
+report_tns -min -digits 1 >> $reports/groute_slack.txt
+foreach corner {SS FF} {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 1 -digits 1 >> $reports/groute_slack.txt
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1 -digits 1 >> $reports/groute_slack.txt
+}
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/groute_paths.txt
+puts [exec cat $reports/groute_slack.txt]
+
+write_db [stage_db 10_groute]
+write_guides $build_dir/$design/10_groute.guide

@@ -1,0 +1,282 @@
+# Clock tree check at one corner: insertion delay, skew, port registers, macro lead
+source [file dirname [info script]]/../flow/settings.tcl
+set_thread_count $threads
+set corner $::env(CHECK_CORNER)
+read_physical_views
+read_timing_views $corner
+read_db $::env(CHECK_DB)
+set ::sdc_mode func
+set ::clock_tree_built 1
+source constraints/$design.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Limits. Port registers follow sign-off's ASAP7 rule (5% of the period or
+# 30 ps of the mean), read at its tighter end. The macro lead is the
+# register's lead over the macro that keeps the macros' 50 ps hold without
+# delay cells: at least 55 ps at FF and about 100 ps at SS.
+set port_window_ps 30.0
+set lead_limit_ps [dict get {SS 90.0 FF 55.0} $corner]
+
+set failures {}
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "FAIL: $message"
+}
+
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+proc rise_arrival {iterm} {
+  set pin [sta::find_pin [$iterm getName]]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# Register latencies of each clock, found by the port behind them
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set latency {}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macro_pins [$inst findITerm clk]
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set port [clock_port $clock_pin]
+  if {$port eq ""} {
+    fail "register [$inst getName] has no clock port behind it"
+    continue
+  }
+  set arrival [rise_arrival $clock_pin]
+  if {$arrival eq ""} {
+    fail "register [$inst getName] has no clock arrival"
+    continue
+  }
+  dict set latency $port $inst $arrival
+}
+
+set means {}
+foreach clock {clk audio_clk} {
+  if {![dict exists $latency $clock]} {
+    fail "no registers on $clock"
+    continue
+  }
+  set values [dict values [dict get $latency $clock]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set means $clock $mean
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  puts [format "%s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f, skew %.1f" \
+          $corner $clock [llength $values] $low $high $mean [expr {$high - $low}]]
+}
+
+# Registers on port paths: a port's net, or at most two gates from it
+proc near_registers {bterm} {
+  set found {}
+  set seen {}
+  set pending [list [list [$bterm getNet] 0]]
+  set inward [expr {[$bterm getIoType] eq "INPUT"}]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] ni {CLK SE}} {
+          lappend found $inst
+        }
+        continue
+      }
+      if {$depth >= 2 || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {($inward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+          lappend pending [list [$other getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set port_groups {
+  clk {score_* state_out_* state_in_* scan_in\[* scan_out\[*}
+  audio_clk {transcript_*}
+}
+dict for {clock patterns} $port_groups {
+  if {![dict exists $means $clock]} {
+    continue
+  }
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && $name ni {scan_in[15] scan_out[15]}} {
+        lappend registers {*}[near_registers $bterm]
+      }
+    }
+  }
+  set registers [lsort -unique $registers]
+  set worst 0.0
+  set worst_name ""
+  set count 0
+  foreach inst $registers {
+    if {![dict exists $latency $clock $inst]} {
+      continue
+    }
+    incr count
+    set off [expr {[dict get $latency $clock $inst] - [dict get $means $clock]}]
+    if {abs($off) > abs($worst)} {
+      set worst $off
+      set worst_name [$inst getName]
+    }
+  }
+  if {$count == 0} {
+    fail "no port registers found on $clock"
+    continue
+  }
+  puts [format "%s %s: %d port registers, worst %+.1f ps from the mean (%s)" $corner $clock $count $worst $worst_name]
+  if {abs($worst) > $port_window_ps} {
+    fail [format "%s port register %s is %+.1f ps from the mean, limit %.0f" $clock $worst_name $worst $port_window_ps]
+  }
+}
+
+# Macro lead over the registers within two gates of its inputs
+proc macro_drivers {macro} {
+  set found {}
+  set seen {}
+  set pending {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend pending [list [$iterm getNet] 0]
+    }
+  }
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend found $inst
+        continue
+      }
+      if {$depth >= 2} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [list [$input getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+if {[llength $macro_pins] != 13} {
+  fail "expected 13 macros, found [llength $macro_pins]"
+}
+set worst_lead 1e9
+foreach iterm $macro_pins {
+  set macro [$iterm getInst]
+  set macro_arrival [rise_arrival $iterm]
+  if {$macro_arrival eq ""} {
+    fail "macro [$macro getName] has no clock arrival"
+    continue
+  }
+  set drivers {}
+  foreach register [macro_drivers $macro] {
+    if {[string match ICG* [[$register getMaster] getName]]} {
+      continue
+    }
+    set arrival [rise_arrival [$register findITerm CLK]]
+    if {$arrival ne ""} {
+      lappend drivers $arrival
+    }
+  }
+  if {![llength $drivers]} {
+    fail "no clocked registers drive macro [$macro getName]"
+    continue
+  }
+  set lead [expr {[tcl::mathfunc::min {*}$drivers] - $macro_arrival}]
+  set worst_lead [expr {min($worst_lead, $lead)}]
+  puts [format "%s macro %s: clock %.1f ps, %d drivers from %.1f, lead %.1f" $corner [$macro getName] \
+          $macro_arrival [llength $drivers] [tcl::mathfunc::min {*}$drivers] $lead]
+  if {$lead < $lead_limit_ps} {
+    fail [format "macro %s leads its drivers by %.1f ps, limit %.0f" [$macro getName] $lead $lead_limit_ps]
+  }
+}
+
+# Hold at the macro inputs
+set macro_inputs {}
+foreach iterm $macro_pins {
+  set name [[$iterm getInst] getName]
+  lappend macro_inputs {*}[get_pins -of_objects [get_cells [string map {\\ {}} $name]] -filter "direction == input"]
+}
+set paths [find_timing_paths -to $macro_inputs -path_delay min -group_path_count 1]
+if {[llength $paths]} {
+  puts [format "%s worst hold slack at macro inputs: %.1f ps" $corner [sta::time_sta_ui [[lindex $paths 0] slack]]]
+} else {
+  fail "no hold paths to the macro inputs"
+}
+
+if {[llength $failures]} {
+  puts "check_clock $corner: [llength $failures] failures"
+  exit 1
+}
+puts [format "check_clock %s: pass, worst macro lead %.1f ps" $corner $worst_lead]

@@ -51,8 +51,11 @@ Open:
   draw (--seed 2) catches 27 of 30 and 18 of 20.
 - Clock tree, routing, GDS, the full sign-off in both modes, IR drop and
   power. The placed figures use ideal clocks.
-- Global routing of the BEAM 8 placement did not converge within the time
-  given it and was stopped, so routing congestion has not been measured.
+- A clock tree and global route trial (run record "Clock tree and global
+  route trial") meets the macros' early branch of R9 and routes with no
+  overflow, but has 255 ps of clk skew at SS, about 19,900 hold buffers and
+  -39.9 ps setup and -54.9 ps hold on global-route parasitics. It is not
+  accepted.
 - The placer does not keep the 16 lanes in lane order along the score pins:
   lanes 8 to 13 sit at the east edge and lanes 0 to 7 further west.
 - The unit testbenches in tb/unit/ are written for BEAM 8 and fail at BEAM 6.

@@ -12,3 +12,4 @@ otherwise.
 | placement, BEAM 6 with the timing fixes | f9d880c | placed timing met (+8.2 ps); the figures of the README | place-f9d880c.md |
 | cycle-reference comparison | f9d880c against 68f283e, then against itself | the reference was frozen again at f9d880c | cycle-reference.md |
 | scan shift of the placed netlist | f9d880c, flow of 719f133 | tie-off buffers removed from scan_out at stitching; all 16 chains shift | scan-shift.md |
+| clock tree and global route trial | f9d880c, flow of 719f133 | R9 macro lead met; skew of 255 ps to fix before routing | cts-groute-trial.md |
