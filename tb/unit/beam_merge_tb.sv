@@ -3,7 +3,8 @@
 
 module beam_merge_tb;
 
-  localparam int BEAM = 8;
+`include "bsd_params.vh"
+
   localparam int FRAMES = 1200;
 
   logic         clk = 0;
@@ -49,14 +50,14 @@ module beam_merge_tb;
     logic [8:0]  ancestors;
   } record_t;
 
-  record_t records [4][8];
-  record_t next_records [8];
-  logic [13:0] expected_field [8];
-  logic [19:0] expected_score [8];
+  record_t records [4][BEAM];
+  record_t next_records [BEAM];
+  logic [13:0] expected_field [BEAM];
+  logic [19:0] expected_score [BEAM];
   logic [7:0]  expected_mask;
   logic [7:0]  expected_link_valid;
-  logic [2:0]  expected_link_parent [8];
-  logic [9:0]  expected_link_label [8];
+  logic [2:0]  expected_link_parent [BEAM];
+  logic [9:0]  expected_link_label [BEAM];
   logic [1:0]  expected_stream;
   logic [15:0] expected_frame;
   int failures = 0;
@@ -96,33 +97,33 @@ module beam_merge_tb;
     int order_score [$];
     int order_lane [$];
     int order_slot [$];
-    int picked_lane [8];
-    int picked_slot [8];
-    logic [29:0] picked [8];
+    int picked_lane [BEAM];
+    int picked_slot [BEAM];
+    logic [29:0] picked [BEAM];
     bit prune;
     bit shift;
     logic [2:0] anchor;
-    logic [2:0] parent_ancestor [8];
+    logic [2:0] parent_ancestor [BEAM];
     int last_score;
     bit lineage;
 
-    // Most merges keep one parent per lane and take the heads of lanes 0 to 7, so that lines of
+    // Most merges keep one parent per lane and take the heads of the first BEAM lanes, so that lines of
     // descent survive 96 frames and the pruning mask has work.
     lineage = $urandom % 100 != 0;
 
     for (int lane = 0; lane < 16; lane++) begin
-      count[lane] = ($urandom % 6 == 0) ? int'($urandom % 9) : 8;
+      count[lane] = ($urandom % 6 == 0) ? int'($urandom % (BEAM + 1)) : BEAM;
       last_score = 0;
       for (int slot = 0; slot < BEAM; slot++) begin
         if (slot == 0)
-          last_score = (lineage && lane < 8) ? -int'($urandom % 50) : -int'(100 + $urandom % 3000);
-        else if (slot == 1 && lineage && lane < 8)
+          last_score = (lineage && lane < BEAM) ? -int'($urandom % 50) : -int'(100 + $urandom % 3000);
+        else if (slot == 1 && lineage && lane < BEAM)
           last_score = -int'(3200 + $urandom % 100);
         else if ($urandom % 3 != 0)
           last_score = last_score - int'($urandom % 400);
         entry[29:10] = 20'(last_score);
         entry[9:4] = 6'($urandom % 4);
-        entry[3:1] = first ? 3'd0 : (lineage ? 3'(lane % 8) : 3'($urandom % 8));
+        entry[3:1] = first ? 3'd0 : (lineage ? 3'(lane % BEAM) : 3'($urandom % BEAM));
         entry[0] = ($urandom % 4 == 0);
         snap_entry[30*(BEAM*lane + slot) +: 30] = entry;
         snap_full[BEAM*lane + slot] = slot < count[lane];
@@ -187,6 +188,8 @@ module beam_merge_tb;
       parent_ancestor[j] = parent.ancestors[2:0];
     end
     anchor = parent_ancestor[0];
+    expected_mask = 0;
+    expected_link_valid = 0;
     for (int j = 0; j < BEAM; j++)
       expected_mask[j] = prune && parent_ancestor[j] != anchor;
     for (int b = 0; b < BEAM; b++) begin
@@ -242,10 +245,12 @@ module beam_merge_tb;
       end
       begin
         do @(posedge clk); while (!bp_valid);
-        check(bp_stream == expected_stream && bp_frame == expected_frame && bp_word[127:124] == 4'd8 && bp_word[123:112] == 0,
+        check(bp_stream == expected_stream && bp_frame == expected_frame && bp_word[127:124] == 4'(BEAM) && bp_word[123:112] == 0,
               $sformatf("back-pointer header of frame %0d", frame));
         for (int j = 0; j < BEAM; j++)
           check(bp_word[14*j +: 14] == expected_field[j], $sformatf("back-pointer field %0d of frame %0d", j, frame));
+        for (int j = BEAM; j < 8; j++)
+          check(bp_word[14*j +: 14] == 0, $sformatf("unused back-pointer field %0d of frame %0d", j, frame));
       end
       begin
         do @(posedge clk); while (!update_valid);

@@ -3,7 +3,8 @@
 
 module lane_array_tb;
 
-  localparam int BEAM = 8;
+`include "bsd_params.vh"
+
   localparam int FRAMES = 400;
 
   logic         clk = 0;
@@ -103,19 +104,19 @@ module lane_array_tb;
 
   task automatic run_frame(input bit complete);
     int n;
-    int scores [8];
-    int blank_value [8];
-    bit linked [8];
-    int link_a [8];
-    int link_label [8];
-    bit masked [8];
+    int scores [BEAM];
+    int blank_value [BEAM];
+    bit linked [BEAM];
+    int link_a [BEAM];
+    int link_label [BEAM];
+    bit masked [BEAM];
     int beats;
     entry_t lists [16][$];
     entry_t item;
     logic [15:0] value;
 
-    n = 1 + ($urandom % 8);
-    for (int h = 0; h < 8; h++) begin
+    n = 1 + ($urandom % BEAM);
+    for (int h = 0; h < BEAM; h++) begin
       scores[h] = random_score();
       masked[h] = (h != 0) && (h < n) && ($urandom % 8 == 0);
       linked[h] = 0;
@@ -155,14 +156,14 @@ module lane_array_tb;
         dup[lane] <= 0;
         dup_hyp[3*lane +: 3] <= 3'($urandom);
         if (beat == 0) begin
-          parent_score[20*lane +: 20] <= (lane < 8) ? 20'(scores[lane]) : 20'($urandom);
-          if (lane < 8)
+          parent_score[20*lane +: 20] <= (lane < BEAM) ? 20'(scores[lane]) : 20'($urandom);
+          if (lane < BEAM)
             blank_value[lane] = sat(longint'(scores[lane]) + longint'(signed'(value)));
           if (lane < n && !linked[lane] && !masked[lane]) begin
             insert[lane] <= 1;
             item.score = blank_value[lane];
             item.beat = 0;
-            item.tag = (lane % 8) * 2 + 1;
+            item.tag = lane * 2 + 1;
             ties_seen += int'(place(lists[lane], item));
           end
         end else begin

@@ -7,6 +7,9 @@
 
 module state_gather_return_tb;
 
+`include "bsd_params.vh"
+
+  localparam int RETURN_BEATS = 8 * BEAM;
   localparam real PERIOD = 1.25;
   localparam real DRIVE = 0.1;
 
@@ -132,9 +135,9 @@ module state_gather_return_tb;
         int s;
         s = int'(state_out_tdest);
         gathers++;
-        for (int k = 0; k < 64; k++) begin
+        for (int k = 0; k < RETURN_BEATS; k++) begin
           beats_data.push_back(state_word(s, return_count[s], k / 8, k % 8));
-          beats_control.push_back({k == 63, 2'(s)});
+          beats_control.push_back({k == RETURN_BEATS - 1, 2'(s)});
         end
         return_count[s]++;
       end
@@ -198,16 +201,16 @@ module state_gather_return_tb;
     int count;
     stream_ready[stream] = 0;
     count = return_count[stream] - 1;
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < BEAM; j++) begin
       logic [2:0] parent;
       logic blank;
       logic [9:0] label;
-      parent = single ? 3'd0 : 3'($urandom);
+      parent = single ? 3'd0 : 3'($urandom % BEAM);
       blank = ($urandom % 2) != 0;
       label = blank ? 10'd0 : 10'($urandom);
       for (int b = 0; b < 8; b++) begin
         expected_data.push_back(state_word(stream, count, int'(parent), b));
-        expected_side.push_back({2'(stream), j == 7 && b == 7, 3'(j), blank, label});
+        expected_side.push_back({2'(stream), j == BEAM - 1 && b == 7, 3'(j), blank, label});
       end
       winner_valid <= 1;
       winner_stream <= 2'(stream);
@@ -215,7 +218,7 @@ module state_gather_return_tb;
       winner_parent <= parent;
       winner_blank <= blank;
       winner_label <= label;
-      winner_last <= j == 7;
+      winner_last <= j == BEAM - 1;
       @(posedge clk);
       #(DRIVE);
       winner_valid <= 0;

@@ -3,6 +3,8 @@
 
 module state_gather_tb;
 
+`include "bsd_params.vh"
+
   localparam real PERIOD = 1.25;
   localparam real DRIVE = 0.1;
 
@@ -168,30 +170,30 @@ module state_gather_tb;
 
   // one merge: winners with gaps, expectations pushed at the first winner
   task automatic merge(input int stream, input int gap_max, output int first_cycle);
-    logic [2:0] parent [8];
-    logic       blank [8];
-    logic [9:0] label [8];
+    logic [2:0] parent [BEAM];
+    logic       blank [BEAM];
+    logic [9:0] label [BEAM];
     int bank;
     int gap;
     bank = 2 * stream + page[stream];
-    for (int j = 0; j < 8; j++) begin
-      parent[j] = 3'($urandom % 8);
+    for (int j = 0; j < BEAM; j++) begin
+      parent[j] = 3'($urandom % BEAM);
       blank[j] = ($urandom % 2) != 0;
       label[j] = blank[j] ? 10'd0 : 10'($urandom);
       for (int b = 0; b < 8; b++) begin
         expected_data.push_back(memory[bank][8 * parent[j] + b]);
-        expected_side.push_back({2'(stream), j == 7 && b == 7, 3'(j), blank[j], label[j]});
+        expected_side.push_back({2'(stream), j == BEAM - 1 && b == 7, 3'(j), blank[j], label[j]});
       end
     end
     first_cycle = cycle;
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < BEAM; j++) begin
       winner_valid <= 1;
       winner_stream <= 2'(stream);
       winner_index <= 3'(j);
       winner_parent <= parent[j];
       winner_blank <= blank[j];
       winner_label <= label[j];
-      winner_last <= j == 7;
+      winner_last <= j == BEAM - 1;
       @(posedge clk);
       #(DRIVE);
       winner_valid <= 0;

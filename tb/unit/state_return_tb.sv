@@ -3,6 +3,9 @@
 
 module state_return_tb;
 
+`include "bsd_params.vh"
+
+  localparam int RETURN_BEATS = 8 * BEAM;
   localparam real PERIOD = 1.25;
   localparam real DRIVE = 0.1;
 
@@ -222,7 +225,7 @@ module state_return_tb;
     @(posedge clk);
     #(DRIVE);
 
-    // initial returns, then 64-beat returns in gather order at full rate
+    // initial returns, then full returns in gather order at full rate
     for (int s = 0; s < 4; s++)
       pulse_start(s);
     for (int s = 0; s < 4; s++)
@@ -235,11 +238,11 @@ module state_return_tb;
       pulse_gather(3 - s);
     first_cycle = cycle;
     for (int s = 0; s < 4; s++)
-      send(3 - s, tag_of(64, 10 + s), 64, 63, 0);
+      send(3 - s, tag_of(RETURN_BEATS, 10 + s), RETURN_BEATS, RETURN_BEATS - 1, 0);
     drain(400);
     span = cycle - first_cycle;
-    $display("four 64-beat returns in %0d cycles", span);
-    if (span > 256 + 12)
+    $display("four %0d-beat returns in %0d cycles", RETURN_BEATS, span);
+    if (span > 4 * RETURN_BEATS + 12)
       fail("returns not taken at one beat a cycle");
     check_empty("gather-order returns");
 
@@ -254,9 +257,9 @@ module state_return_tb;
     // wrong stream while another gather is at the head, no command: bad
     pulse_gather(1);
     pulse_gather(0);
-    send(0, tag_of(64, 30), 64, 63, 3);
-    send(1, tag_of(64, 31), 64, 63, 0);
-    send(0, tag_of(64, 32), 64, 63, 0);
+    send(0, tag_of(RETURN_BEATS, 30), RETURN_BEATS, RETURN_BEATS - 1, 3);
+    send(1, tag_of(RETURN_BEATS, 31), RETURN_BEATS, RETURN_BEATS - 1, 0);
+    send(0, tag_of(RETURN_BEATS, 32), RETURN_BEATS, RETURN_BEATS - 1, 0);
     drain(600);
     check_empty("out-of-order return");
 
@@ -278,7 +281,7 @@ module state_return_tb;
 
     // held, then the command leaves without a start: bad
     command_queued[1] = 1;
-    send(1, tag_of(64, 50), 64, 63, 3);
+    send(1, tag_of(RETURN_BEATS, 50), RETURN_BEATS, RETURN_BEATS - 1, 3);
     repeat (20) @(posedge clk);
     #(DRIVE);
     command_queued[1] = 0;
@@ -287,13 +290,13 @@ module state_return_tb;
 
     // short, long and initial returns of the wrong length
     pulse_gather(2);
-    send(2, tag_of(64, 60), 40, 39, 4);
+    send(2, tag_of(RETURN_BEATS, 60), 40, 39, 4);
     pulse_gather(2);
-    send(2, tag_of(64, 61), 70, 69, 4);
+    send(2, tag_of(RETURN_BEATS, 61), 70, 69, 4);
     pulse_start(1);
     send(1, tag_of(8, 62), 5, 4, 4);
     pulse_gather(0);
-    send(0, tag_of(64, 63), 64, 63, 0);
+    send(0, tag_of(RETURN_BEATS, 63), RETURN_BEATS, RETURN_BEATS - 1, 0);
     drain(600);
     stream_init = 0;
     check_empty("wrong lengths");
@@ -304,15 +307,15 @@ module state_return_tb;
     gap_max = 2;
     pulse_gather(3);
     pulse_gather(1);
-    send(3, tag_of(64, 71), 64, 63, 0);
-    send(1, tag_of(64, 72), 64, 63, 0);
+    send(3, tag_of(RETURN_BEATS, 71), RETURN_BEATS, RETURN_BEATS - 1, 0);
+    send(1, tag_of(RETURN_BEATS, 72), RETURN_BEATS, RETURN_BEATS - 1, 0);
     drain(1000);
     gap_max = 0;
     check_empty("gaps");
 
     // reset in the middle of a return
     pulse_gather(2);
-    send(2, tag_of(64, 80), 64, 63, 0);
+    send(2, tag_of(RETURN_BEATS, 80), RETURN_BEATS, RETURN_BEATS - 1, 0);
     repeat (30) @(posedge clk);
     #(PERIOD * 0.45);
     rst_n = 0;
@@ -326,10 +329,10 @@ module state_return_tb;
     rst_n = 1;
     @(posedge clk);
     #(DRIVE);
-    send(2, tag_of(64, 81), 64, 63, 3);
+    send(2, tag_of(RETURN_BEATS, 81), RETURN_BEATS, RETURN_BEATS - 1, 3);
     drain(200);
     pulse_gather(2);
-    send(2, tag_of(64, 82), 64, 63, 0);
+    send(2, tag_of(RETURN_BEATS, 82), RETURN_BEATS, RETURN_BEATS - 1, 0);
     drain(200);
     check_empty("after reset");
 

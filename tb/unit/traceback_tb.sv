@@ -8,6 +8,8 @@
 
 module traceback_tb;
 
+`include "bsd_params.vh"
+
   localparam real PERIOD = 1.25;
   localparam real DRIVE = 0.1;
   localparam int MAX_FRAMES = 2048;
@@ -48,7 +50,7 @@ module traceback_tb;
   int error_words = 0;
   bit end_seen [4];
   bit end_pending_done [4];
-  logic [13:0] entries [4][MAX_FRAMES][8];
+  logic [13:0] entries [4][MAX_FRAMES][BEAM];
   logic [31:0] received [4][$];
   logic [5:0]  error_expected [$];
 
@@ -117,20 +119,20 @@ module traceback_tb;
     logic [2:0] common;
     logic [127:0] value;
     t = frames[stream];
-    common = 3'($urandom);
+    common = 3'($urandom % BEAM);
     value = 0;
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < BEAM; j++) begin
       logic [2:0] parent;
       logic blank;
       logic [9:0] label;
-      parent = (t % 4 == 0) ? common : 3'($urandom);
+      parent = (t % 4 == 0) ? common : 3'($urandom % BEAM);
       blank = ($urandom % 3) == 0;
       label = blank ? 10'd0 : 10'($urandom);
       if (t < MAX_FRAMES)
         entries[stream][t][j] = {parent, blank, label};
       value[14*j +: 14] = {parent, blank, label};
     end
-    value[127:124] = 4'd8;
+    value[127:124] = 4'(BEAM);
     bp_valid <= 1;
     bp_stream <= 2'(stream);
     bp_frame <= 16'(t);

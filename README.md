@@ -58,8 +58,9 @@ Open:
   accepted.
 - The placer does not keep the 16 lanes in lane order along the score pins:
   lanes 8 to 13 sit at the east edge and lanes 0 to 7 further west.
-- The unit testbenches in tb/unit/ are written for BEAM 8 and fail at BEAM 6.
-  They are not part of the sign-off bench.
+- The unit testbenches in tb/unit/ pass at BEAM 6, 7 and 8 but are run by
+  hand, not by CI. At BEAM 6 the merge's unit bench never produces a link
+  that the pruning mask cuts.
 
 ## Layout of the repository
 
