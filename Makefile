@@ -14,7 +14,9 @@ RTL_INCLUDE ?= rtl
 export BUILD_DIR := $(abspath $(BUILD))
 export RTL_FILES RTL_INCLUDE
 
-RUN_OPENROAD := $(OPENROAD) -no_init -exit -threads 8
+THREADS ?= 8
+export FLOW_THREADS := $(THREADS)
+RUN_OPENROAD := $(OPENROAD) -no_init -exit -threads $(THREADS)
 
 SIGNOFF_OUT ?= $(BUILD)/signoff-early
 
@@ -131,3 +133,12 @@ check-clock: $(OUT)/9_cts.odb
 	  status=$$?; cat $(OUT)/reports/clock_SS.txt; exit $$status
 	$(CHECK_ENV) CHECK_DB=$(OUT)/9_cts.odb CHECK_CORNER=FF $(RUN_OPENROAD) scripts/check_clock.tcl > $(OUT)/reports/clock_FF.txt; \
 	  status=$$?; cat $(OUT)/reports/clock_FF.txt; exit $$status
+
+# Detailed routing, fill, GDS and the hand-off views
+include flow/route.mk
+
+# Timing ECO on the routed database
+.PHONY: eco
+eco: $(OUT)/12_eco.odb
+$(OUT)/12_eco.odb: $(OUT)/11_droute.odb flow/eco.tcl constraints/$(DESIGN).sdc $(SETTINGS) $(FF_LIB_STAMP)
+	$(RUN_OPENROAD) flow/eco.tcl -log $(OUT)/logs/12_eco.log

@@ -36,89 +36,42 @@ foreach iterm $macro_clocks {
 }
 puts "macro clock pins taken off clk: [llength $macro_clocks]"
 
-# Trunk from the west-edge port to the register centroid
-proc register_centroid {net} {
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set gated [$inst findITerm GCLK]
-    lassign [$inst getLocation] x y
-    set weight 1
-    if {$gated ne "NULL"} {
-      set weight [llength [[$gated getNet] getITerms]]
-    }
-    set sum_x [expr {$sum_x + $weight * $x}]
-    set sum_y [expr {$sum_y + $weight * $y}]
-    incr count $weight
-  }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-lassign [register_centroid $clock_net] centroid_x centroid_y
-set port_box [[$block findBTerm clk] getBBox]
-set port_x [$port_box xMax]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-puts [format "clk port at %.1f %.1f um, register centroid at %.1f %.1f um" \
-        [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}] \
-        [expr {$centroid_x / $dbu}] [expr {$centroid_y / $dbu}]]
-
-# The trunk runs east along the port's row, then north or south to the
-# centroid. Repeaters split it into equal parts, the last one being the root.
-set trunk_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set trunk_stages 3
-set run_x [expr {$centroid_x - $port_x}]
-set run_y [expr {$centroid_y - $port_y}]
-set trunk_length [expr {abs($run_x) + abs($run_y)}]
-set sinks [$clock_net getITerms]
-set upstream $clock_net
-for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
-  set along [expr {$trunk_length * $stage / $trunk_stages}]
-  if {$along <= abs($run_x)} {
-    set x [expr {$port_x + $along * ($run_x < 0 ? -1 : 1)}]
-    set y $port_y
-  } else {
-    set x $centroid_x
-    set y [expr {$port_y + ($along - abs($run_x)) * ($run_y < 0 ? -1 : 1)}]
-  }
-  set buffer [odb::dbInst_create $block $trunk_cell clk_trunk_$stage]
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $upstream
-  set upstream [odb::dbNet_create $block clk_trunk_$stage]
-  $upstream setSigType CLOCK
-  [$buffer findITerm Y] connect $upstream
-}
-foreach iterm $sinks {
-  $iterm disconnect
-  $iterm connect $upstream
-}
-set tree_root $upstream
-
-# Double width and spacing on the trunk's nets
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
-assign_ndr -ndr clock_trunk -net clk
-for {set stage 1} {$stage < $trunk_stages} {incr stage} {
-  assign_ndr -ndr clock_trunk -net clk_trunk_$stage
-}
-
-detailed_placement
-
-# Register trees below the root and for audio_clk, with sink clustering
-# The gated nets are listed too, or their registers would be left unbuffered.
-set tree_nets [list [$tree_root getName] [[[$block findBTerm audio_clk] getNet] getName]]
-foreach inst [$block getInsts] {
-  set gated [$inst findITerm GCLK]
-  if {$gated ne "NULL"} {
-    lappend tree_nets [[$gated getNet] getName]
-  }
-}
+# Tree from the west-edge port. The builder puts its root buffer at the
+# registers' centre and buffers the wire from the port to it, which gives the
+# trunk. Gated branches are balanced against free ones only when the builder
+# finds the nets itself, so no -clk_nets list is given.
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [join $tree_nets " "] \
-  -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -repair_clock_nets
+
+# Double width and spacing on the trunk: every net from the port down to the
+# first net that fans out
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+set trunk_net $clock_net
+set trunk_nets {}
+while {1} {
+  lappend trunk_nets [$trunk_net getName]
+  set loads {}
+  foreach iterm [$trunk_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    break
+  }
+  set output [[[lindex $loads 0] getInst] findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    break
+  }
+  set trunk_net [$output getNet]
+}
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+puts "clk trunk: [llength $trunk_nets] nets with double width and spacing"
+detailed_placement
 
 # From here on clocks are propagated and port budgets count from the tree.
 set ::clock_tree_built 1
@@ -136,6 +89,46 @@ proc rise_arrival {pin} {
 
 proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock pins of the registers that a net reaches through buffers and
+# inverters. Clock gates
+# are collected apart, since their registers hang on trees of their own.
+proc tree_sinks {net} {
+  set registers {}
+  set gates {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match *INV* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[string match ICG* $master]} {
+        lappend gates $inst
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+
+proc median_arrival {iterms} {
+  set arrivals {}
+  foreach iterm $iterms {
+    lappend arrivals [rise_arrival [sta::find_pin [$iterm getName]]]
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
 # Registers behind a macro's inputs, through at most two gates. Deeper paths
@@ -306,6 +299,48 @@ foreach iterm $macro_clocks {
 }
 
 detailed_placement
+
+# Gated branches. The builder starts each gate's tree at the gate and leaves
+# its registers 60 to 90 ps ahead of the free ones, once the macros' taps
+# load the register tree. Buffers ahead of the
+# gate's clock pin bring each branch's median to the free registers' median,
+# one buffer a round while a branch is more than half a buffer early.
+set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_index 0
+for {set round 1} {$round <= 8} {incr round} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  lassign [tree_sinks $clock_net] free_registers gates
+  set free_median [median_arrival $free_registers]
+  set added 0
+  foreach gate $gates {
+    set gated_registers [lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]
+    set early [expr {$free_median - [median_arrival $gated_registers]}]
+    puts [format "round %d: gate %s, %d registers, %.1f ps early" $round [$gate getName] \
+            [llength $gated_registers] $early]
+    if {$early < 10.0} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set upstream [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $delay_cell clk_gate_delay_$delay_index]
+    set delayed [odb::dbNet_create $block clk_gate_delay_$delay_index]
+    $delayed setSigType CLOCK
+    incr delay_index
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $delayed
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    incr added
+  }
+  detailed_placement
+  if {$added == 0} {
+    break
+  }
+}
 
 estimate_parasitics -placement
 set lead [macro_lead $macro_clocks]

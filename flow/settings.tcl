@@ -2,7 +2,11 @@
 
 set design beam_search_decoder
 set build_dir $::env(BUILD_DIR)
+# Results repeat exactly only at a fixed thread count: 8 unless the caller pins another.
 set threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}
 
 # Kit
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -75,9 +79,45 @@ set scan_exclude {*_sync*}
 
 # Power grid
 set rail_width 0.018
+set lower_strap_width 0.12
+set lower_strap_spacing 0.072
 set lower_strap_pitch 5.4
+set lower_strap_offset 0.3
+# M8 pitch is twice the M6 pitch, and its offset puts each M8 strap between the
+# other net's M6 straps (VSS first, centred at 0.513 and 0.897), so every M5-M8
+# stack can pass M6. Elsewhere half of them were blocked. A 1.1 um gap between
+# wide straps keeps the 1.0 um spacing rule where the pitch is halved to 5.4.
 set upper_strap_width 1.6
-set upper_strap_pitch 12.5
+set upper_strap_spacing 1.1
+set upper_strap_pitch 10.8
+set upper_strap_offset {M8 4.755 M9 2.0}
+# The kit gives M8 and M9 no resistance. Sign-off takes 0.01 kohm/um for both.
+set upper_layer_resistance 0.01
+# Static drop at placement, at sign-off's power corner, with the lanes at the plan's power
+set drop_corner TT
+set lane_power_mw 14.0
+
+# East part of the L-shaped die, under the notch, in um: x0 y0 x1 y1
+proc east_part {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set corners {}
+  set points [[$block getDieAreaPolygon] getPoints]
+  for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    set x [$point getX]
+    set y [$point getY]
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+      lappend corners [list $x $y]
+    }
+  }
+  if {[llength [lsort -unique $corners]] != 1} {
+    error "die is not L-shaped: inner corners $corners"
+  }
+  lassign [lindex $corners 0] notch_x notch_y
+  return [list [expr {double($notch_x) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+            [expr {double([$die xMax]) / $dbu}] [expr {double($notch_y) / $dbu}]]
+}
 
 # Placement
 set min_routing_layer M2
