@@ -137,6 +137,9 @@ check-clock: $(OUT)/9_cts.odb
 # Detailed routing, fill, GDS and the hand-off views
 include flow/route.mk
 
+# Four-state check of the control outputs after reset
+include flow/xcheck.mk
+
 # Timing ECO on the routed database
 .PHONY: eco
 eco: $(OUT)/12_eco.odb

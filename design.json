@@ -67,7 +67,8 @@
       "+test=commands +verilator+quiet",
       "+test=duplicates +verilator+quiet",
       "+test=ties +verilator+quiet",
-      "+test=traceback +verilator+quiet"
+      "+test=traceback +verilator+quiet",
+      "+test=bad_returns +verilator+quiet"
     ]
   },
   "spec": "doc/interface.rst",

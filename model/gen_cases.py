@@ -71,6 +71,11 @@ def frame_beats(count, seed, base, mask, overrides):
     return beats
 
 
+def other_tdest(dest, shift=0):
+    """Argument bits of a return whose later beats carry another tdest."""
+    return 0 if dest is None else ((1 | (dest << 1)) << (16 + shift))
+
+
 def label_beat(hypothesis, label):
     return (1 + 64 * hypothesis + label // 16, label % 16)
 
@@ -116,8 +121,9 @@ class Run:
         self.collect()
         self.estimate += 4
 
-    def give_return(self, stream, length):
-        self.emit(OP_RETURN, (length << 4) | stream)
+    def give_return(self, stream, length, other_dest=None):
+        """With other_dest, every beat after the first carries that tdest."""
+        self.emit(OP_RETURN, (length << 4) | stream | other_tdest(other_dest))
         self.model.return_in(stream, length)
         self.collect()
         self.estimate += length + 4
@@ -149,12 +155,12 @@ class Run:
         self.collect()
         self.estimate += length + 12
 
-    def return_length(self, stream, length, follower=None):
+    def return_length(self, stream, length, follower=None, other_dest=None):
         """Length of the stream's next return after a gather; with a follower, it has no tlast and that stream's
-        8-beat return comes right behind it."""
+        8-beat return comes right behind it. With other_dest, every beat after the first carries that tdest."""
         self.wait_ready(stream)
         if follower is None:
-            self.emit(OP_RETURN_LENGTH, (length << 4) | stream)
+            self.emit(OP_RETURN_LENGTH, (length << 4) | stream | other_tdest(other_dest, 4))
             self.model.streams[stream].return_length.append(length)
         else:
             self.emit(OP_RETURN_LENGTH, (((follower << 14) | (1 << 13) | (1 << 12) | length) << 4) | stream)
@@ -465,6 +471,62 @@ def errors():
         run.frame(s, seed=124 + s, count=2)
         run.frame(s, seed=128 + s)
         run.frame(s, seed=132 + s, slack=EARLIEST_FRAME)
+    run.settle()
+    run.end_all()
+    return run.finish()
+
+
+def bad_returns():
+    run = Run("bad_returns")
+    gather = 8 * bsd.BEAM
+    for s in (1, 2, 3):
+        run.start(s)
+        run.frame(s, n=1, seed=0xB00 + s)
+
+    # Returns of the wrong length whose beats after the first name another stream with a beam. The stream of the
+    # first beat ends its utterance, and the other one keeps its beam and takes its next frame.
+    seed = 0xB10
+    for stream, other, length in ((2, 1, 40), (1, 3, gather + 8), (3, 2, 40), (2, 3, gather + 8),
+                                  (3, 1, gather - 1), (1, 2, gather + 1)):
+        for s in (stream, other):
+            if run.model.streams[s].state == "idle":
+                run.start(s)
+                run.frame(s, n=1, seed=seed)
+                seed += 1
+        run.return_length(stream, length, other_dest=other)
+        run.frame(stream, seed=seed)
+        run.frame(other, seed=seed + 1)
+        run.settle()
+        run.frame(other, seed=seed + 2)
+        run.frame(stream, n=1, seed=seed + 3)
+        run.settle()
+        seed += 4
+
+    # initial returns of the wrong length, with later beats for a stream in ready
+    for stream, other, length in ((3, 1, 5), (2, 3, 12)):
+        run.end_all()
+        run.start(other)
+        run.frame(other, n=1, seed=seed)
+        run.wait_ready(other)
+        run.command(stream, bsd.COMMAND_START)
+        run.give_return(stream, length, other_dest=other)
+        run.settle()
+        run.frame(other, seed=seed + 1)
+        run.settle()
+        seed += 2
+
+    # a return for a stream in ready that waits for no return, right after another stream's return
+    run.end_all()
+    for s in (1, 3):
+        run.start(s)
+        run.frame(s, n=1, seed=seed + s)
+    run.wait_ready(3)
+    run.frame(1, seed=seed + 4)
+    run.wait_ready(1)
+    run.give_return(3, gather, other_dest=1)
+    run.settle()
+    run.frame(1, seed=seed + 5)
+    run.frame(3, seed=seed + 6)
     run.settle()
     run.end_all()
     return run.finish()
@@ -936,7 +998,7 @@ def traceback(pruning=True):
     return run.finish()
 
 
-RUNS = (workload, reset_core, reset_audio, errors, backpressure, commands, duplicates, ties, traceback)
+RUNS = (workload, reset_core, reset_audio, errors, backpressure, commands, duplicates, ties, traceback, bad_returns)
 
 
 def revision_b():
@@ -963,6 +1025,9 @@ def checks(runs):
     assert revb.gathers != gathers, "duplicates: revision B does not change the gathers"
     unpruned = traceback(pruning=False)
     assert unpruned.gathers[:len(by_name["traceback"].gathers)] != by_name["traceback"].gathers, "traceback: no mask shows"
+    codes = {((w[3] >> 28) & 3, w[3] & 0xF) for w in by_name["bad_returns"].words if w[2] == KIND_ERROR}
+    wanted = {(s, bsd.ERROR_RETURN_LENGTH) for s in (1, 2, 3)} | {(3, bsd.ERROR_RETURN)}
+    assert wanted <= codes, "bad_returns: error words %s missing" % sorted(wanted - codes)
     fill = [w for w in by_name["traceback"].words if (w[3] >> 28) & 3 == 1 and w[2] == KIND_ORDERED]
     assert len(fill) >= 40, "traceback: stream 1 sends only %d words" % len(fill)
 

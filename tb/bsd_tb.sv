@@ -101,7 +101,7 @@ module bsd_tb;
   int    return_done_cycle [4];
   int    return_length [4][$];
   logic [255:0] return_data [$];
-  logic [3:0]   return_control [$];
+  logic [5:0]   return_control [$];
   bit    edge_in_valid = 0;
   logic [1:0] edge_in_dest = 0;
   int    edge_in_beat = 0;
@@ -301,7 +301,7 @@ module bsd_tb;
           automatic int length = GATHER_BEATS;
           if (return_length[stream].size() > 0)
             length = return_length[stream].pop_front();
-          push_return(stream, length % 4096, length[12]);
+          push_return(stream, length % 4096, length[12], length[16], int'(length[18:17]));
           if (length[13])
             push_return(length[15:14], 8, 0);
           gather_beat = 0;
@@ -315,10 +315,13 @@ module bsd_tb;
 
   // NPU returns
   // A return may leave out its tlast, so a return counts as done when its last pushed beat is taken.
-  task automatic push_return(input int stream, input int length, input bit no_last = 0);
+  // Its beats after the first may carry another tdest, and every beat is counted for the stream of the first.
+  task automatic push_return(input int stream, input int length, input bit no_last = 0, input bit other = 0,
+                             input int other_dest = 0);
     for (int k = 0; k < length; k++) begin
       return_data.push_back(state_word(stream, return_count[stream], (k / 8) % 256, k % 8));
-      return_control.push_back({k == length - 1, k == length - 1 && !no_last, 2'(stream)});
+      return_control.push_back({2'(stream), k == length - 1, k == length - 1 && !no_last,
+                                other && k > 0 ? 2'(other_dest) : 2'(stream)});
     end
     return_count[stream]++;
   endtask
@@ -331,14 +334,15 @@ module bsd_tb;
       state_in_tvalid <= #(DRIVE_DELAY) 0;
     end else begin
       if (state_in_tvalid && state_in_tready) begin
+        automatic int owner = int'(return_control[0][5:4]);
         if (return_control[0][3]) begin
           if (verbose)
-            $display("%0d return of stream %0d ends", cycle, state_in_tdest);
-          returns_done[state_in_tdest]++;
-          return_beat[state_in_tdest] = 0;
-          return_done_cycle[state_in_tdest] = cycle;
+            $display("%0d return of stream %0d ends", cycle, owner);
+          returns_done[owner]++;
+          return_beat[owner] = 0;
+          return_done_cycle[owner] = cycle;
         end else begin
-          return_beat[state_in_tdest]++;
+          return_beat[owner]++;
         end
         void'(return_data.pop_front());
         void'(return_control.pop_front());
@@ -723,7 +727,7 @@ module bsd_tb;
           #(DRIVE_DELAY);
         end
         8'h04: drive_frame(index);
-        8'h06: push_return(int'(arg[1:0]), int'(arg[15:4]), arg[2]);
+        8'h06: push_return(int'(arg[1:0]), int'(arg[15:4]), arg[2], arg[16], int'(arg[18:17]));
         8'h07: begin
           push_return(int'(arg[1:0]), 8);
           if (arg[2]) begin
