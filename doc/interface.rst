@@ -66,7 +66,7 @@ Every port belongs to ``clk`` except the transcript, which belongs to
    * - ``state_out_tlast``, ``state_out_tdest``
      - out
      - 1, 2
-     - last beat of a gather, stream
+     - last beat of a gather, stream; both are 0 from reset until the first beat
    * - ``state_out_tuser``
      - out
      - 14
@@ -201,7 +201,8 @@ time, in the order in which the merges finish.
 
 **Return.** The NPU returns ``8n'`` beats with ``tdest = s`` in the same order
 and with ``tlast`` on the last, and the returned words become the states of
-the new hypotheses. Returns come back in gather order. When the return ends,
+the new hypotheses. The first beat's ``tdest`` names the stream of the whole
+return, and the later beats' ``tdest`` is not read. Returns come back in gather order. When the return ends,
 the stream is ready for its next frame. The NPU must leave at least three
 cycles between the edge that transfers the return's last beat and the first
 beat of the stream's next frame, and a frame that starts earlier is dropped
