@@ -1,5 +1,6 @@
 # Physical flow of the beam search decoder: Yosys and OpenROAD, one script a stage
 
+SHELL := /bin/bash
 BUILD ?= build
 DESIGN := beam_search_decoder
 OUT := $(BUILD)/$(DESIGN)
@@ -145,3 +146,28 @@ include flow/xcheck.mk
 eco: $(OUT)/12_eco.odb
 $(OUT)/12_eco.odb: $(OUT)/11_droute.odb flow/eco.tcl constraints/$(DESIGN).sdc $(SETTINGS) $(FF_LIB_STAMP)
 	$(RUN_OPENROAD) flow/eco.tcl -log $(OUT)/logs/12_eco.log
+
+# Sign-off: the design rebuilt to GDS, the sign-off command in both modes, then
+# the project's own checks on the final netlist and layout. make -k runs them all.
+.PHONY: signoff signoff-run final-checks final-slvt final-floorplan final-clock final-revb final-scan compare-reference
+SIGNOFF_DIR ?= $(BUILD)/signoff
+signoff: signoff-run final-checks
+signoff-run: $(OUT)/final.odb $(OUT)/final.gds
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) | tee $(OUT)/reports/signoff.txt; exit $${PIPESTATUS[0]}
+final-checks: final-slvt final-floorplan final-clock final-revb final-scan xcheck compare-reference
+final-slvt: $(OUT)/final.odb
+	$(PYTHON) scripts/check_slvt.py $(OUT)/final.v
+final-floorplan: $(OUT)/final.odb
+	$(CHECK_ENV) START_DB=$(OUT)/6_grid.odb CHECK_DB=$(OUT)/final.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl
+final-clock: $(OUT)/final.odb
+	for corner in SS FF; do \
+	  $(CHECK_ENV) CHECK_DB=$(OUT)/final.odb CHECK_SPEF=$(OUT)/final.spef CHECK_CORNER=$$corner \
+	    $(RUN_OPENROAD) scripts/check_clock.tcl > $(OUT)/reports/final_clock_$$corner.txt || status=1; \
+	  cat $(OUT)/reports/final_clock_$$corner.txt; \
+	done; exit $${status:-0}
+final-revb: $(OUT)/final.odb
+	$(CHECK_ENV) CHECK_DB=$(OUT)/final.odb CHECK_SPEF=$(OUT)/final.spef $(RUN_OPENROAD) scripts/check_revb.tcl
+final-scan: $(OUT)/final.odb
+	$(PYTHON) scripts/scan_shift.py $(OUT)/final.v --work $(BUILD)/scan_shift_final
+compare-reference:
+	bash reference/compare.sh

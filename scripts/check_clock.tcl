@@ -1,4 +1,5 @@
 # Clock tree check at one corner: insertion delay, skew, port registers, macro lead
+# CHECK_SPEF gives extracted parasitics in place of the placement estimate.
 source [file dirname [info script]]/../flow/settings.tcl
 set_thread_count $threads
 set corner $::env(CHECK_CORNER)
@@ -8,9 +9,13 @@ read_db $::env(CHECK_DB)
 set ::sdc_mode func
 set ::clock_tree_built 1
 source constraints/$design.sdc
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 
 # Limits. Port registers follow sign-off's ASAP7 rule (5% of the period or

@@ -1,6 +1,7 @@
-# Revision B headroom at placement: stage C4 setup slack and the lanes' placement density
-# Usage: openroad -exit scripts/check_revb.tcl, with BUILD_DIR and CHECK_DB (placed);
-# REVB_C4_SLACK_PS and REVB_LANE_DENSITY override the limits
+# Revision B headroom: stage C4 setup slack and the lanes' placement density
+# Usage: openroad -exit scripts/check_revb.tcl, with BUILD_DIR and CHECK_DB (placed or
+# routed); CHECK_SPEF gives extracted parasitics and a built clock tree; REVB_C4_SLACK_PS
+# and REVB_LANE_DENSITY override the limits
 source [file dirname [info script]]/../flow/settings.tcl
 set c4_slack_min_ps 150.0
 set lane_density_max 0.65
@@ -16,9 +17,15 @@ read_physical_views
 read_timing_views
 read_db $::env(CHECK_DB)
 set ::sdc_mode func
-source constraints/$design.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_SPEF)]} {
+  set ::clock_tree_built 1
+  source constraints/$design.sdc
+  read_spef $::env(CHECK_SPEF)
+} else {
+  source constraints/$design.sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
