@@ -141,12 +141,6 @@ include flow/route.mk
 # Four-state check of the control outputs after reset
 include flow/xcheck.mk
 
-# Timing ECO on the routed database
-.PHONY: eco
-eco: $(OUT)/12_eco.odb
-$(OUT)/12_eco.odb: $(OUT)/11_droute.odb flow/eco.tcl constraints/$(DESIGN).sdc $(SETTINGS) $(FF_LIB_STAMP)
-	$(RUN_OPENROAD) flow/eco.tcl -log $(OUT)/logs/12_eco.log
-
 # Sign-off: the design rebuilt to GDS, the sign-off command in both modes, then
 # the project's own checks on the final netlist and layout. make -k runs them all.
 .PHONY: signoff signoff-run final-checks final-slvt final-floorplan final-clock final-revb final-scan compare-reference

@@ -260,7 +260,7 @@ foreach iterm $macro_clocks {
   $tap setLocation $pin_x $pin_y
   $tap setPlacementStatus PLACED
   [$tap findITerm A] connect $net
-  set branch [odb::dbNet_create $block clk_macro_tap_$tap_index]
+  set branch [odb::dbNet_create $block clk_macro_branch_$tap_index]
   $branch setSigType CLOCK
   [$tap findITerm Y] connect $branch
   $iterm connect $branch
@@ -324,7 +324,7 @@ for {set round 1} {$round <= 8} {incr round} {
     set clock_pin [$gate findITerm CLK]
     set upstream [$clock_pin getNet]
     set buffer [odb::dbInst_create $block $delay_cell clk_gate_delay_$delay_index]
-    set delayed [odb::dbNet_create $block clk_gate_delay_$delay_index]
+    set delayed [odb::dbNet_create $block clk_gate_delayed_$delay_index]
     $delayed setSigType CLOCK
     incr delay_index
     lassign [$gate getLocation] x y

@@ -1,0 +1,14 @@
+# Detailed routing along the global routes' guides
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+read_physical_views
+read_db [stage_db 10_groute]
+set reports $build_dir/$design/reports
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+detailed_route -output_drc $reports/droute_drc.rpt -verbose 1
+
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations"
+
+write_db [stage_db 11_droute]

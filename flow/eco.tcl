@@ -1,0 +1,97 @@
+# Timing ECO on the routed database: repair at SS and FF on extracted parasitics, then reroute what changed
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+read_physical_views
+source $platform/liberty_suppressions.tcl
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [corner_libs $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db [stage_db 11_droute]
+apply_dont_use
+set ::sdc_mode func
+set ::clock_tree_built 1
+source constraints/$design.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set reports $build_dir/$design/reports
+set block [ord::get_db_block]
+
+# A net that has an instance's name loses its parasitics in the SPEF reader,
+# which takes NAME:N for a pin of the instance.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "eco: net [$net getName] renamed [$net getName]_net"
+    $net rename [$net getName]_net
+  }
+}
+
+# Parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $build_dir/$design/11_droute.spef
+write_spef $spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 1 > $reports/eco_slack.txt
+report_worst_slack -min -digits 1 >> $reports/eco_slack.txt
+report_tns -max -digits 1 >> $reports/eco_slack.txt
+report_tns -min -digits 1 >> $reports/eco_slack.txt
+
+# Cells that exist now stay where they are. Only the repair's new and resized
+# cells are legalized, so the routes of the rest stay valid.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+# The changed cells' nets lose their wires and are routed again
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+puts "eco: [detailed_route_num_drvs] violations after routing"
+
+global_connect
+write_db [stage_db 12_eco]
