@@ -89,7 +89,7 @@ set lower_strap_offset 0.3
 # wide straps keeps the 1.0 um spacing rule where the pitch is halved to 5.4.
 set upper_strap_width 1.6
 set upper_strap_spacing 1.1
-set upper_strap_pitch 10.8
+set upper_strap_pitch 12.5
 set upper_strap_offset {M8 4.755 M9 2.0}
 # The kit gives M8 and M9 no resistance. Sign-off takes 0.01 kohm/um for both.
 set upper_layer_resistance 0.01
