@@ -141,6 +141,9 @@ include flow/route.mk
 # Four-state check of the control outputs after reset
 include flow/xcheck.mk
 
+# Supply feed points and the static drop at placement
+include flow/power.mk
+
 # Sign-off: the design rebuilt to GDS, the sign-off command in both modes, then
 # the project's own checks on the final netlist and layout. make -k runs them all.
 .PHONY: signoff signoff-run final-checks final-slvt final-floorplan final-clock final-revb final-scan compare-reference
