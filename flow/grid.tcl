@@ -4,6 +4,9 @@ set_thread_count $threads
 read_physical_views
 read_timing_views
 read_db [stage_db 5_scan]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 
 # Taps, with rows kept clear of the macro halos
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -15,20 +18,73 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid
+# M5 offset. A strap that lies half across the end of a macro's M4 supply pin
+# gets no via there (PDN-0110). Step the offset along the M5 tracks until no
+# strap of either net covers a pin's end.
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set ends {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      if {[$layer getName] eq "M4"} {
+        lappend ends [expr {double([$rect xMin]) / $dbu}] [expr {double([$rect xMax]) / $dbu}]
+      }
+    }
+  }
+}
+set ends [lsort -real -unique $ends]
+set centres [list 0.0 [expr {$lower_strap_width + $lower_strap_spacing}] $lower_strap_pitch]
+set reach [expr {$lower_strap_width / 2 + 0.01}]
+set lower_offset ""
+for {set step 0} {$step * 0.024 < $lower_strap_pitch} {incr step} {
+  set offset [expr {fmod($lower_strap_offset + $step * 0.024, $lower_strap_pitch)}]
+  set clear 1
+  foreach end $ends {
+    set phase [expr {fmod($end - $core_x - $offset + 100 * $lower_strap_pitch, $lower_strap_pitch)}]
+    foreach centre $centres {
+      if {abs($phase - $centre) < $reach} {
+        set clear 0
+      }
+    }
+  }
+  if {$clear} {
+    set lower_offset $offset
+    break
+  }
+}
+if {$lower_offset eq ""} {
+  error "no M5 offset clears every macro pin end"
+}
+puts [format "M5 offset %.3f um" $lower_offset]
+
+# Core grid. M6 and M8 both run east-west, so the M5-M8 stacks pass M6: the M8
+# offset keeps each M8 strap off the other net's M6 straps (see settings). M8
+# and M9 are laid at half their pitch here and thinned out west of the east
+# part below, because pdngen drops any strap within about 2.4 um of a strap
+# from another definition, so the extra pairs can't be a definition of their own.
+set half [expr {$upper_strap_pitch / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $lower_strap_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width $lower_strap_width -spacing $lower_strap_spacing \
+  -pitch $lower_strap_pitch -offset $lower_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $lower_strap_pitch -offset 0.513
-# M8 and M9 carry no signals, so their pitch is the one the lanes need over the whole die.
-add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing 1.6 -pitch $upper_strap_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing 1.6 -pitch $upper_strap_pitch -offset 2.0
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid core -layer $layer -width $upper_strap_width -spacing $upper_strap_spacing \
+    -pitch $half -offset [dict get $upper_strap_offset $layer]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run east-west, so M8 takes its stacks from M5. Default via
-# arrays break the cut spacing of V6, V7 and V8 on this kit.
+# Default via arrays break the cut spacing of V6, V7 and V8 on this kit.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -37,15 +93,115 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters 
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_connect -grid macros -layers {M4 M5}
 
-pdngen
+set failed_vias $build_dir/$design/reports/grid_failed_vias.txt
+file delete -force $failed_vias
+pdngen -failed_via_report $failed_vias
+
+# Every other M8 and M9 pair stays only over the east part. West of it such an
+# M9 strap goes with its vias and pin, and such an M8 strap is cut back, with
+# its stacks, to the first of those M9 straps.
+proc pair_index {low high origin offset} {
+  global upper_strap_width half dbu
+  set centre [expr {(($low + $high) / 2.0 - $origin) / $dbu}]
+  return [expr {int(floor(($centre - $offset + $upper_strap_width / 2 + 0.001) / $half))}]
+}
+lassign [east_part $block] east_x0 east_y0 east_x1 east_y1
+set m8_offset [dict get $upper_strap_offset M8]
+set m9_offset [dict get $upper_strap_offset M9]
+set first [expr {int(ceil(($east_x0 - $core_x - $m9_offset + $upper_strap_width / 2) / $half))}]
+if {$first % 2 == 0} {
+  incr first
+}
+set cut_x [expr {round(($core_x + $m9_offset + $first * $half - $upper_strap_width / 2) * $dbu)}]
+
+set m9_spans {}
+set m8_boxes {}
+set vias {}
+set fills {}
+set straps 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        set bottom [expr {$via eq "NULL" ? [[[$box getTechVia] getBottomLayer] getName] : [[$via getBottomLayer] getName]}]
+        if {$bottom in {M5 M6 M7 M8}} {
+          lappend vias [list $box $bottom]
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer in {M6 M7} && [$box getWireShapeType] ne "STRIPE"} {
+        lappend fills $box
+      }
+      if {$layer eq "M9" && [$box xMin] < $cut_x && \
+            [pair_index [$box xMin] [$box xMax] [$core xMin] $m9_offset] % 2} {
+        lappend m9_spans [list [$box xMin] [$box xMax]]
+        odb::dbSBox_destroy $box
+        incr straps
+      }
+      if {$layer eq "M8" && [$box xMin] < $cut_x && \
+            [pair_index [$box yMin] [$box yMax] [$core yMin] $m8_offset] % 2} {
+        set x1 [$box xMax]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        set type [$box getWireShapeType]
+        lappend m8_boxes [list [$box xMin] $y0 [expr {min($x1, $cut_x)}] $y1]
+        odb::dbSBox_destroy $box
+        if {$x1 > $cut_x} {
+          odb::dbSBox_create $swire [$tech findLayer M8] $cut_x $y0 $x1 $y1 $type
+        }
+        incr straps
+      }
+    }
+  }
+}
+
+proc within {box areas} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set m9_areas [lmap span $m9_spans {list [lindex $span 0] [$core yMin] [lindex $span 1] [$core yMax]}]
+set removed 0
+foreach entry $vias {
+  lassign $entry box bottom
+  if {[within $box $m8_boxes] || ($bottom eq "M8" && [within $box $m9_areas])} {
+    odb::dbSBox_destroy $box
+    incr removed
+  }
+}
+foreach box $fills {
+  if {[within $box $m8_boxes]} {
+    odb::dbSBox_destroy $box
+    incr removed
+  }
+}
+foreach net {VDD VSS} {
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[within $box $m9_areas]} {
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}
+puts [format "upper straps halved from x %.3f um: %d straps thinned out west of %.3f um, %d vias and fills removed" \
+        $east_x0 $straps [expr {double($cut_x) / $dbu}] $removed]
 
 # M8 and M9 have no resistance in the platform's technology, which stops drop analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+set_layer_rc -layer M8 -resistance $upper_layer_resistance
+set_layer_rc -layer M9 -resistance $upper_layer_resistance
 
-# Every supply pin on its net, and each net's grid connected
+# Every supply pin on its net, each net's grid connected, and every via built
 set floating {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
     if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
@@ -58,5 +214,23 @@ if {[llength $floating] > 0} {
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
+# A rail that ends at a macro halo can lose its M2-M5 stack there, and is then
+# fed from the next strap. Any other via that pdngen left out is an error.
+set missing {}
+if {[file exists $failed_vias]} {
+  set handle [open $failed_vias]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^violation type: (.*)$} $line -> kind]} {
+      dict incr missing $kind
+    }
+  }
+  close $handle
+}
+dict for {kind count} $missing {
+  puts "vias left out: $count $kind"
+  if {![string match {* - core - M2 -> M5} $kind]} {
+    error "pdngen left out vias ($kind), see $failed_vias"
+  }
+}
 
 write_db [stage_db 6_grid]

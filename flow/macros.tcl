@@ -48,7 +48,7 @@ foreach name $banks index {0 1 2 3 4 5 6 7} {
   set column [expr {$stream % 2}]
   set row [expr {$stream / 2}]
   set x [expr {$core_west + $column * $pair_width}]
-  set y [expr {$core_south + $row * $bank_height}]
+  set y [expr {$core_south + $row * ($bank_height + $bank_stack_gap)}]
   if {$index % 2 == 0} {
     put $name $x $y MY
   } else {

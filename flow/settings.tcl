@@ -62,6 +62,9 @@ set tap_distance 25
 set macro_halo 2.0
 set min_macro_edge_gap 14.0
 set bank_channel 25.0
+# Stacked banks stand one row apart: touching, the upper bank's lowest M4 pin is
+# 48 nm from the lower bank's obstruction, where wide metal needs 72 nm.
+set bank_stack_gap 0.27
 set ring_channel 15.0
 set ring_west_gap 15.0
 
@@ -89,7 +92,7 @@ set lower_strap_offset 0.3
 # wide straps keeps the 1.0 um spacing rule where the pitch is halved to 5.4.
 set upper_strap_width 1.6
 set upper_strap_spacing 1.1
-set upper_strap_pitch 12.5
+set upper_strap_pitch 10.8
 set upper_strap_offset {M8 4.755 M9 2.0}
 # The kit gives M8 and M9 no resistance. Sign-off takes 0.01 kohm/um for both.
 set upper_layer_resistance 0.01
