@@ -154,6 +154,37 @@ Score pins are on the notch's horizontal edge (M5 and M7, lane order), state
 pins on its vertical edge (M4 and M6), and the transcript, clocks, resets and
 scan on the west edge. Signals route on M1 to M7, and M8 and M9 carry power.
 
+Clock tree
+----------
+
+The tree builder starts from the ``clk`` port on the west edge. It places its
+root buffer at the registers' centre and buffers the wire from the port to
+it, and that trunk gets double width and spacing. The five clock gates (one
+for the lanes' snapshot, one for each stream's score table) start trees of
+their own, which the builder leaves 60 to 90 ps ahead of the free registers,
+so the flow puts delay buffers ahead of each gate until its registers' median
+arrival is within 10 ps of the free registers'.
+
+The 13 macros' clock pins are taken off before the tree is built. Each is
+then hung on a buffer beside the macro, fed from the point of the tree that
+puts the macro about 130 ps ahead of the registers that drive it. The macros'
+50 ps hold (typical view only, at every corner) is then met without delay
+cells. The lead must be at least 55 ps at FF and about 100 ps at SS, and
+``scripts/check_clock.tcl`` checks it at both corners together with skew and
+the port registers' distance from the mean arrival.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 and M6 straps at 5.4 um cross the whole core,
+over the macros too, where M5 takes the macros' M4 supply pins. M8 and M9
+straps of 1.6 um carry the supply from the bumps, with the block's pins on
+M9. Their pitch is 10.8 um over the west part and 5.4 um over the east part,
+where the lanes draw about 14 mW. We assume the chip's bumps land on our M9
+at a 50 um pitch on each rail, each under a 16 um pad, and the static drop is
+judged with feed points every 2 um along the M9 straps under each pad
+(``scripts/power_sources.py``). ``make drop`` estimates the drop at placement.
+
 Size
 ----
 

@@ -234,7 +234,18 @@ wire output_valid_next = rst_n & (output_load | ~output_free);
 always @(posedge clk) begin
     if (output_load) begin
         state_out_tdata <= queue_data[queue_read];
-        {state_out_tdest, state_out_tlast, state_out_tuser} <= queue_side[queue_read];
+        state_out_tuser <= queue_side[queue_read][13:0];
+    end
+end
+
+// tdest and tlast are reset so that no control output is unknown before the
+// first beat.
+always @(posedge clk) begin
+    if (!rst_n) begin
+        state_out_tdest <= 2'd0;
+        state_out_tlast <= 1'b0;
+    end else if (output_load) begin
+        {state_out_tdest, state_out_tlast} <= queue_side[queue_read][16:14];
     end
 end
 
