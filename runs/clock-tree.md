@@ -22,9 +22,8 @@ parasitics, before timing repair):
     round 4: gate lanes.snap_gate, 2976 registers, 23.6 ps early
     round 5: gate lanes.snap_gate, 2976 registers, 4.6 ps early
 
-Then in the full run of the RTL of commit ece8047 (`make groute`, flow of
-commit 82a6d04 with the power grid of d2c229e, 8 threads), from
-reports/clock_SS.txt and clock_FF.txt on 9_cts.odb:
+Then in the first full run (`make groute` at commit 1443274, 8 threads),
+from reports/clock_SS.txt and clock_FF.txt on 9_cts.odb:
 
 | figure | trial tree | this tree |
 |---|---|---|
