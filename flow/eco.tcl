@@ -90,7 +90,7 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 8 -verbose 1
 puts "eco: [detailed_route_num_drvs] violations after routing"
 
 global_connect
