@@ -21,7 +21,7 @@ RUN_OPENROAD := $(OPENROAD) -no_init -exit -threads $(THREADS)
 
 SIGNOFF_OUT ?= $(BUILD)/signoff-early
 
-.PHONY: synth floorplan place picture ci-flow ci-slvt ci-floorplan ci-sdc ci-timing ci-revb ci-scan ci-early early checks check-sdc scan-shift clean-flow
+.PHONY: synth floorplan place picture picture-final ci-flow ci-slvt ci-floorplan ci-sdc ci-timing ci-revb ci-scan ci-early early checks check-sdc scan-shift clean-flow
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/4_pins.odb
 place: $(OUT)/placed.odb
@@ -67,6 +67,8 @@ $(OUT)/placed.odb: $(OUT)/7_global.odb flow/detail_place.tcl $(SETTINGS)
 
 picture: $(OUT)/placed.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl
+picture-final: $(OUT)/final.odb
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl
 
 # Project checks: SLVT share, starting utilization, floorplan, constraints
 CHECK_ENV := BUILD_DIR=$(BUILD_DIR)

@@ -1,7 +1,11 @@
-# Layout picture of the placed design
+# Layout picture of a stage's database (PICTURE_STAGE, default placed)
 # Run from the repository root: the GUI gives no script path.
 source flow/settings.tcl
-read_db [stage_db placed]
+set stage placed
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+read_db [stage_db $stage]
 # Touching every instance first gives the viewer time to load the block;
 # without it save_image fails on an empty view.
 puts "instances: [llength [[ord::get_db_block] getInsts]]"
@@ -20,4 +24,4 @@ gui::set_display_controls "Nets/*" visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
-save_image -area $area -resolution 0.25 $build_dir/$design/reports/placed.png
+save_image -area $area -resolution 0.25 $build_dir/$design/reports/$stage.png
