@@ -13,3 +13,5 @@ otherwise.
 | cycle-reference comparison | f9d880c against 68f283e, then against itself | the reference was frozen again at f9d880c | cycle-reference.md |
 | scan shift of the placed netlist | f9d880c, flow of 719f133 | tie-off buffers removed from scan_out at stitching; all 16 chains shift | scan-shift.md |
 | clock tree and global route trial | f9d880c, flow of 719f133 | R9 macro lead met; skew of 255 ps to fix before routing | cts-groute-trial.md |
+| cycle-reference comparison after the reset of state_out_tdest and tlast | ece8047 against f9d880c, then against itself | the reference was frozen again at ece8047, the frozen RTL | cycle-reference.md |
+| clock tree from the port with balanced gated branches | ece8047, flow of 1443274 | skew 102 ps at SS, R9 lead met; the tree of the full run | clock-tree.md |
