@@ -31,6 +31,8 @@ def merge(into, other):
     for key, value in other.items():
         if isinstance(value, dict) and isinstance(into.get(key), dict):
             merge(into[key], value)
+        elif isinstance(value, list) and isinstance(into.get(key), list):
+            into[key] = into[key] + value
         elif key in into:
             sys.exit(f"{key} is set twice")
         else:
