@@ -84,8 +84,10 @@ foreach layer {M8 M9} {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Default via arrays break the cut spacing of V6, V7 and V8 on this kit.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Default via arrays break the cut spacing of V6, V7 and V8 on this kit. A
+# stack as tall as the M8 strap gets a 1.54 um M6 pad, where M6 allows 0.64 um
+# (M6.W.2), so it is held to eight rows (a 0.6 um pad) and doubled below.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros: the M5 straps that cross them take their M4 pins
@@ -194,6 +196,78 @@ foreach net {VDD VSS} {
 }
 puts [format "upper straps halved from x %.3f um: %d straps thinned out west of %.3f um, %d vias and fills removed" \
         $east_x0 $straps [expr {double($cut_x) / $dbu}] $removed]
+
+# Two stacks at each M5-M8 crossing
+# pdngen centres its eight-row stack on the M8 strap. We replace it by one at
+# each edge of the strap, which doubles the cuts and keeps every M6 pad apart.
+set stacks {}
+set parts {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom eq "M7"} {
+          lappend stacks [list $swire $box $centre]
+        } elseif {$bottom in {M5 M6}} {
+          dict lappend parts $centre $box
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M6" && [$box getWireShapeType] eq "DRCFILL"} {
+        dict lappend parts $centre $box
+      }
+    }
+  }
+}
+set pad_vias {}
+set split 0
+foreach stack $stacks {
+  lassign $stack swire top centre
+  lassign $centre x y
+  if {![dict exists $parts $centre] || [llength [dict get $parts $centre]] != 3} {
+    error "stack at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) is not an M5-M6 via, M6 fill and M6-M7 via under the M7-M8 via"
+  }
+  set via [$top getBlockVia]
+  set half_strap [expr {([$top yMax] - [$top yMin]) / 2}]
+  set pad [lindex [dict get $parts $centre] 0]
+  set half_pad [expr {([$pad yMax] - [$pad yMin]) / 2}]
+  set shift [expr {$half_strap - $half_pad}]
+  # The M7-M8 via's M8 enclosure spans the strap, so the shifted stacks take a
+  # copy of it that ends with the pads below.
+  if {![dict exists $pad_vias $via]} {
+    set params [$via getViaParams]
+    set rows [$params getNumCutRows]
+    set cut_height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing]}]
+    $params setYTopEnclosure [expr {$half_pad - $cut_height / 2}]
+    set pad_via [odb::dbVia_create $block [$via getName]_pad]
+    $pad_via setViaGenerateRule [$via getViaGenerateRule]
+    $pad_via setViaParams $params
+    dict set pad_vias $via $pad_via
+  }
+  set pad_via [dict get $pad_vias $via]
+  set type [$top getWireShapeType]
+  foreach offset [list [expr {-$shift}] $shift] {
+    odb::dbSBox_create $swire $pad_via $x [expr {$y + $offset}] $type
+    foreach box [dict get $parts $centre] {
+      if {[$box isVia]} {
+        odb::dbSBox_create $swire [$box getBlockVia] $x [expr {$y + $offset}] [$box getWireShapeType]
+      } else {
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $offset}] \
+          [$box xMax] [expr {[$box yMax] + $offset}] [$box getWireShapeType]
+      }
+    }
+  }
+  odb::dbSBox_destroy $top
+  foreach box [dict get $parts $centre] {
+    odb::dbSBox_destroy $box
+  }
+  incr split
+}
+puts "$split M5-M8 stacks split in two"
 
 # M8 and M9 have no resistance in the platform's technology, which stops drop analysis.
 set_layer_rc -layer M8 -resistance $upper_layer_resistance
