@@ -72,7 +72,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or resized"
 
-# The changed cells' nets lose their wires and are routed again
+# The changed cells' nets, and those that the router left with a violation,
+# lose their wires and are routed again
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -82,6 +83,20 @@ foreach inst $changed {
     }
   }
 }
+
+set markers [open $reports/droute_drc.rpt]
+foreach line [split [read $markers] \n] {
+  foreach name [regexp -all -inline {net:(\S+)} $line] {
+    if {[string match net:* $name]} {
+      continue
+    }
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+close $markers
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
