@@ -49,7 +49,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
@@ -70,41 +69,19 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "eco: [llength $changed] cells added or resized"
 
-# The changed cells' nets, and those that the router left with a violation,
-# lose their wires and are routed again
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+# Every signal net is routed again from fresh guides. An incremental global
+# route on the database read back gave guides for every net, and the router
+# then laid new wires over the old ones (2.6 million markers, memory full).
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-
-set markers [open $reports/droute_drc.rpt]
-foreach line [split [read $markers] \n] {
-  foreach name [regexp -all -inline {net:(\S+)} $line] {
-    if {[string match net:* $name]} {
-      continue
-    }
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-close $markers
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
+puts "eco: [llength $changed] cells added or resized, $rerouted nets routed again"
+global_route -congestion_iterations 10 -verbose
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 8 -verbose 1
 puts "eco: [detailed_route_num_drvs] violations after routing"
 
