@@ -194,7 +194,7 @@ dict for {clock patterns} $port_groups {
   }
 }
 
-# Macro lead over the registers within two gates of its inputs
+# Macro lead over the registers within two gates of its inputs, buffers aside
 proc macro_drivers {macro} {
   set found {}
   set seen {}
@@ -220,12 +220,15 @@ proc macro_drivers {macro} {
         lappend found $inst
         continue
       }
-      if {$depth >= 2} {
+      # Buffers that repair added count as wire, not as a gate
+      set master [[$inst getMaster] getName]
+      set step [expr {[string match BUF* $master] || [string match HB* $master] ? 0 : 1}]
+      if {$depth + $step > 2} {
         continue
       }
       foreach input [$inst getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend pending [list [$input getNet] [expr {$depth + 1}]]
+          lappend pending [list [$input getNet] [expr {$depth + $step}]]
         }
       }
     }
