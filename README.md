@@ -8,59 +8,58 @@ path as a partial transcript. The target is ASAP7 at 800 MHz (SS, 0.63 V,
 100 C) with 13 SRAM macros in an L-shaped outline beside the NPU, hardened
 flat as one level, `beam_search_decoder`.
 
-![Placed design at commit f9d880c](doc/images/placed-f9d880c.png)
+![Routed design of the first full run](doc/images/routed-first-run.png)
 
-The picture is the detailed-placed design of the RTL of commit f9d880c
-(`make place`): the predictor-state macros in the south-west, the
-back-pointer macros against the north edge, and the lanes, merge and records
-macro in the east part under the notch.
+The picture is the routed design of the first full run: the predictor-state
+macros in the south-west, the back-pointer macros against the north edge, and
+the lanes, merge and records macro in the east part under the notch.
 
 ## Status
 
-The RTL of every unit is complete at full size and passes the bench. The
-design is placed on its floorplan with timing met at SS. Nothing is signed
-off: clock tree, routing, GDS and the sign-off run in both modes have not been
-done yet. The figures below come from the RTL of commit f9d880c, the flow of
-commit 719f133 and the bench of commit abd30d5, and CI passed on 719f133.
+The RTL is frozen at commit ece8047. It has been taken once from synthesis to
+a GDS and through a whole `signoff run` in both modes (run record "First full
+run to GDS and sign-off"). That run used the flow of commit faa9f0c, with its
+first power grid, and it is not signed off: hold, slew, DRC, routing and
+static drop miss, as signoff/pending lists. The fixes that it called for
+(power grid, bank spacing, timing ECO) are committed but not yet routed.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, placed | 800 MHz at SS, worst setup slack no worse than -62 ps | +8.2 ps, TNS 0, hold +11.2 ps (ideal clocks, placement parasitics) | `make place`, f9d880c |
-| score port acceptance | 100% | 100% | bench `workload`, f9d880c |
-| turnaround | at most 30 cycles | 16 cycles | bench `workload`, f9d880c |
-| SLVT share | at most 25% of cells | 9.1% at synthesis, 8.2% placed | `make place`, f9d880c |
-| starting utilization over the L-shaped core | 52% | 52.03% (placed 53.30%) | `make place`, f9d880c |
-| size | about 52,000 placed instances | 93,992 cells at synthesis, 104,927 placed, at BEAM 6 (about twice the estimate; open) | `make place`, f9d880c |
-| stage C4 setup slack, placed (revision B headroom) | at least 150 ps | 201.4 ps | scripts/check_revb.tcl, f9d880c |
-| lanes' placement density | at most 65% | at most 49.0% | scripts/check_revb.tcl, f9d880c |
-| coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | `signoff --only coverage`, bench of abd30d5, RTL of f9d880c |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 | `signoff --only mutants`, bench of abd30d5, RTL of f9d880c |
-| scan chains | 16 chains, 15 on clk and one on audio_clk | 16 chains shift: 14 x 1,152 and 1,144 flops on clk, 29 on audio_clk | `make scan-shift`, flow of 719f133 |
-| static IR drop | at most 2% per rail | not measured | none |
+| core clock | 800 MHz at SS, setup and hold met in both modes | setup +12.6 ps at SS; hold -27.4 ps (646 endpoints at SS, 3,897 at FF, nearly all scan inputs) | first full run, extracted parasitics |
+| score port acceptance | 100% | 100% | bench `workload`, ece8047 |
+| turnaround | at most 30 cycles | 16 cycles | bench `workload`, ece8047 |
+| SLVT share | at most 25% of cells | 9.5% at synthesis, 7.5% final | first full run |
+| starting utilization over the L-shaped core | 52% | 51.93% (55.31% final) | first full run |
+| size | about 52,000 placed instances | 94,469 cells at synthesis, 120,406 final (without filler), at BEAM 6 (about twice the estimate) | first full run |
+| stage C4 setup slack after routing (revision B headroom) | at least 150 ps | 202.1 ps | scripts/check_revb.tcl, first full run |
+| macros' clock lead (R9) | at least 55 ps at FF, about 100 ps at SS | after the tree 57.5 ps at FF and 99.1 ps at SS; after routing, counting registers behind hold buffers, 37.5 ps at FF (missed) | scripts/check_clock.tcl |
+| coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | `signoff`, ece8047 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff`, ece8047 |
+| scan chains | 16 chains, 15 on clk and one on audio_clk | all 16 shift in the final netlist | scripts/scan_shift.py, first full run |
+| control outputs after reset | never unknown | none unknown | scripts/xcheck.py (Icarus), ece8047 |
+| static IR drop | at most 2% per rail | 3.92% on VDD, 2.23% on VSS (first grid; missed) | first full run |
+| power | none given | 56.5 mW at TT over the workload (46.5 internal, 8.1 switching, 1.8 leakage), macros at their stated power | first full run |
 
-The die is 344.7 x 215.5 um less its north-east notch of 137.9 x 75.3 um,
-sized by the flow from the synthesized area. Every setting of `BEAM` gives far
-more cells than the plan's estimate (run record "Trial synthesis for the BEAM
-choice"), so `BEAM` is 6, the nearest.
+The frozen RTL synthesizes to 12,122.7 um2 of cells, with 1,261.5 um2 of scan
+and 174.7 um2 of taps beside 18,427.9 um2 of macros. At 52% starting
+utilization over the L-shaped core that gives a core of 61,601 um2 and a die
+of 344.84 x 215.73 um less its north-east notch of 137.92 x 75.33 um.
 
 Open:
 
-- Two mutants survive the default draw: a stuck select of the bad return's
-  stream that a return with a constant tdest cannot reach, and an inverted
-  clock on one clock gate that a zero-delay simulation cannot show. A second
-  draw (--seed 2) catches 27 of 30 and 18 of 20.
-- Clock tree, routing, GDS, the full sign-off in both modes, IR drop and
-  power. The placed figures use ideal clocks.
-- A clock tree and global route trial (run record "Clock tree and global
-  route trial") meets the macros' early branch of R9 and routes with no
-  overflow, but has 255 ps of clk skew at SS, about 19,900 hold buffers and
-  -39.9 ps setup and -54.9 ps hold on global-route parasitics. It is not
-  accepted.
-- The placer does not keep the 16 lanes in lane order along the score pins:
-  lanes 8 to 13 sit at the east edge and lanes 0 to 7 further west.
-- The unit testbenches in tb/unit/ pass at BEAM 6, 7 and 8 but are run by
-  hand, not by CI. At BEAM 6 the merge's unit bench never produces a link
-  that the pruning mask cuts.
+- The first full run's misses, with their figures, are in signoff/pending.
+  The timing ECO stopped in that run (its incremental route overlaid new
+  wires on the old); the stage now routes the whole design again and has not
+  been run.
+- The grid of commit 2ed1176 halves the M8 and M9 pitch over the east part
+  and clears the grid's DRC markers on the placed design, but its drop
+  estimate at placement still reads 2.2% on VDD and 3.4% on VSS.
+- About 13,000 hold buffers, mostly on scan inputs, since the chains are
+  stitched before the tree. Restitching after the tree is not done.
+- One mutant survives: an inverted clock on a clock gate, which a zero-delay
+  simulation cannot show.
+- The placer does not keep the 16 lanes in lane order along the score pins.
+- The unit testbenches in tb/unit/ are run by hand, not by CI.
 
 ## Layout of the repository
 
@@ -82,9 +81,10 @@ Open:
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
-Yosys with read_slang, OpenROAD, Verilator and Python 3 with its standard
-library. The layout picture in doc/images/ was reduced from the flow's
-`make picture` output with ImageMagick's `convert`. The ASAP7
+Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog (for the four-state
+reset check) and Python 3 with its standard library; flow/gds.py needs
+KLayout's Python module. The layout picture in doc/images/ was reduced from the flow's
+`make picture-final` output with ImageMagick's `convert`. The ASAP7
 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Test command
@@ -93,12 +93,18 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
 It regenerates the bench's vectors and checks them unchanged, runs
 `signoff run signoff/beam_search_decoder.toml --only lock,design,bench,coverage,mutants`,
-then `make ci-flow`: the flow through detailed placement, the SLVT, floorplan,
+the four-state reset check (`make xcheck`), then `make ci-flow`: the flow through detailed placement, the SLVT, floorplan,
 constraint, placed-slack and revision B checks, a shift through every scan
 chain of the placed netlist, and `signoff run --early` on the placed
 database. It takes about 20 minutes with 8 threads.
 
 The cycle reference is compared with `bash reference/compare.sh` (about five
 minutes; not in CI).
+
+`make signoff` rebuilds the design to GDS (about two and a half hours at 8
+threads, 37 GB at detailed routing), runs the whole `signoff run`, and then
+the project's checks on the final netlist and layout: SLVT share,
+utilization and floorplan, clock tree, revision B headroom, scan shift, the
+four-state reset check and the cycle reference.
 
 `build/` is where every result goes. It is not committed.

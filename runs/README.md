@@ -15,3 +15,4 @@ otherwise.
 | clock tree and global route trial | f9d880c, flow of 719f133 | R9 macro lead met; skew of 255 ps to fix before routing | cts-groute-trial.md |
 | cycle-reference comparison after the reset of state_out_tdest and tlast | ece8047 against f9d880c, then against itself | the reference was frozen again at ece8047, the frozen RTL | cycle-reference.md |
 | clock tree from the port with balanced gated branches | ece8047, flow of 1443274 | skew 102 ps at SS, R9 lead met; the tree of the full run | clock-tree.md |
+| first full run to GDS and sign-off | ece8047, flow of faa9f0c | the misses of signoff/pending; grid, bank spacing and ECO fixes | first-full-run.md |
