@@ -38,7 +38,7 @@ static drop miss, as signoff/pending lists. The fixes that it called for
 | scan chains | 16 chains, 15 on clk and one on audio_clk | all 16 shift in the final netlist | scripts/scan_shift.py, first full run |
 | control outputs after reset | never unknown | none unknown | scripts/xcheck.py (Icarus), ece8047 |
 | static IR drop | at most 2% per rail | 3.92% on VDD, 2.23% on VSS (first grid; missed) | first full run |
-| power | none given | 56.5 mW at TT over the workload (46.5 internal, 8.1 switching, 1.8 leakage), macros at their stated power | first full run |
+| power | none given | 76.3 mW at TT over the workload: 56.5 mW from the cells and the macros' Liberty (46.5 internal, 8.1 switching, 1.8 leakage) and 19.8 mW of stated macro power | first full run |
 
 The frozen RTL synthesizes to 12,122.7 um2 of cells, with 1,261.5 um2 of scan
 and 174.7 um2 of taps beside 18,427.9 um2 of macros. At 52% starting

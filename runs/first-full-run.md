@@ -50,7 +50,25 @@ been run.
 checkout of the run's flow outside the project folder, so the lock check had
 no lock to compare (N/A); it passes from the project folder.
 
-SIGNOFF_SUMMARY
+| check | result |
+|---|---|
+| design, bench, coverage, mutants, size, gatesim | PASS (coverage 99.9% of lines, 98.5% of branches; mutants 29 of 30 and 20 of 20) |
+| equiv, placement, macros, grid, lvs, parasitics, corners | PASS |
+| power | PASS: 76.3 mW at TT over the workload, of which 19.8 mW is the macros' stated power |
+| sdc, constrained, exceptions | PASS |
+| slack | FAIL: setup met at SS, TT and FF in both modes; hold -27.4 ps at SS (646 endpoints), -24.8 ps at TT (2,029), -24.9 ps at FF (3,897), the same in shift mode |
+| electrical | FAIL: 455 pins over the 320 ps slew limit at SS (worst 468 ps), 6 at TT |
+| clocks | FAIL: two clock pins at 60.09 ps of slew at TT against 60; port registers pass |
+| drc | FAIL: 250 M6.W.2, 45 V7.M7.EN.1 (grid stacks), 7 bend and width markers on three signal nets (154 of 770 windows) |
+| ir | FAIL: 3.92% on VDD at the records macro, 2.23% on VSS at bank 0 |
+| rtl | FAIL: 1,869 registers unmatched by name, 47 whose next state differs, 2 undecided, 65 macro inputs unmatched |
+| structure | FAIL: transcript_data[19:10] constant |
+| crossings | FAIL: port flops cleared by rst_n, read pointer's merged Gray bit |
+| routing | FAIL: 4 M4 spacing markers at the stacked banks, 12 rect-only markers (clk at its pin, net3566) |
+| goals | PASS |
+| levels, faults, record, antenna, frozen, rebuilt | N/A (record: figures written to runs/signoff.csv) |
+
+Verdict: SIGNOFF FAIL, 18 passed, with no pending list at the time. The misses now stand in signoff/pending.
 
 The structure and crossings misses were answered in the configuration after
 the run (commit 89e2090): transcript bits 19:10 are constant by the word
