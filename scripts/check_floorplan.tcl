@@ -139,9 +139,11 @@ foreach a $boxes {
     if {$dx < -0.001 && $dy < -0.001} {
       fail "$name_a overlaps $name_b"
     }
-    # A channel between facing macros: flush, or wide enough for rows with taps
+    # A channel between facing macros: flush, or wide enough for rows with
+    # taps. Stacked banks stand bank_stack_gap apart, inside both halos.
     set gap [expr {max($dx, $dy)}]
-    if {$gap > $flush && $gap < $min_macro_edge_gap && min($dx, $dy) < 0} {
+    set stacked [expr {abs($gap - $bank_stack_gap) < 0.05}]
+    if {$gap > $flush && !$stacked && $gap < $min_macro_edge_gap && min($dx, $dy) < 0} {
       fail [format "%s and %s are %.3f um apart" $name_a $name_b $gap]
     }
   }
