@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: repair at SS and FF on extracted parasitics, then reroute what changed
+# Timing ECO on the routed database: repair at SS and FF on extracted parasitics, and fresh global routes
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 read_physical_views
@@ -49,8 +49,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Slew first, since the router's detours leave long nets that the estimate
+# at global route did not see
+repair_design -verbose
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin 5 -verbose
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -73,6 +77,8 @@ foreach inst [$block getInsts] {
 # Every signal net is routed again from fresh guides. An incremental global
 # route on the database read back gave guides for every net, and the router
 # then laid new wires over the old ones (2.6 million markers, memory full).
+# Detailed routing runs in a session of its own, without the timing data,
+# because it alone takes 37 GB.
 set rerouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -82,8 +88,5 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $changed] cells added or resized, $rerouted nets routed again"
 global_route -congestion_iterations 10 -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 8 -verbose 1
-puts "eco: [detailed_route_num_drvs] violations after routing"
-
 global_connect
-write_db [stage_db 12_eco]
+write_db [stage_db 12_eco_groute]
