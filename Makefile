@@ -143,6 +143,9 @@ include flow/route.mk
 # Four-state check of the control outputs after reset
 include flow/xcheck.mk
 
+# Unit testbenches
+include flow/unit.mk
+
 # Supply feed points and the static drop at placement
 include flow/power.mk
 

@@ -5,4 +5,5 @@ ci:
 	git diff --exit-code -- tests/cases
 	signoff run signoff/beam_search_decoder.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) xcheck BUILD=build
+	$(MAKE) unit BUILD=build
 	$(MAKE) ci-flow BUILD=build SIGNOFF_OUT=build/signoff-early

@@ -59,7 +59,10 @@ Open:
 - One mutant survives: an inverted clock on a clock gate, which a zero-delay
   simulation cannot show.
 - The placer does not keep the 16 lanes in lane order along the score pins.
-- The unit testbenches in tb/unit/ are run by hand, not by CI.
+- A one-count error in entry 1 of the log-add table passes the lane array's
+  unit testbench. That entry serves duplicates whose two paths differ by 128
+  to 255, which the testbench's random scores seldom produce. The table's own
+  testbench catches the error.
 
 ## Layout of the repository
 
@@ -93,10 +96,16 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
 It regenerates the bench's vectors and checks them unchanged, runs
 `signoff run signoff/beam_search_decoder.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset check (`make xcheck`), then `make ci-flow`: the flow through detailed placement, the SLVT, floorplan,
-constraint, placed-slack and revision B checks, a shift through every scan
-chain of the placed netlist, and `signoff run --early` on the placed
-database. It takes about 20 minutes with 8 threads.
+the four-state reset check (`make xcheck`) and the eight unit testbenches of
+tb/unit/ (`make unit`, about a minute), then `make ci-flow`: the flow
+through detailed placement, the SLVT, floorplan, constraint, placed-slack
+and revision B checks, a shift through every scan chain of the placed
+netlist, and `signoff run --early` on the placed database. It takes about
+20 minutes with 8 threads.
+
+Each unit testbench is built by Verilator with only the RTL that it
+instantiates, and it passes when its log in build/unit/ holds its own pass
+line and no line containing FAIL.
 
 The cycle reference is compared with `bash reference/compare.sh` (about five
 minutes; not in CI).
