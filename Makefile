@@ -153,9 +153,10 @@ include flow/power.mk
 # the project's own checks on the final netlist and layout. make -k runs them all.
 .PHONY: signoff signoff-run final-checks final-slvt final-floorplan final-clock final-revb final-scan compare-reference
 SIGNOFF_DIR ?= $(BUILD)/signoff
+SIGNOFF_ARGS ?= -j $(THREADS)
 signoff: signoff-run final-checks
 signoff-run: $(OUT)/final.odb $(OUT)/final.gds
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) | tee $(OUT)/reports/signoff.txt; exit $${PIPESTATUS[0]}
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) | tee $(OUT)/reports/signoff.txt; exit $${PIPESTATUS[0]}
 final-checks: final-slvt final-floorplan final-clock final-revb final-scan xcheck compare-reference
 final-slvt: $(OUT)/final.odb
 	$(PYTHON) scripts/check_slvt.py $(OUT)/final.v
