@@ -5,11 +5,14 @@ UNIT_RTL ?= rtl
 UNIT_TIMEOUT ?= 300
 UNIT_DIR := $(BUILD)/unit
 
-UNIT_BENCHES := logadd_table lane_array beam_merge state_gather state_return state_gather_return traceback transcript_fifo
+UNIT_BENCHES := logadd_table score_table lane_array beam_merge state_gather state_return state_gather_return traceback transcript_fifo
 
 # Sources and pass line of each bench
 logadd_table_SOURCES := $(UNIT_RTL)/logadd_table.v
 logadd_table_PASS := UNIT PASS logadd_table
+
+score_table_SOURCES := $(addprefix $(UNIT_RTL)/,score_table.v clock_gate.v)
+score_table_PASS := TABLE PASS
 
 lane_array_SOURCES := $(addprefix $(UNIT_RTL)/,lane_array.v score_lane.v logadd_table.v clock_gate.v)
 lane_array_PASS := LANE PASS

@@ -239,6 +239,19 @@ module lane_array_tb;
     end
   end
 
+  // the snapshot bank moves only at a rising edge of clk
+  realtime rise_time = 0.0;
+  always @(posedge clk)
+    rise_time = $realtime;
+
+  always @(snap_entry, snap_full) begin
+    if ($realtime != rise_time) begin
+      failures++;
+      if (failures < 20)
+        $display("LANE FAIL snapshot bank changed away from a rising edge of clk at %0t", $realtime);
+    end
+  end
+
   initial begin
     for (int i = 0; i < 64; i++)
       table_value[i] = int'($floor(1024.0 * $ln(1.0 + $exp(-i / 8.0)) + 0.5));

@@ -56,8 +56,13 @@ Open:
   estimate at placement still reads 2.2% on VDD and 3.4% on VSS.
 - About 13,000 hold buffers, mostly on scan inputs, since the chains are
   stitched before the tree. Restitching after the tree is not done.
-- One mutant survives: an inverted clock on a clock gate, which a zero-delay
-  simulation cannot show.
+- One mutant of the sign-off draw survives: an inverted clock on a clock
+  gate. No port of the top-level testbench shows it in zero-delay
+  simulation, and sign-off bars a bench from reaching inside the design. The
+  unit testbenches of score_table and lane_array now check that every gated
+  register changes only at a rising edge of clk, and both fail on a copy of
+  the RTL with the gates' clock inverted, but sign-off's mutant figure does
+  not count unit testbenches (29 of 30 remains).
 - The placer does not keep the 16 lanes in lane order along the score pins.
 - A one-count error in entry 1 of the log-add table passes the lane array's
   unit testbench. That entry serves duplicates whose two paths differ by 128
@@ -96,7 +101,7 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
 It regenerates the bench's vectors and checks them unchanged, runs
 `signoff run signoff/beam_search_decoder.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset check (`make xcheck`) and the eight unit testbenches of
+the four-state reset check (`make xcheck`) and the nine unit testbenches of
 tb/unit/ (`make unit`, about a minute), then `make ci-flow`: the flow
 through detailed placement, the SLVT, floorplan, constraint, placed-slack
 and revision B checks, a shift through every scan chain of the placed
