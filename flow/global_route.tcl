@@ -26,18 +26,20 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/groute_congestion.rpt
 
-# Repair on the routes' parasitics. The router follows every net that the
-# repairs touch and routes it again once the new cells are legal.
+# Repair on the routes' parasitics, then a new global route of the whole
+# design. The incremental route that follows the repaired nets has no bound on
+# its rip-up rounds, and with the overflow left at the predictor banks' edge it
+# ran for 45 minutes without ending, where a full route takes under three.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-global_route -start_incremental
 repair_design
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
 check_placement -verbose
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $reports/groute_congestion_repaired.rpt
 
 # Timing at both corners on the routes' parasitics
 estimate_parasitics -global_routing
