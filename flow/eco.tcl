@@ -87,6 +87,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $changed] cells added or resized, $rerouted nets routed again"
-global_route -congestion_iterations 10 -verbose
+global_route -congestion_iterations 50 -verbose
 global_connect
 write_db [stage_db 12_eco_groute]

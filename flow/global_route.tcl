@@ -22,24 +22,26 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # A run that is not converging stops early with its congestion report, so
-# that the cause can be read from the map instead of waiting it out.
-global_route -congestion_iterations 10 -allow_congestion -verbose \
+# that the cause can be read from the map instead of waiting it out. Ten
+# rounds left 20 gcells of overflow at the predictor banks' east edge, where
+# their read-data pins leave, and fifty cleared them in three minutes. Overflow
+# must not reach the repair below, since every dirty-net update of the
+# estimate then runs the rip-up rounds again (45 minutes without ending).
+global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $reports/groute_congestion.rpt
 
-# Repair on the routes' parasitics, then a new global route of the whole
-# design. The incremental route that follows the repaired nets has no bound on
-# its rip-up rounds, and with the overflow left at the predictor banks' edge it
-# ran for 45 minutes without ending, where a full route takes under three.
+# Repair on the routes' parasitics. The router follows every net that the
+# repairs touch and routes it again once the new cells are legal.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+global_route -start_incremental
 repair_design
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
 check_placement -verbose
-global_route -congestion_iterations 10 -allow_congestion -verbose \
-  -congestion_report_file $reports/groute_congestion_repaired.rpt
 
 # Timing at both corners on the routes' parasitics
 estimate_parasitics -global_routing
