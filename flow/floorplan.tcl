@@ -79,7 +79,11 @@ proc l_core_area {sizes} {
 
 # Tap share measured on a trial floorplan, then the real one
 set fixed_area [expr {$cell_area + $scan_area + $macro_area}]
-set sizes [outline [expr {$fixed_area / $target_utilization}]]
+if {[llength $frozen_outline]} {
+  set sizes $frozen_outline
+} else {
+  set sizes [outline [expr {$fixed_area / $target_utilization}]]
+}
 make_floorplan $sizes
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 set tap_area 0.0
@@ -91,7 +95,9 @@ foreach inst [$block getInsts] {
 }
 set tap_share [expr {$tap_area / [l_core_area $sizes]}]
 
-set sizes [outline [expr {$fixed_area / ($target_utilization - $tap_share)}]]
+if {![llength $frozen_outline]} {
+  set sizes [outline [expr {$fixed_area / ($target_utilization - $tap_share)}]]
+}
 make_floorplan $sizes
 source $platform/openRoad/make_tracks.tcl
 

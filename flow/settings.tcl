@@ -51,6 +51,10 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 # Floorplan
 set site asap7sc7p5t
 set target_utilization 0.52
+# Die and notch, W x H in um, frozen with the RTL at commit ece8047, where 52%
+# starting utilization gave them. The floorplan keeps them when the netlist
+# changes, and derives an outline only when this list is empty.
+set frozen_outline {344.844 215.730 137.916 75.330}
 set aspect_ratio 1.6
 set notch_width_fraction 0.40
 set notch_height_fraction 0.35

@@ -38,8 +38,14 @@ hierarchy -check -top $design
 techmap -map [file dirname [info script]]/clock_gate_map.v
 hierarchy -check -top $design
 
+# Arrays are mapped to plain registers ahead of synth, and synth keeps
+# flip-flops out of read ports. Otherwise Yosys widens some arrays and moves
+# registers across the log-add table, and the flip-flops lose the RTL's names.
+yosys proc
+memory -nordff -nowiden
+
 # Generic synthesis, no adder map and no ABC pass of its own
-synth -flatten -top $design -run :fine -noabc
+synth -flatten -top $design -run :fine -noabc -nordff
 synth -top $design -run fine: -noabc
 yosys rename -wire
 opt -purge
