@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 source constraints/$design.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
 set reports $build_dir/$design/reports
 set block [ord::get_db_block]
 
@@ -87,6 +87,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $changed] cells added or resized, $rerouted nets routed again"
-global_route -congestion_iterations 50 -verbose
+global_route -congestion_iterations 10 -verbose
 global_connect
 write_db [stage_db 12_eco_groute]

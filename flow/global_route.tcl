@@ -17,17 +17,18 @@ source constraints/$design.sdc
 source $platform/setRC.tcl
 set reports $build_dir/$design/reports
 
-# Layers and capacity
+# Layers and capacity. At an adjustment of 0.25, ten rip-up rounds left 20
+# gcells of overflow at the predictor banks' east edge, where their read-data
+# pins leave, and the repair's final incremental route had not ended after 45
+# minutes. Fifty rounds cleared the overflow with detours that cost 560 ps of
+# setup before repair, and the final route then ran 16 minutes without ending.
+# At 0.15 the first route has no overflow after 2.4 minutes and reads -34 ps.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
 
 # A run that is not converging stops early with its congestion report, so
-# that the cause can be read from the map instead of waiting it out. Ten
-# rounds left 20 gcells of overflow at the predictor banks' east edge, where
-# their read-data pins leave, and fifty cleared them in three minutes. Overflow
-# must not reach the repair below, since every dirty-net update of the
-# estimate then runs the rip-up rounds again (45 minutes without ending).
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+# that the cause can be read from the map instead of waiting it out.
+global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/groute_congestion.rpt
 
 # Repair on the routes' parasitics. The router follows every net that the
