@@ -49,7 +49,8 @@ if {$worst_ps < $c4_slack_min_ps} {
 
 # Lanes: each lane's region is the bounding box of its flip-flops, the only
 # cells that keep the lane's name after flattening (with escaped brackets). Its density counts every
-# standard cell whose centre lies in the region.
+# standard cell whose centre lies in the region. Filler is left out, since the
+# final database fills every gap and would read 100%.
 set boxes {}
 for {set lane 0} {$lane < 16} {incr lane} {
   set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
@@ -71,7 +72,7 @@ for {set lane 0} {$lane < 16} {incr lane} {
 }
 set areas [lrepeat 16 0.0]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
