@@ -13,8 +13,8 @@ $(OUT)/11_droute.odb: $(OUT)/10_groute.odb flow/detail_route.tcl $(SETTINGS)
 eco: $(OUT)/12_eco.odb
 $(OUT)/12_eco_groute.odb: $(OUT)/11_droute.odb flow/eco.tcl constraints/$(DESIGN).sdc $(SETTINGS) $(FF_LIB_STAMP)
 	$(RUN_OPENROAD) flow/eco.tcl -log $(OUT)/logs/12_eco.log
-$(OUT)/12_eco.odb: $(OUT)/12_eco_groute.odb flow/eco_route.tcl $(SETTINGS)
-	$(RUN_OPENROAD) flow/eco_route.tcl -log $(OUT)/logs/12_eco_route.log
+$(OUT)/12_eco.odb: $(OUT)/12_eco_groute.odb flow/detail_route.tcl $(SETTINGS)
+	ROUTE_STAGE=eco $(RUN_OPENROAD) flow/detail_route.tcl -log $(OUT)/logs/12_eco_route.log
 
 # The final stage also writes final.def, final.v and final.spef.
 $(OUT)/13_final.odb: $(OUT)/12_eco.odb flow/finish.tcl constraints/$(DESIGN).sdc $(SETTINGS) $(FF_LIB_STAMP)
