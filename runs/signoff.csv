@@ -2,16 +2,16 @@ name,figure,value
 beam_search_decoder,bench_cycles,5477
 beam_search_decoder,bench_score_accept_pct,100
 beam_search_decoder,bench_turnaround_cycles,16
-beam_search_decoder,cell_area_um2,15433.3
+beam_search_decoder,cell_area_um2,15350
 beam_search_decoder,core_area_um2,71990.2
 beam_search_decoder,die_area_um2,74393.2
 beam_search_decoder,excepted_endpoints,4480
 beam_search_decoder,exceptions,14
-beam_search_decoder,hold_slack_ns,-0.02738
+beam_search_decoder,hold_slack_ns,-0.044332
 beam_search_decoder,max_delays_ns,1.25
 beam_search_decoder,period_ns,1.25
-beam_search_decoder,power_mw,76.2905
-beam_search_decoder,setup_slack_ns,0.012585
+beam_search_decoder,power_mw,76.0623
+beam_search_decoder,setup_slack_ns,-0.01545
 beam_search_decoder,synth_cells,94469
 beam_search_decoder,timed_endpoints,75064
-beam_search_decoder,wire_length_um,925986
+beam_search_decoder,wire_length_um,925565

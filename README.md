@@ -8,54 +8,69 @@ path as a partial transcript. The target is ASAP7 at 800 MHz (SS, 0.63 V,
 100 C) with 13 SRAM macros in an L-shaped outline beside the NPU, hardened
 flat as one level, `beam_search_decoder`.
 
-![Routed design of the first full run](doc/images/routed-first-run.png)
+![Routed design of the second full run](doc/images/routed-second-run.png)
 
-The picture is the routed design of the first full run: the predictor-state
+The picture is the routed design of the second full run: the predictor-state
 macros in the south-west, the back-pointer macros against the north edge, and
 the lanes, merge and records macro in the east part under the notch.
 
 ## Status
 
-The RTL is frozen at commit ece8047. It has been taken once from synthesis to
-a GDS and through a whole `signoff run` in both modes (run record "First full
-run to GDS and sign-off"). That run used the flow of commit faa9f0c, with its
-first power grid, and it is not signed off: hold, slew, DRC, routing and
-static drop miss, as signoff/pending lists. The fixes that it called for
-(power grid, bank spacing, timing ECO) are committed but not yet routed.
+The RTL is frozen at commit ece8047, and so is the outline that it gave
+(below). It has been taken twice from synthesis to a GDS and through a whole
+`signoff run` in both modes. The second full run (run record "Second full run
+to GDS and sign-off") used the flow of commit be8341c with the global routing
+setting of commit 096a578, and the figures below come from it unless a row
+says otherwise. It is not signed off: setup, hold, slew, port skew, DRC, LVS
+and routing miss, as signoff/pending lists, and the timing ECO was left out
+for time.
+
+Two changes came after that run and have not been taken to a GDS. Synthesis
+keeps flip-flops out of memory ports (commit 21e6771), which makes the rtl
+check pass on the placed netlist, and the revision B check leaves filler out
+of the lanes' density (commit 6a1d318).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, setup and hold met in both modes | setup +12.6 ps at SS; hold -27.4 ps (646 endpoints at SS, 3,897 at FF, nearly all scan inputs) | first full run, extracted parasitics |
+| core clock | 800 MHz at SS, setup and hold met in both modes | setup -15.5 ps at SS (6 endpoints), met at TT and FF; hold -44.3 ps at SS, -32.8 ps at TT, -28.7 ps at FF, nearly all scan inputs and input ports (missed) | second full run, `signoff` |
 | score port acceptance | 100% | 100% | bench `workload`, ece8047 |
 | turnaround | at most 30 cycles | 16 cycles | bench `workload`, ece8047 |
-| SLVT share | at most 25% of cells | 9.5% at synthesis, 7.5% final | first full run |
-| starting utilization over the L-shaped core | 52% | 51.93% (55.31% final) | first full run |
-| size | about 52,000 placed instances | 94,469 cells at synthesis, 120,406 final (without filler), at BEAM 6 (about twice the estimate) | first full run |
-| stage C4 setup slack after routing (revision B headroom) | at least 150 ps | 202.1 ps | scripts/check_revb.tcl, first full run |
-| macros' clock lead (R9) | at least 55 ps at FF, about 100 ps at SS | after the tree 57.5 ps at FF and 99.1 ps at SS; after routing, counting registers behind hold buffers, 37.5 ps at FF (missed) | scripts/check_clock.tcl |
-| coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | `signoff`, ece8047 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff`, ece8047 |
-| scan chains | 16 chains, 15 on clk and one on audio_clk | all 16 shift in the final netlist | scripts/scan_shift.py, first full run |
-| control outputs after reset | never unknown | none unknown | scripts/xcheck.py (Icarus), ece8047 |
-| static IR drop | at most 2% per rail | 3.92% on VDD, 2.23% on VSS (first grid; missed) | first full run |
-| power | none given | 76.3 mW at TT over the workload: 56.5 mW from the cells and the macros' Liberty (46.5 internal, 8.1 switching, 1.8 leakage) and 19.8 mW of stated macro power | first full run |
+| SLVT share | at most 25% of cells | 9.5% at synthesis, 7.6% final | second full run |
+| starting utilization over the L-shaped core | 52% | 51.99% (55.18% final) | second full run |
+| size | about 52,000 placed instances | 94,469 cells at synthesis, 119,292 final (without filler), at BEAM 6 (about twice the estimate) | second full run |
+| stage C4 setup slack after routing (revision B headroom) | at least 150 ps | 156.4 ps; lanes' worst density 54.5% | scripts/check_revb.tcl, second full run |
+| macros' clock lead (R9) | at least 55 ps at FF, about 100 ps at SS | after routing, counting registers behind hold buffers, 32.2 ps at FF and 58.2 ps at SS at bank 5 (missed); hold at the macro inputs +21.9 ps at FF | scripts/check_clock.tcl, second full run |
+| coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | `signoff`, second full run |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff`, second full run |
+| scan chains | 16 chains, 15 on clk and one on audio_clk | all 16 shift in the final netlist | scripts/scan_shift.py, second full run |
+| control outputs after reset | never unknown | none unknown | scripts/xcheck.py (Icarus), second full run |
+| static IR drop | at most 2% per rail | 0.81% on VDD, 1.61% on VSS | `signoff`, second full run |
+| power | none given | 76.1 mW at TT over the workload, 19.8 mW of it the macros' stated power | `signoff`, second full run |
 
 The frozen RTL synthesizes to 12,122.7 um2 of cells, with 1,261.5 um2 of scan
 and 174.7 um2 of taps beside 18,427.9 um2 of macros. At 52% starting
 utilization over the L-shaped core that gives a core of 61,601 um2 and a die
-of 344.84 x 215.73 um less its north-east notch of 137.92 x 75.33 um.
+of 344.844 x 215.730 um less its north-east notch of 137.916 x 75.330 um,
+which flow/settings.tcl now holds. The synthesis of commit 21e6771 gives
+12,217.7 um2 of cells and starts at 52.07% in that outline.
 
 Open:
 
-- The first full run's misses, with their figures, are in signoff/pending.
-  The timing ECO stopped in that run (its incremental route overlaid new
-  wires on the old); the stage now routes the whole design again and has not
-  been run.
-- The grid of commit 2ed1176 halves the M8 and M9 pitch over the east part
-  and clears the grid's DRC markers on the placed design, but its drop
-  estimate at placement still reads 2.2% on VDD and 3.4% on VSS.
-- About 13,000 hold buffers, mostly on scan inputs, since the chains are
+- The second full run's misses, with their figures, are in signoff/pending.
+- Detailed routing left 628 markers, 542 of them at the predictor banks'
+  east edge, where the read-data pins of banks 6 and 7 leave. The global
+  routing adjustment of 0.15 that cleared the overflow there puts more wires
+  through that channel than the router can pin. A wider channel or an
+  adjustment of its own over it has not been tried.
+- The timing ECO (repair of slew, setup and hold on extracted parasitics,
+  then a new route of every signal net) is written and has never run to its
+  end. It needs about 90 minutes on top of the 75 of detailed routing.
+- The rtl fix of commit 21e6771 has been checked on a placed netlist only
+  (18,150 of 18,192 registers proved, the other 42 on 64 random runs).
+- About 12,000 hold buffers, mostly on scan inputs, since the chains are
   stitched before the tree. Restitching after the tree is not done.
+- The macros' clock lead as scripts/check_clock.tcl counts it (R9), and one
+  port register 41.5 ps from the mean at SS in that script's 30 ps window.
 - One mutant of the sign-off draw survives: an inverted clock on a clock
   gate. No port of the top-level testbench shows it in zero-delay
   simulation, and sign-off bars a bench from reaching inside the design. The
@@ -115,10 +130,15 @@ line and no line containing FAIL.
 The cycle reference is compared with `bash reference/compare.sh` (about five
 minutes; not in CI).
 
-`make signoff` rebuilds the design to GDS (about two and a half hours at 8
-threads, 37 GB at detailed routing), runs the whole `signoff run`, and then
+`make signoff` rebuilds the design to GDS, runs the whole `signoff run`
+(35 minutes with `SIGNOFF_ARGS="-j 12"`), and then
 the project's checks on the final netlist and layout: SLVT share,
 utilization and floorplan, clock tree, revision B headroom, scan shift, the
-four-state reset check and the cycle reference.
+four-state reset check and the cycle reference. Without the timing ECO the
+design took 107 minutes to GDS at 8 threads in the second full run, 75 of
+them in detailed routing at a peak of 37 GB. The ECO adds a second detailed
+route of about the same length; that run skipped it with
+`make -o build/beam_search_decoder/12_eco.odb` after copying the detailed
+route's database to 12_eco.odb.
 
 `build/` is where every result goes. It is not committed.

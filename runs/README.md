@@ -16,3 +16,4 @@ otherwise.
 | cycle-reference comparison after the reset of state_out_tdest and tlast | ece8047 against f9d880c, then against itself | the reference was frozen again at ece8047, the frozen RTL | cycle-reference.md |
 | clock tree from the port with balanced gated branches | ece8047, flow of 1443274 | skew 102 ps at SS, R9 lead met; the tree of the full run | clock-tree.md |
 | first full run to GDS and sign-off | ece8047, flow of faa9f0c | the misses of signoff/pending; grid, bank spacing and ECO fixes | first-full-run.md |
+| second full run to GDS and sign-off | ece8047, flow of be8341c with the routing setting of 096a578 | the grid clears the drop and the grid's DRC; global routing adjustment 0.15; the misses of signoff/pending; routing congestion at the banks' east edge is next | second-full-run.md |
