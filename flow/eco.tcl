@@ -87,6 +87,8 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $changed] cells added or resized, $rerouted nets routed again"
-global_route -congestion_iterations 10 -verbose
+# Overflow that remains goes on to detailed routing, whose report shows where.
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $reports/eco_congestion.rpt
 global_connect
 write_db [stage_db 12_eco_groute]

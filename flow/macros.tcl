@@ -35,8 +35,14 @@ set core_east [expr {double([$core xMax]) / $dbu}]
 set core_north [expr {double([$core yMax]) / $dbu}]
 
 # Predictor banks, 2 x stream + bank in name order. The banks of a stream face
-# each other across a channel (pins on the MY macro's east edge and the R0
+# each other across a channel (pins on the MY macro's east edge and the MX
 # macro's west edge), and the channels line up into two spines that open north.
+# The kit's bank has its 256 read-data pins on every M4 track of its lowest
+# 12.3 um. Facing each other as MY and R0, both banks' read data met on the
+# same tracks, and in the second full run the horizontal demand there left
+# 542 of the router's 628 markers at the upper east pair's read-data band
+# and 64 at bank 5's. As MX the east bank has its read data at its top, so the
+# two bands lie at opposite ends of the channel and each track serves one bank.
 set banks [macros_of fakeram7_64x256]
 if {[llength $banks] != 8} {
   error "expected 8 fakeram7_64x256, found [llength $banks]"
@@ -52,7 +58,7 @@ foreach name $banks index {0 1 2 3 4 5 6 7} {
   if {$index % 2 == 0} {
     put $name $x $y MY
   } else {
-    put $name [expr {$x + $bank_width + $bank_channel}] $y R0
+    put $name [expr {$x + $bank_width + $bank_channel}] $y MX
   }
 }
 
