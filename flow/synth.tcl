@@ -41,8 +41,19 @@ hierarchy -check -top $design
 # Arrays are mapped to plain registers ahead of synth, and synth keeps
 # flip-flops out of read ports. Otherwise Yosys widens some arrays and moves
 # registers across the log-add table, and the flip-flops lose the RTL's names.
+# These are the passes of 'memory' less memory_dff, memory_share and
+# opt_mem_widen. memory_share merged the write ports of the gather's four
+# spine words, so that streams 0 and 1 shared one multiplexer: banks 2 and 3
+# then fed the spine register of stream 0 in the other bank channel too, and
+# global routing overflowed over the banks (245 gcells).
 yosys proc
-memory -nordff -nowiden
+opt_mem
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+opt_clean
+memory_collect
+memory_map
 
 # Generic synthesis, no adder map and no ABC pass of its own
 synth -flatten -top $design -run :fine -noabc -nordff
