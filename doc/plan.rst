@@ -142,12 +142,7 @@ scan, 200 um2 of taps and 18,430 um2 of macros, that is 28,190 um2 over
 * East part, under the notch: the 16 lanes in order along the score pins,
   then the merge, the score table and the records macro.
 * South-west: the 8 predictor macros in two rows of two stream pairs, the two
-  macros of a stream facing each other across a 25 um channel. The west macro
-  is mirrored about y (MY) and the east one about x (MX), so that their
-  read-data pins, which fill every M4 track of the macro's lowest 12.3 um,
-  lie at opposite ends of the channel. Facing as MY and R0, both sets met on
-  the same tracks, and that band held 606 of the 628 markers that detailed
-  routing left in the second full run.
+  macros of a stream facing each other across a 25 um channel.
 * North-west: the 4 back-pointer macros against the north edge, in pairs
   facing 15 um channels, with the traceback below them.
 * Between: the state ports' registers, the stream multiplexer and the gather

@@ -4,6 +4,13 @@ set_thread_count $threads
 read_physical_views
 read_timing_views
 read_db [stage_db 7_global]
+# A soft blockage over a bank channel steers global placement only: it is
+# taken off here, so that repair's buffers and the legalizer may use the channel.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 apply_dont_use
 set ::sdc_mode func
 source constraints/$design.sdc
@@ -22,11 +29,14 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Legal placement, setup repair on it, and legal again
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+# Repair buffers a wire that crosses the abutting banks over the macros, up to
+# 26 um from a free row. The legalizer's default reach (27 um, 500 sites or
+# 100 rows) failed there once the bank channels were kept sparse.
+detailed_placement -max_displacement {60 60}
 estimate_parasitics -placement
 repair_timing -setup -verbose
 repair_design
-detailed_placement
+detailed_placement -max_displacement {60 60}
 optimize_mirroring
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose

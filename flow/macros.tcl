@@ -35,14 +35,8 @@ set core_east [expr {double([$core xMax]) / $dbu}]
 set core_north [expr {double([$core yMax]) / $dbu}]
 
 # Predictor banks, 2 x stream + bank in name order. The banks of a stream face
-# each other across a channel (pins on the MY macro's east edge and the MX
+# each other across a channel (pins on the MY macro's east edge and the R0
 # macro's west edge), and the channels line up into two spines that open north.
-# The kit's bank has its 256 read-data pins on every M4 track of its lowest
-# 12.3 um. Facing each other as MY and R0, both banks' read data met on the
-# same tracks, and in the second full run the horizontal demand there left
-# 542 of the router's 628 markers at the upper east pair's read-data band
-# and 64 at bank 5's. As MX the east bank has its read data at its top, so the
-# two bands lie at opposite ends of the channel and each track serves one bank.
 set banks [macros_of fakeram7_64x256]
 if {[llength $banks] != 8} {
   error "expected 8 fakeram7_64x256, found [llength $banks]"
@@ -58,7 +52,7 @@ foreach name $banks index {0 1 2 3 4 5 6 7} {
   if {$index % 2 == 0} {
     put $name $x $y MY
   } else {
-    put $name [expr {$x + $bank_width + $bank_channel}] $y MX
+    put $name [expr {$x + $bank_width + $bank_channel}] $y R0
   }
 }
 
@@ -99,6 +93,30 @@ foreach inst [$block getInsts] {
                   [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   puts [format "%-40s %-16s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] \
           [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
+}
+
+# Bank channels. Each channel carries the read-data and write-data pins of
+# its two banks, both sets on every M4 track of the same 12.3 um bands, and the
+# upper channels also carry the lower banks' wires north. In the second full
+# run the placer filled the channels with the bank multiplexers, and detailed
+# routing left 606 of its 628 markers in the upper channels' read-data bands.
+# A blockage over a channel keeps global placement's cells to
+# bank_channel_density percent there, or out of it (soft) when that is 0.
+foreach row $bank_channel_rows {
+  foreach column {0 1} {
+    set x0 [expr {$core_west + $column * $pair_width + $bank_width + $macro_halo}]
+    set x1 [expr {$x0 + $bank_channel - 2 * $macro_halo}]
+    set y0 [expr {$core_south + $row * ($bank_height + $bank_stack_gap)}]
+    set y1 [expr {$y0 + $bank_height + $macro_halo}]
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    if {$bank_channel_density == 0} {
+      $blockage setSoft
+    } else {
+      $blockage setMaxDensity $bank_channel_density
+    }
+    puts [format "bank channel blockage %.2f %.2f %.2f %.2f, density %s" $x0 $y0 $x1 $y1 $bank_channel_density]
+  }
 }
 
 write_db [stage_db 3_macros]

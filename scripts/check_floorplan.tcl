@@ -111,9 +111,6 @@ dict for {master insts} $macros {
     set orientation [$inst getOrient]
     if {$master eq "fakeram7_128x64"} {
       set planned R0
-    } elseif {$master eq "fakeram7_64x256"} {
-      # The east bank of a pair is mirrored about x, read data at its top.
-      set planned [expr {$index % 2 ? "MX" : "MY"}]
     } else {
       set planned [expr {$index % 2 ? "R0" : "MY"}]
     }
