@@ -15,6 +15,9 @@ set ::sdc_mode func
 set ::clock_tree_built 1
 source constraints/$design.sdc
 source $platform/setRC.tcl
+# The input ports' hold margin of the global route stage, for the same reason
+set_input_delay {*}$core_outside -min -40 -add_delay [concat $npu_inputs $core_scan_in]
+set_input_delay {*}$audio_outside -min -40 -add_delay [get_ports {transcript_ready scan_in[15]}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
 set reports $build_dir/$design/reports
@@ -51,7 +54,7 @@ foreach inst [$block getInsts] {
 
 # Slew first, since the router's detours leave long nets that the estimate
 # at global route did not see
-repair_design -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin 5 -verbose
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt

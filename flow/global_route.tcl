@@ -17,6 +17,14 @@ source constraints/$design.sdc
 source $platform/setRC.tcl
 set reports $build_dir/$design/reports
 
+# Hold margin at the input ports, for the flow's repair only. In the second
+# full run sign-off's extracted clock tree put the input ports' registers
+# later, against the mean arrival that the input budgets count from, than
+# this stage's estimate did, and 386 input paths missed hold at SS by up to
+# 44 ps. Repair here takes the inputs' minimum delay 40 ps below the budget.
+set_input_delay {*}$core_outside -min -40 -add_delay [concat $npu_inputs $core_scan_in]
+set_input_delay {*}$audio_outside -min -40 -add_delay [get_ports {transcript_ready scan_in[15]}]
+
 # Layers and capacity. At an adjustment of 0.25, ten rip-up rounds left 20
 # gcells of overflow at the predictor banks' east edge, where their read-data
 # pins leave, and the repair's final incremental route had not ended after 45
@@ -37,7 +45,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design
+# Sign-off's extracted slews ran up to 463 ps against its 320 ps limit at SS
+# on 484 pins after the second full run's detailed route: repair keeps a margin.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
