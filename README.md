@@ -20,15 +20,21 @@ The RTL is frozen at commit ece8047, and so is the outline that it gave
 (below). It has been taken twice from synthesis to a GDS and through a whole
 `signoff run` in both modes. The second full run (run record "Second full run
 to GDS and sign-off") used the flow of commit be8341c with the global routing
-setting of commit 096a578, and the figures below come from it unless a row
-says otherwise. It is not signed off: setup, hold, slew, port skew, DRC, LVS
-and routing miss, as signoff/pending lists, and the timing ECO was left out
-for time.
+setting of commit 096a578, and the sign-off figures below come from it unless
+a row says otherwise. It is not signed off: setup, hold, slew, port skew, DRC,
+LVS and routing miss, as signoff/pending lists, and the timing ECO was left
+out for time.
 
-Two changes came after that run and have not been taken to a GDS. Synthesis
-keeps flip-flops out of memory ports (commit 21e6771), which makes the rtl
-check pass on the placed netlist, and the revision B check leaves filler out
-of the lanes' density (commit 6a1d318).
+A third full run (run record "Third full run to GDS and sign-off") took the
+flow of commit 9cc7353 to a GDS. Its synthesis (commit 2593474) keeps each
+stream's bank pair on its own spine register and passes the rtl check on the
+placed netlist; global routing had no overflow; detailed routing left 183
+markers against 628; the flow's extraction reads -7.9 ps of setup and
+-24.8 ps of hold. Its `signoff run` had not ended when this was committed
+(routing and the verdict outstanding); of what it had printed, setup is met
+at every corner and rtl passes, and hold (-24.8 ps at SS), slew (130 pins),
+port skew (67.2 ps), DRC (13 markers), LVS (23 shorts) still miss. It cannot
+be signed off: slack fails.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,26 +57,35 @@ The frozen RTL synthesizes to 12,122.7 um2 of cells, with 1,261.5 um2 of scan
 and 174.7 um2 of taps beside 18,427.9 um2 of macros. At 52% starting
 utilization over the L-shaped core that gives a core of 61,601 um2 and a die
 of 344.844 x 215.730 um less its north-east notch of 137.916 x 75.330 um,
-which flow/settings.tcl now holds. The synthesis of commit 21e6771 gives
-12,217.7 um2 of cells and starts at 52.07% in that outline.
+which flow/settings.tcl now holds. The synthesis of commit 2593474 gives
+12,113.9 um2 of cells and 1,255.0 um2 of scan, and starts at 51.90% in that
+outline (third full run).
 
 Open:
 
 - The second full run's misses, with their figures, are in signoff/pending.
-- Detailed routing left 628 markers, 542 of them at the predictor banks'
-  east edge, where the read-data pins of banks 6 and 7 leave. The global
-  routing adjustment of 0.15 that cleared the overflow there puts more wires
-  through that channel than the router can pin. A wider channel or an
-  adjustment of its own over it has not been tried.
+- Detailed routing left 183 markers in the third run (628 in the second):
+  136 in the west channel's read-data band of banks 4 and 5 (x 47 to 50 um,
+  y 51 to 61 um) and 26 in the same band of banks 6 and 7. Both banks of a
+  pair put their 256 read-data pins on the same M4 tracks. Mirroring one
+  bank about x (tried, commit fc6c1d6) reversed the bit order and overflowed
+  global routing, and a soft blockage over the north channels overflowed it
+  too (run record). A routing adjustment of its own over the bands, or
+  read-data bits swapped in the RTL so that the east bank's order matches
+  when mirrored, has not been tried.
 - The timing ECO (repair of slew, setup and hold on extracted parasitics,
   then a new route of every signal net) is written and has never run to its
-  end. It needs about 90 minutes on top of the 75 of detailed routing.
-- The rtl fix of commit 21e6771 has been checked on a placed netlist only
-  (18,150 of 18,192 registers proved, the other 42 on 64 random runs).
-- About 12,000 hold buffers, mostly on scan inputs, since the chains are
+  end. It needs about 90 minutes on top of the 75 of detailed routing. The
+  third run's extracted hold misses (-24.8 ps, 17.5 ns in total, mostly on
+  internal scan and data inputs) are what it is for.
+- About 13,500 hold buffers at the clock tree, mostly on scan inputs, since the chains are
   stitched before the tree. Restitching after the tree is not done.
 - The macros' clock lead as scripts/check_clock.tcl counts it (R9), and one
   port register 41.5 ps from the mean at SS in that script's 30 ps window.
+  At the third run's clock tree, bank 5 led by 83.3 ps at SS (limit 90) and a
+  port register was 32.8 ps from the mean. The earliest drivers of every
+  bank are the return unit's write-data registers (return_unit.bank_write_data),
+  clocked about 40 ps before the mean in the second run's final database.
 - One mutant of the sign-off draw survives: an inverted clock on a clock
   gate. No port of the top-level testbench shows it in zero-delay
   simulation, and sign-off bars a bench from reaching inside the design. The

@@ -17,3 +17,4 @@ otherwise.
 | clock tree from the port with balanced gated branches | ece8047, flow of 1443274 | skew 102 ps at SS, R9 lead met; the tree of the full run | clock-tree.md |
 | first full run to GDS and sign-off | ece8047, flow of faa9f0c | the misses of signoff/pending; grid, bank spacing and ECO fixes | first-full-run.md |
 | second full run to GDS and sign-off | ece8047, flow of be8341c with the routing setting of 096a578 | the grid clears the drop and the grid's DRC; global routing adjustment 0.15; the misses of signoff/pending; routing congestion at the banks' east edge is next | second-full-run.md |
+| third full run to GDS and sign-off | ece8047, flow of 9cc7353 | synthesis without memory_share (rtl check passes); banks stay MY and R0 with open channels; detailed routing 183 markers; the timing ECO is next | third-full-run.md |
