@@ -30,11 +30,11 @@ flow of commit 9cc7353 to a GDS. Its synthesis (commit 2593474) keeps each
 stream's bank pair on its own spine register and passes the rtl check on the
 placed netlist; global routing had no overflow; detailed routing left 183
 markers against 628; the flow's extraction reads -7.9 ps of setup and
--24.8 ps of hold. Its `signoff run` had not ended when this was committed
-(routing and the verdict outstanding); of what it had printed, setup is met
-at every corner and rtl passes, and hold (-24.8 ps at SS), slew (130 pins),
-port skew (67.2 ps), DRC (13 markers), LVS (23 shorts) still miss. It cannot
-be signed off: slack fails.
+-24.8 ps of hold. Its `signoff run` gave SIGNOFF FAIL, 22 passed: setup is
+met (+10.3 ps) and rtl passes; slack failed only on a setup pending row that
+matched nothing (now removed), and hold (-24.8 ps at SS), slew (130 pins),
+port skew (67.2 ps), DRC (13 markers), LVS (23 shorts) and routing (183
+markers) remain open under signoff/pending. Power is 75.5 mW at TT.
 
 | target | specification | measured | run |
 |---|---|---|---|

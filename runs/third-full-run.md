@@ -119,13 +119,17 @@ command's results, from reports/signoff.txt, against the second run's:
 | clocks | OPEN: 1 of 1,090 port registers 67.2 ps from the mean at SS (at most 62.5) | 2 of 1,099, 67.7 ps |
 | drc | OPEN: 13 markers in 4 rules on 154 of 770 windows, 4 at the banks 4 and 5 band | 41 in 9 rules |
 | lvs | OPEN: 23 shorts | 85 |
-| routing | not yet reported (the router's own report: 183 markers, 38 shorts) | 628 markers, 176 shorts |
+| routing | OPEN: 3 of 24 items passed, the router's 183 markers (38 shorts) under the pending rows | 628 markers, 176 shorts |
 
-When this record was committed (18:30) the sign-off run had not ended: its
-routing check, the goals and the verdict were still to come, and
-runs/signoff.csv keeps the second run's figures. The results above are the
-ones it had printed. The verdict cannot be better than SIGNOFF FAIL, since
-slack fails.
+The run ended at 18:33:
+
+    figures: ... synth_cells=94589 die_area_um2=74393 core_area_um2=71990 cell_area_um2=15588 wire_length_um=9.122e+05 power_mw=75.547 period_ns=1.25 setup_slack_ns=0.010256 hold_slack_ns=-0.024766 ...
+    SIGNOFF FAIL beam_search_decoder (not signed off): 22 passed; failed: slack; open: routing, drc, lvs, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack is +10.3 ps. Power is 75.5 mW at TT over the workload. slack
+failed only on the setup pending row that matched nothing, which is now
+removed; its hold misses stand under their row. The record's figures are in
+runs/signoff.csv.
 
 ## Project checks on the final database
 
