@@ -37,6 +37,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef $build_dir/$design/11_droute.spef
 write_spef $spef
+# Estimates first, then the SPEF over them. The SPEF then times every net that
+# the repair leaves alone, and a net that it changes is estimated again from
+# placement. Without an estimate, every changed net had no wire at all.
+estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
@@ -45,8 +49,29 @@ report_worst_slack -min -digits 1 >> $reports/eco_slack.txt
 report_tns -max -digits 1 >> $reports/eco_slack.txt
 report_tns -min -digits 1 >> $reports/eco_slack.txt
 
-# Cells that exist now stay where they are. Only the repair's new and resized
-# cells are legalized, so the routes of the rest stay valid.
+# Overfull bins are thinned out ahead of the repair, which then times the
+# moved cells' nets from placement estimates
+source [file dirname [info script]]/spread.tcl
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach inst $spread_cells {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach blockage $spread_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Cells that exist now stay where they are, so that the repaired timing holds.
+# Only the repair's new and resized cells are legalized.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -56,8 +81,10 @@ foreach inst [$block getInsts] {
 # at global route did not see
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
+report_worst_slack -max -digits 1 >> $reports/eco_slack.txt
+report_worst_slack -min -digits 1 >> $reports/eco_slack.txt
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -76,6 +103,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+check_placement -verbose
 
 # Every signal net is routed again from fresh guides. An incremental global
 # route on the database read back gave guides for every net, and the router

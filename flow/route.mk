@@ -11,7 +11,7 @@ $(OUT)/11_droute.odb: $(OUT)/10_groute.odb flow/detail_route.tcl $(SETTINGS)
 # Timing ECO on the routed database
 .PHONY: eco
 eco: $(OUT)/12_eco.odb
-$(OUT)/12_eco_groute.odb: $(OUT)/11_droute.odb flow/eco.tcl constraints/$(DESIGN).sdc $(SETTINGS) $(FF_LIB_STAMP)
+$(OUT)/12_eco_groute.odb: $(OUT)/11_droute.odb flow/eco.tcl flow/spread.tcl constraints/$(DESIGN).sdc $(SETTINGS) $(FF_LIB_STAMP)
 	$(RUN_OPENROAD) flow/eco.tcl -log $(OUT)/logs/12_eco.log
 $(OUT)/12_eco.odb: $(OUT)/12_eco_groute.odb flow/detail_route.tcl $(SETTINGS)
 	ROUTE_STAGE=eco $(RUN_OPENROAD) flow/detail_route.tcl -log $(OUT)/logs/12_eco_route.log
