@@ -46,6 +46,7 @@ module lane_array_tb;
   int snapshots = 0;
   int checked_entries = 0;
   int duplicates_seen = 0;
+  bit entry_used [65];
   int ties_seen = 0;
 
   function automatic int sat(input longint value);
@@ -63,6 +64,7 @@ module lane_array_tb;
     d = (a > b) ? a - b : b - a;
     index = d >> 7;
     larger = (a > b) ? a : b;
+    entry_used[(index < 64) ? index : 64] = 1;
     return sat(longint'(larger) + longint'((index < 64) ? table_value[index] : 0));
   endfunction
 
@@ -93,6 +95,13 @@ module lane_array_tb;
     endcase
   endfunction
 
+  // log-probability that puts a duplicate's two paths a random table entry apart
+  function automatic logic [15:0] entry_logprob(input int other);
+    int distance;
+    distance = 128 * int'($urandom % 65) + int'($urandom % 128);
+    return 16'(($urandom % 2) ? other + distance : other - distance);
+  endfunction
+
   function automatic int random_score();
     case ($urandom % 10)
       0: return -524288;
@@ -114,15 +123,23 @@ module lane_array_tb;
     entry_t lists [16][$];
     entry_t item;
     logic [15:0] value;
+    bit sweep;
+    int common_score;
 
+    // In a sweep frame every hypothesis has one score, every candidate that
+    // can link does, and the blanks and duplicates score above the rest, so
+    // the snapshot shows duplicates at each entry of the log-add table.
+    // Random scores seldom put two paths within 8,192 of each other.
+    sweep = ($urandom % 2 == 0);
+    common_score = -int'($urandom % 100000);
     n = 1 + ($urandom % BEAM);
     for (int h = 0; h < BEAM; h++) begin
-      scores[h] = random_score();
+      scores[h] = sweep ? common_score : random_score();
       masked[h] = (h != 0) && (h < n) && ($urandom % 8 == 0);
       linked[h] = 0;
     end
     for (int b = 1; b < n; b++) begin
-      if ($urandom % 3 == 0) begin
+      if (sweep || $urandom % 3 == 0) begin
         link_a[b] = $urandom % n;
         if (link_a[b] != b && !masked[b] && !masked[link_a[b]]) begin
           linked[b] = 1;
@@ -151,6 +168,8 @@ module lane_array_tb;
       beat_hyp <= 3'(hyp);
       for (int lane = 0; lane < 16; lane++) begin
         value = random_logprob();
+        if (sweep)
+          value = (beat == 0) ? 16'(8000 + int'($urandom % 4000)) : 16'(-int'($urandom % 20000));
         logprob[16*lane +: 16] <= value;
         insert[lane] <= 0;
         dup[lane] <= 0;
@@ -167,6 +186,12 @@ module lane_array_tb;
             ties_seen += int'(place(lists[lane], item));
           end
         end else begin
+          if (sweep)
+            for (int b = 0; b < n; b++)
+              if (linked[b] && link_a[b] == hyp && link_label[b] == 16 * k + lane) begin
+                value = entry_logprob(blank_value[b] - scores[hyp]);
+                logprob[16*lane +: 16] <= value;
+              end
           parent_score[20*lane +: 20] <= 20'(scores[hyp]);
           item.score = sat(longint'(scores[hyp]) + longint'(signed'(value)));
           item.beat = k;
@@ -268,6 +293,11 @@ module lane_array_tb;
       $display("LANE FAIL %0d snapshots missing", expected.size());
       failures++;
     end
+    for (int i = 0; i < 65; i++)
+      if (!entry_used[i]) begin
+        $display("LANE FAIL no duplicate used log-add entry %0d", i);
+        failures++;
+      end
     $display("lane_array: %0d snapshots, %0d entries checked, %0d duplicates, %0d equal-score inserts",
              snapshots, checked_entries, duplicates_seen, ties_seen);
     if (failures == 0)
