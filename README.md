@@ -8,50 +8,50 @@ path as a partial transcript. The target is ASAP7 at 800 MHz (SS, 0.63 V,
 100 C) with 13 SRAM macros in an L-shaped outline beside the NPU, hardened
 flat as one level, `beam_search_decoder`.
 
-![Routed design of the second full run](doc/images/routed-second-run.png)
+![Routed design of the fourth full run](doc/images/routed-fourth-run.png)
 
-The picture is the routed design of the second full run: the predictor-state
+The picture is the routed design of the fourth full run: the predictor-state
 macros in the south-west, the back-pointer macros against the north edge, and
 the lanes, merge and records macro in the east part under the notch.
 
 ## Status
 
 The RTL is frozen at commit ece8047, and so is the outline that it gave
-(below). It has been taken twice from synthesis to a GDS and through a whole
-`signoff run` in both modes. The second full run (run record "Second full run
-to GDS and sign-off") used the flow of commit be8341c with the global routing
-setting of commit 096a578, and the sign-off figures below come from it unless
-a row says otherwise. It is not signed off: setup, hold, slew, port skew, DRC,
-LVS and routing miss, as signoff/pending lists, and the timing ECO was left
-out for time.
+(below). It has been taken four times from synthesis to a GDS, and three
+times through a whole `signoff run` in both modes. It is not signed off.
 
-A third full run (run record "Third full run to GDS and sign-off") took the
-flow of commit 9cc7353 to a GDS. Its synthesis (commit 2593474) keeps each
-stream's bank pair on its own spine register and passes the rtl check on the
-placed netlist; global routing had no overflow; detailed routing left 183
-markers against 628; the flow's extraction reads -7.9 ps of setup and
--24.8 ps of hold. Its `signoff run` gave SIGNOFF FAIL, 22 passed: setup is
-met (+10.3 ps) and rtl passes; slack failed only on a setup pending row that
-matched nothing (now removed), and hold (-24.8 ps at SS), slew (130 pins),
-port skew (67.2 ps), DRC (13 markers), LVS (23 shorts) and routing (183
-markers) remain open under signoff/pending. Power is 75.5 mW at TT.
+The latest whole sign-off is that of the third full run (run record "Third
+full run to GDS and sign-off", flow of commit 9cc7353), and the figures below
+come from it unless a row says otherwise. It gave SIGNOFF FAIL, 22 passed.
+Setup is met (+10.3 ps) and rtl passes. Hold (-24.8 ps at SS), slew (130
+pins), port skew (67.2 ps), DRC (13 markers), LVS (23 shorts) and routing
+(183 markers) remain open under signoff/pending. Power is 75.5 mW at TT.
+
+The fourth full run (run record "Fourth full run: the timing ECO") repeated
+that flow, with the same figures up to detailed routing, and then ran the
+timing ECO of commit 31791bf on the routed database for the first time.
+On the flow's extraction of its final database, setup is +4.7 ps and hold
+-13.5 ps (TNS -149.7 ps), against -7.9 ps and -24.8 ps (TNS -17,470.7 ps)
+without the ECO, and 72 pins miss the slew limit. Detailed routing after the
+ECO left 136 markers, against 183. The whole `signoff run` of this result was
+not made, for time.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, setup and hold met in both modes | setup -15.5 ps at SS (6 endpoints), met at TT and FF; hold -44.3 ps at SS, -32.8 ps at TT, -28.7 ps at FF, nearly all scan inputs and input ports (missed) | second full run, `signoff` |
+| core clock | 800 MHz at SS, setup and hold met in both modes | setup +10.3 ps, met at every mode and corner; hold -24.8 ps at SS (737 endpoints), -18.8 ps at TT, -17.6 ps at FF, mostly internal scan and data inputs (missed) | third full run, `signoff` |
 | score port acceptance | 100% | 100% | bench `workload`, ece8047 |
 | turnaround | at most 30 cycles | 16 cycles | bench `workload`, ece8047 |
-| SLVT share | at most 25% of cells | 9.5% at synthesis, 7.6% final | second full run |
-| starting utilization over the L-shaped core | 52% | 51.99% (55.18% final) | second full run |
-| size | about 52,000 placed instances | 94,469 cells at synthesis, 119,292 final (without filler), at BEAM 6 (about twice the estimate) | second full run |
-| stage C4 setup slack after routing (revision B headroom) | at least 150 ps | 156.4 ps; lanes' worst density 54.5% | scripts/check_revb.tcl, second full run |
-| macros' clock lead (R9) | at least 55 ps at FF, about 100 ps at SS | after routing, counting registers behind hold buffers, 32.2 ps at FF and 58.2 ps at SS at bank 5 (missed); hold at the macro inputs +21.9 ps at FF | scripts/check_clock.tcl, second full run |
+| SLVT share | at most 25% of cells | 9.9% at synthesis, 7.7% final | third full run |
+| starting utilization over the L-shaped core | 52% | 51.96% | third full run |
+| size | about 52,000 placed instances | 94,589 cells at synthesis, 122,365 final (without filler), at BEAM 6 (about twice the estimate) | third full run |
+| stage C4 setup slack after routing (revision B headroom) | at least 150 ps | 298.8 ps; lanes' worst density 55.9% | scripts/check_revb.tcl, third full run |
+| macros' clock lead (R9) | at least 55 ps at FF, about 100 ps at SS | after routing, banks 0, 1, 4 and 5 lead by 33.6 to 42.7 ps at FF and 76.8 to 87.3 ps at SS (missed); hold at the macro inputs +36.3 ps at FF | scripts/check_clock.tcl, third full run |
 | coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | `signoff`, second full run |
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff`, second full run |
-| scan chains | 16 chains, 15 on clk and one on audio_clk | all 16 shift in the final netlist | scripts/scan_shift.py, second full run |
-| control outputs after reset | never unknown | none unknown | scripts/xcheck.py (Icarus), second full run |
+| scan chains | 16 chains, 15 on clk and one on audio_clk | all 16 shift in the final netlist | scripts/scan_shift.py, third full run |
+| control outputs after reset | never unknown | none unknown | scripts/xcheck.py (Icarus), third full run |
 | static IR drop | at most 2% per rail | 0.81% on VDD, 1.61% on VSS | `signoff`, second full run |
-| power | none given | 76.1 mW at TT over the workload, 19.8 mW of it the macros' stated power | `signoff`, second full run |
+| power | none given | 75.5 mW at TT over the workload | `signoff`, third full run |
 
 The frozen RTL synthesizes to 12,122.7 um2 of cells, with 1,261.5 um2 of scan
 and 174.7 um2 of taps beside 18,427.9 um2 of macros. At 52% starting
@@ -63,21 +63,22 @@ outline (third full run).
 
 Open:
 
-- The second full run's misses, with their figures, are in signoff/pending.
+- The third full run's misses, with their figures, are in signoff/pending.
 - Detailed routing left 183 markers in the third run (628 in the second):
   136 in the west channel's read-data band of banks 4 and 5 (x 47 to 50 um,
-  y 51 to 61 um) and 26 in the same band of banks 6 and 7. Both banks of a
-  pair put their 256 read-data pins on the same M4 tracks. Mirroring one
-  bank about x (tried, commit fc6c1d6) reversed the bit order and overflowed
-  global routing, and a soft blockage over the north channels overflowed it
-  too (run record). A routing adjustment of its own over the bands, or
-  read-data bits swapped in the RTL so that the east bank's order matches
-  when mirrored, has not been tried.
-- The timing ECO (repair of slew, setup and hold on extracted parasitics,
-  then a new route of every signal net) is written and has never run to its
-  end. It needs about 90 minutes on top of the 75 of detailed routing. The
-  third run's extracted hold misses (-24.8 ps, 17.5 ns in total, mostly on
-  internal scan and data inputs) are what it is for.
+  y 51 to 61 um) and 26 in the same band of banks 6 and 7. There the
+  read-data multiplexers packed 2.5 um bins to 90-105%, against about 55%
+  elsewhere. Mirroring one bank about x (tried, commit fc6c1d6) reversed the
+  bit order and overflowed global routing, and a soft blockage over the north
+  channels overflowed it too (run record). The timing ECO now thins out bins
+  over 85% before its repair (flow/spread.tcl). In the fourth run that left
+  136 markers: 89 between banks 4 and 5 in about 2 um square, 22 in a new
+  cluster between banks 2 and 3, 13 between banks 6 and 7 and 12 elsewhere.
+- The timing ECO has run to its end once (fourth full run). Hold still
+  misses by 13.5 ps at FF, on spine registers of the gather, since the new
+  routes moved arrivals that the ECO had timed on the first route. A second
+  round on the new routes is next, and the ECO's result has no whole
+  `signoff run` yet.
 - About 13,500 hold buffers at the clock tree, mostly on scan inputs, since the chains are
   stitched before the tree. Restitching after the tree is not done.
 - The macros' clock lead as scripts/check_clock.tcl counts it (R9), and one
@@ -94,10 +95,6 @@ Open:
   the RTL with the gates' clock inverted, but sign-off's mutant figure does
   not count unit testbenches (29 of 30 remains).
 - The placer does not keep the 16 lanes in lane order along the score pins.
-- A one-count error in entry 1 of the log-add table passes the lane array's
-  unit testbench. That entry serves duplicates whose two paths differ by 128
-  to 255, which the testbench's random scores seldom produce. The table's own
-  testbench catches the error.
 
 ## Layout of the repository
 
@@ -149,11 +146,9 @@ minutes; not in CI).
 (35 minutes with `SIGNOFF_ARGS="-j 12"`), and then
 the project's checks on the final netlist and layout: SLVT share,
 utilization and floorplan, clock tree, revision B headroom, scan shift, the
-four-state reset check and the cycle reference. Without the timing ECO the
-design took 107 minutes to GDS at 8 threads in the second full run, 75 of
-them in detailed routing at a peak of 37 GB. The ECO adds a second detailed
-route of about the same length; that run skipped it with
-`make -o build/beam_search_decoder/12_eco.odb` after copying the detailed
-route's database to 12_eco.odb.
+four-state reset check and the cycle reference. In the fourth full run the
+stages up to global routing took 73 minutes, the first detailed route 161
+minutes at 8 threads (peak 38.1 GB), the ECO's repair and global route 15
+minutes, and its detailed route 99 minutes at 14 threads.
 
 `build/` is where every result goes. It is not committed.
