@@ -11,11 +11,6 @@ if {[info exists ::env(ROUTE_STAGE)] && $::env(ROUTE_STAGE) eq "eco"} {
   set route_from 12_eco_groute
   set route_to 12_eco
   set drc_report eco_drc.rpt
-} elseif {[info exists ::env(ROUTE_STAGE)] && $::env(ROUTE_STAGE) eq "eco_incremental"} {
-  # Untouched nets keep their wires; the router adds those of the rest
-  set route_from 12_eco2_groute
-  set route_to 12_eco2
-  set drc_report eco_incremental_drc.rpt
 }
 read_db [stage_db $route_from]
 set reports $build_dir/$design/reports

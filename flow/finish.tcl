@@ -9,7 +9,7 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db [stage_db 12_eco]
+read_db [stage_db 12_eco_vt]
 set ::sdc_mode func
 set ::clock_tree_built 1
 source constraints/$design.sdc

@@ -16,17 +16,15 @@ $(OUT)/12_eco_groute.odb: $(OUT)/11_droute.odb flow/eco.tcl flow/spread.tcl cons
 $(OUT)/12_eco.odb: $(OUT)/12_eco_groute.odb flow/detail_route.tcl $(SETTINGS)
 	ROUTE_STAGE=eco $(RUN_OPENROAD) flow/detail_route.tcl -log $(OUT)/logs/12_eco_route.log
 
-# Second round: repair on the first round's routes, and routes only for the
-# nets that it changes
-.PHONY: eco-incremental
-eco-incremental: $(OUT)/12_eco2.odb
-$(OUT)/12_eco2_groute.odb: $(OUT)/12_eco.odb flow/eco_incremental.tcl constraints/$(DESIGN).sdc $(SETTINGS) $(FF_LIB_STAMP)
-	$(RUN_OPENROAD) flow/eco_incremental.tcl -log $(OUT)/logs/12_eco2.log
-$(OUT)/12_eco2.odb: $(OUT)/12_eco2_groute.odb flow/detail_route.tcl $(SETTINGS)
-	ROUTE_STAGE=eco_incremental $(RUN_OPENROAD) flow/detail_route.tcl -log $(OUT)/logs/12_eco2_route.log
+# Threshold-voltage swaps for the hold and slew misses left after the ECO's
+# route. They keep every cell's size and pins, so no wire changes.
+.PHONY: eco-vt
+eco-vt: $(OUT)/12_eco_vt.odb
+$(OUT)/12_eco_vt.odb: $(OUT)/12_eco.odb flow/eco_vt.tcl constraints/$(DESIGN).sdc $(SETTINGS) $(FF_LIB_STAMP)
+	$(RUN_OPENROAD) flow/eco_vt.tcl -log $(OUT)/logs/12_eco_vt.log
 
 # The final stage also writes final.def, final.v and final.spef.
-$(OUT)/13_final.odb: $(OUT)/12_eco.odb flow/finish.tcl constraints/$(DESIGN).sdc $(SETTINGS) $(FF_LIB_STAMP)
+$(OUT)/13_final.odb: $(OUT)/12_eco_vt.odb flow/finish.tcl constraints/$(DESIGN).sdc $(SETTINGS) $(FF_LIB_STAMP)
 	$(RUN_OPENROAD) flow/finish.tcl -log $(OUT)/logs/13_final.log
 $(OUT)/final.odb: $(OUT)/13_final.odb
 	cp $< $@

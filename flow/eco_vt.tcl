@@ -1,0 +1,193 @@
+# Threshold-voltage swaps on the routed database, for the hold and slew misses
+# that remain after the timing ECO's route
+#
+# A swap between LVT, RVT and SLVT keeps the cell's size and pins, so every
+# wire stays as the router left it and the extracted parasitics still hold.
+# Routing the ECO's changed nets again (a second round) was tried, but the
+# router laid new wires over the kept ones.
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+read_physical_views
+source $platform/liberty_suppressions.tcl
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [corner_libs $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db [stage_db 12_eco]
+set ::sdc_mode func
+set ::clock_tree_built 1
+source constraints/$design.sdc
+set reports $build_dir/$design/reports
+set block [ord::get_db_block]
+
+# Parasitics of the routed wires
+set spef $build_dir/$design/12_eco.spef
+if {[info exists ::env(ECO_VT_SPEF)]} {
+  set spef $::env(ECO_VT_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+
+# Slew is judged with the test controls free, as in the shift mode
+unset_case_analysis [get_ports {scan_mode scan_en}]
+
+set log [open $reports/eco_vt.txt w]
+proc note {text} {
+  global log
+  puts $text
+  puts $log $text
+}
+proc worst {type} {
+  return [sta::worst_slack_cmd $type]
+}
+proc vt_of {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base tag]} {
+    return [list $base $tag]
+  }
+  return {}
+}
+proc master_of {cell} {
+  return [get_property $cell ref_name]
+}
+proc swap_to {cell tag} {
+  lassign [vt_of [master_of $cell]] base
+  set target [lindex [get_lib_cells -quiet */$base$tag] 0]
+  if {$target eq ""} {
+    return 0
+  }
+  replace_cell $cell $target
+  return 1
+}
+proc time_ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+proc slew_violators {} {
+  global reports
+  set file $reports/eco_vt_slew.txt
+  report_check_types -max_slew -violators > $file
+  set stream [open $file]
+  set pins {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $stream
+  return $pins
+}
+
+note "before: setup [time_ps [worst max]] ps, hold [time_ps [worst min]] ps"
+set setup_floor [expr {min(0.0, [worst max])}]
+
+# Slew: each driver of a pin over its limit goes to a faster Vt, as long as
+# hold stays where it was
+set slower {SL L L R}
+set faster {R L L SL}
+set hold_floor [worst min]
+set slew_swaps 0
+set fast_cells {}
+foreach name [slew_violators] {
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    if {[dict exists $fast_cells $cell_name]} {
+      continue
+    }
+    set master [master_of $cell]
+    lassign [vt_of $master] base tag
+    while {$tag ne "SL" && $tag ne ""} {
+      set next [dict get $faster $tag]
+      swap_to $cell $next
+      if {[worst min] < $hold_floor} {
+        swap_to $cell $tag
+        break
+      }
+      set tag $next
+    }
+    if {[master_of $cell] ne $master} {
+      dict set fast_cells $cell_name 1
+      incr slew_swaps
+    }
+  }
+}
+note "slew: $slew_swaps drivers faster, [llength [slew_violators]] pins still over"
+
+# Hold: the cells of each missing path, from the endpoint back to its launching
+# register, go to a slower Vt one step at a time while setup holds
+set hold_swaps 0
+for {set round 1} {$round <= 6} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+  if {[llength $ends] == 0} {
+    break
+  }
+  # Paths are read out first, since a swap frees the search's path objects
+  set candidates {}
+  foreach path_end $ends {
+    set cells {}
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [master_of $cell]
+      if {[string match fakeram* $master]} {
+        break
+      }
+      lappend cells [get_full_name $cell]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+        break
+      }
+    }
+    lappend candidates [list [get_full_name [$path_end pin]] $cells]
+  }
+  set ends [llength $ends]
+  set swapped 0
+  foreach candidate $candidates {
+    lassign $candidate endpoint_name cells
+    set endpoint [get_pins $endpoint_name]
+    foreach cell_name $cells {
+      set cell [get_cells $cell_name]
+      set slack [get_property $endpoint slack_min]
+      if {$slack >= 0} {
+        break
+      }
+      if {[dict exists $fast_cells $cell_name]} {
+        continue
+      }
+      lassign [vt_of [master_of $cell]] base tag
+      if {$tag eq "" || $tag eq "R"} {
+        continue
+      }
+      swap_to $cell [dict get $slower $tag]
+      if {[worst max] < $setup_floor || [get_property $endpoint slack_min] <= $slack} {
+        swap_to $cell $tag
+      } else {
+        incr swapped
+      }
+    }
+  }
+  incr hold_swaps $swapped
+  note "hold round $round: $ends endpoints, $swapped cells slower, hold [time_ps [worst min]] ps"
+  if {$swapped == 0} {
+    break
+  }
+}
+
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+note "after: setup [time_ps [worst max]] ps, hold [time_ps [worst min]] ps, $slew_swaps faster and $hold_swaps slower cells"
+report_tns -min -digits 1 >> $reports/eco_vt.txt
+close $log
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_vt_electrical.txt
+
+write_db [stage_db 12_eco_vt]
