@@ -2,13 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 read_physical_views
-source $platform/liberty_suppressions.tcl
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [concat [corner_libs $corner] $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_views
 read_db [stage_db 11_droute]
 apply_dont_use
 set ::sdc_mode func

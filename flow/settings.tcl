@@ -145,6 +145,18 @@ proc read_physical_views {} {
   }
 }
 
+# Slow and fast corners in one session, for the stages that repair at both
+proc read_corner_views {} {
+  global macro_libs platform
+  source $platform/liberty_suppressions.tcl
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [concat [corner_libs $corner] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc read_timing_views {{corner SS}} {
   global macro_libs platform
   source $platform/liberty_suppressions.tcl
