@@ -17,41 +17,57 @@ the lanes, merge and records macro in the east part under the notch.
 ## Status
 
 The RTL is frozen at commit ece8047, and so is the outline that it gave
-(below). It has been taken four times from synthesis to a GDS, and three
+(below). It has been taken four times from synthesis to a GDS, and four
 times through a whole `signoff run` in both modes. It is not signed off.
 
-The latest whole sign-off is that of the third full run (run record "Third
-full run to GDS and sign-off", flow of commit 9cc7353), and the figures below
-come from it unless a row says otherwise. It gave SIGNOFF FAIL, 22 passed.
-Setup is met (+10.3 ps) and rtl passes. Hold (-24.8 ps at SS), slew (130
-pins), port skew (67.2 ps), DRC (13 markers), LVS (23 shorts) and routing
-(183 markers) remain open under signoff/pending. Power is 75.5 mW at TT.
+The latest whole sign-off is that of the fourth full run (run record "Fourth
+full run: the timing ECO"), which ran the third run's flow and then the
+timing ECO of commit 31791bf on the routed database. The figures below come
+from it unless a row says otherwise (runs/signoff.csv, commit d1e24fb). It
+gave SIGNOFF OPEN, 22 passed, with every miss under a row of
+signoff/pending. Setup is met at every mode and corner (+4.7 ps at SS), and
+hold is met at TT. Hold misses by 7.7 ps at SS (15 endpoints) and 13.5 ps at
+FF (45), against 24.8 and 17.6 ps (737 and 2,958 endpoints) in the third run
+without the ECO. Slew (67 pins at SS), port skew (71.7 ps), DRC (13
+markers), LVS (15 shorts) and routing (136 markers) remain open. Power is
+75.7 mW at TT.
 
-The fourth full run (run record "Fourth full run: the timing ECO") repeated
-that flow, with the same figures up to detailed routing, and then ran the
-timing ECO of commit 31791bf on the routed database for the first time.
-On the flow's extraction of its final database, setup is +4.7 ps and hold
--13.5 ps (TNS -149.7 ps), against -7.9 ps and -24.8 ps (TNS -17,470.7 ps)
-without the ECO, and 72 pins miss the slew limit. Detailed routing after the
-ECO left 136 markers, against 183. The whole `signoff run` of this result was
-not made, for time.
+| mode | corner | setup | hold |
+|---|---|---|---|
+| func | SS | +4.7 ps | -7.7 ps (15 endpoints) |
+| func | TT | +252.6 ps | +4.9 ps |
+| func | FF | +365.6 ps | -13.5 ps (45 endpoints) |
+| shift | SS | +56.6 ps | -7.7 ps (15 endpoints) |
+| shift | TT | +327.4 ps | +4.9 ps |
+| shift | FF | +492.0 ps | -13.5 ps (45 endpoints) |
+
+The final stage now reads the database of flow/eco_vt.tcl (commit f33d182),
+which swaps cells between LVT, RVT and SLVT after the ECO's route, so that
+no wire changes. A whole `signoff run` of that final database was started
+at commit f33d182 and had not ended when these figures were written. Its
+slack and electrical checks had: setup is unchanged at every mode and
+corner, hold misses by 7.7 ps at SS (the same 15 endpoints, on macro read
+paths) and by 4.8 ps at FF (one endpoint,
+ingest.stream[1]/SI), and TT meets hold by 10.1 ps. Slew misses on 18 pins
+at SS, 20 at TT and 26 at FF. Its drc (13 markers) and lvs (15 shorts) lines
+equal the table's run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, setup and hold met in both modes | setup +10.3 ps, met at every mode and corner; hold -24.8 ps at SS (737 endpoints), -18.8 ps at TT, -17.6 ps at FF, mostly internal scan and data inputs (missed) | third full run, `signoff` |
+| core clock | 800 MHz at SS, setup and hold met in both modes | setup +4.7 ps, met at every mode and corner; hold -7.7 ps at SS (15 endpoints) and -13.5 ps at FF (45), on gather spine registers and a few others (missed) | fourth full run, `signoff` |
 | score port acceptance | 100% | 100% | bench `workload`, ece8047 |
 | turnaround | at most 30 cycles | 16 cycles | bench `workload`, ece8047 |
-| SLVT share | at most 25% of cells | 9.9% at synthesis, 7.7% final | third full run |
-| starting utilization over the L-shaped core | 52% | 51.96% | third full run |
-| size | about 52,000 placed instances | 94,589 cells at synthesis, 122,365 final (without filler), at BEAM 6 (about twice the estimate) | third full run |
-| stage C4 setup slack after routing (revision B headroom) | at least 150 ps | 298.8 ps; lanes' worst density 55.9% | scripts/check_revb.tcl, third full run |
-| macros' clock lead (R9) | at least 55 ps at FF, about 100 ps at SS | after routing, banks 0, 1, 4 and 5 lead by 33.6 to 42.7 ps at FF and 76.8 to 87.3 ps at SS (missed); hold at the macro inputs +36.3 ps at FF | scripts/check_clock.tcl, third full run |
-| coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | `signoff`, second full run |
-| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff`, second full run |
-| scan chains | 16 chains, 15 on clk and one on audio_clk | all 16 shift in the final netlist | scripts/scan_shift.py, third full run |
-| control outputs after reset | never unknown | none unknown | scripts/xcheck.py (Icarus), third full run |
-| static IR drop | at most 2% per rail | 0.81% on VDD, 1.61% on VSS | `signoff`, second full run |
-| power | none given | 75.5 mW at TT over the workload | `signoff`, third full run |
+| SLVT share | at most 25% of cells | 9.9% at synthesis, 7.3% final | fourth full run |
+| starting utilization over the L-shaped core | 52% | 51.96% | fourth full run |
+| size | about 52,000 placed instances | 94,589 cells at synthesis, 128,797 final (without filler), at BEAM 6 (about twice the estimate) | fourth full run |
+| stage C4 setup slack after routing (revision B headroom) | at least 150 ps | 316.1 ps; lanes' worst density 58.7% | scripts/check_revb.tcl, fourth full run |
+| macros' clock lead (R9) | at least 55 ps at FF, about 100 ps at SS | after routing, banks 0, 1, 4 and 5 lead by 25.3 to 41.5 ps at FF and 56.4 to 87.9 ps at SS (missed); hold at the macro inputs +35.5 ps at FF | scripts/check_clock.tcl, fourth full run |
+| coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | `signoff`, fourth full run |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff`, fourth full run |
+| scan chains | 16 chains, 15 on clk and one on audio_clk | all 16 shift in the final netlist | scripts/scan_shift.py, fourth full run |
+| control outputs after reset | never unknown | none unknown | scripts/xcheck.py (Icarus), fourth full run |
+| static IR drop | at most 2% per rail | 0.72% on VDD, 1.61% on VSS | `signoff`, fourth full run |
+| power | none given | 75.7 mW at TT over the workload | `signoff`, fourth full run |
 
 The frozen RTL synthesizes to 12,122.7 um2 of cells, with 1,261.5 um2 of scan
 and 174.7 um2 of taps beside 18,427.9 um2 of macros. At 52% starting
@@ -63,37 +79,42 @@ outline (third full run).
 
 Open:
 
-- The third full run's misses, with their figures, are in signoff/pending.
-- Detailed routing left 183 markers in the third run (628 in the second):
-  136 in the west channel's read-data band of banks 4 and 5 (x 47 to 50 um,
-  y 51 to 61 um) and 26 in the same band of banks 6 and 7. There the
-  read-data multiplexers packed 2.5 um bins to 90-105%, against about 55%
-  elsewhere. Mirroring one bank about x (tried, commit fc6c1d6) reversed the
-  bit order and overflowed global routing, and a soft blockage over the north
-  channels overflowed it too (run record). The timing ECO now thins out bins
-  over 85% before its repair (flow/spread.tcl). In the fourth run that left
-  136 markers: 89 between banks 4 and 5 in about 2 um square, 22 in a new
-  cluster between banks 2 and 3, 13 between banks 6 and 7 and 12 elsewhere.
-- The timing ECO has run to its end once (fourth full run). Hold still
-  misses by 13.5 ps at FF, on spine registers of the gather, since the new
-  routes moved arrivals that the ECO had timed on the first route. A second
-  round on the new routes is next, and the ECO's result has no whole
-  `signoff run` yet.
-- About 13,500 hold buffers at the clock tree, mostly on scan inputs, since the chains are
-  stitched before the tree. Restitching after the tree is not done.
-- The macros' clock lead as scripts/check_clock.tcl counts it (R9), and one
-  port register 41.5 ps from the mean at SS in that script's 30 ps window.
-  At the third run's clock tree, bank 5 led by 83.3 ps at SS (limit 90) and a
-  port register was 32.8 ps from the mean. The earliest drivers of every
-  bank are the return unit's write-data registers (return_unit.bank_write_data),
-  clocked about 40 ps before the mean in the second run's final database.
+- The misses of the fourth run's sign-off, with their figures, are in
+  signoff/pending.
+- Hold at SS on 15 spine registers of the gather, fed by macro read data,
+  14 of them from bank 3, whose clock leads its drivers by 167 ps at SS, the
+  most of any bank. The threshold-voltage swaps of flow/eco_vt.tcl leave them
+  at -7.7 ps. On the worst of them every cell is RVT already. They need a
+  delay cell, and so new wires. A second routed ECO round that keeps the untouched wires
+  was tried and stopped, because the router laid new wires over the kept
+  ones (1.7 million markers, run record).
+- Detailed routing leaves 136 markers, 34 of them shorts: 89 in the channel
+  of banks 4 and 5 (about 2 um square), 22 between banks 2 and 3, 13
+  between banks 6 and 7 and 12 elsewhere. They give the DRC and LVS misses.
+  The read-data multiplexers pack those channels. The ECO's thinning of
+  bins over 85% (flow/spread.tcl) shrank the main cluster from 136 markers
+  but did not clear it. Mirroring one bank (commit fc6c1d6) and a soft
+  blockage over the north channels both overflowed global routing.
+- Slew: after the swaps, sign-off's electrical check finds 18 pins over
+  320 ps at SS, 20 at TT and 26 at FF, the worst on a scan-enable repeater
+  net of 51 loads (bp_frame[8]/SE) and the rest on nets that the router
+  lengthened. Upsizing or buffering them needs new wires.
+- About 13,500 hold buffers at the clock tree, mostly on scan inputs, since
+  the chains are stitched before the tree. Restitching after the tree is not
+  done.
+- The macros' clock lead as scripts/check_clock.tcl counts it (R9): banks 0,
+  1, 4 and 5 lead by 25.3 to 41.5 ps at FF in the fourth run (limit 55). Two
+  port registers are outside the script's 30 ps window (score_ready, 37.6 ps
+  early at SS, and state_out_tdata[161], 30.3 ps late at FF). The earliest
+  drivers of every bank are the return unit's write-data registers.
 - One mutant of the sign-off draw survives: an inverted clock on a clock
-  gate. No port of the top-level testbench shows it in zero-delay
-  simulation, and sign-off bars a bench from reaching inside the design. The
-  unit testbenches of score_table and lane_array now check that every gated
-  register changes only at a rising edge of clk, and both fail on a copy of
-  the RTL with the gates' clock inverted, but sign-off's mutant figure does
-  not count unit testbenches (29 of 30 remains).
+  gate. Its registers then load at the falling edge of clk, and no port of
+  the top-level testbench shows the difference in zero-delay simulation.
+  Sign-off bars a bench from reaching inside the design. The unit
+  testbenches of score_table and lane_array check that every gated register
+  changes only at a rising edge of clk, and both fail on a copy of the RTL
+  with the gates' clock inverted, but sign-off's mutant figure does not
+  count unit testbenches (29 of 30 remains).
 - The placer does not keep the 16 lanes in lane order along the score pins.
 
 ## Layout of the repository
@@ -143,12 +164,14 @@ The cycle reference is compared with `bash reference/compare.sh` (about five
 minutes; not in CI).
 
 `make signoff` rebuilds the design to GDS, runs the whole `signoff run`
-(35 minutes with `SIGNOFF_ARGS="-j 12"`), and then
-the project's checks on the final netlist and layout: SLVT share,
-utilization and floorplan, clock tree, revision B headroom, scan shift, the
-four-state reset check and the cycle reference. In the fourth full run the
-stages up to global routing took 73 minutes, the first detailed route 161
-minutes at 8 threads (peak 38.1 GB), the ECO's repair and global route 15
-minutes, and its detailed route 99 minutes at 14 threads.
+(148 minutes with `SIGNOFF_ARGS="-j 14"` in the fourth full run, most of it
+in two single-threaded timing audits and the routing check), and then the
+project's checks on the final netlist and layout: SLVT share, utilization
+and floorplan, clock tree, revision B headroom, scan shift, the four-state
+reset check and the cycle reference. In the fourth full run the stages up to
+global routing took 73 minutes, the first detailed route 161 minutes at 8
+threads (peak 38.1 GB), the ECO's repair and global route 15 minutes, its
+detailed route 99 minutes at 14 threads (peak 40.6 GB), the threshold-voltage
+swaps 6 minutes and the final stage with its GDS 12 minutes.
 
 `build/` is where every result goes. It is not committed.

@@ -18,4 +18,4 @@ otherwise.
 | first full run to GDS and sign-off | ece8047, flow of faa9f0c | the misses of signoff/pending; grid, bank spacing and ECO fixes | first-full-run.md |
 | second full run to GDS and sign-off | ece8047, flow of be8341c with the routing setting of 096a578 | the grid clears the drop and the grid's DRC; global routing adjustment 0.15; the misses of signoff/pending; routing congestion at the banks' east edge is next | second-full-run.md |
 | third full run to GDS and sign-off | ece8047, flow of 9cc7353 | synthesis without memory_share (rtl check passes); banks stay MY and R0 with open channels; detailed routing 183 markers; the timing ECO is next | third-full-run.md |
-| fourth full run: the timing ECO | ece8047, flow of 9cc7353 with the ECO of 31791bf | the timing ECO runs to its end: hold -24.8 to -13.5 ps (TNS -17.5 ns to -0.15 ns), setup +4.7 ps, router markers 183 to 136; a second ECO round is next | fourth-full-run.md |
+| fourth full run: the timing ECO | ece8047, flow of 9cc7353 with the ECO of 31791bf, then the swaps of f33d182 | the timing ECO runs to its end: sign-off hold -24.8 to -7.7 ps at SS and -17.6 to -13.5 ps at FF, TT met, router markers 183 to 136; a routed second round fails (router lays wires over kept ones); Vt swaps on the routed database take sign-off hold at FF to -4.8 ps (one endpoint) and leave SS at -7.7 ps | fourth-full-run.md |
