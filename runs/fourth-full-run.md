@@ -177,6 +177,10 @@ reports/eco_vt.txt:
     hold round 3: 16 endpoints, 0 cells slower, hold -7.7 ps
     after: setup 4.7 ps, hold -7.7 ps, 25 faster and 56 slower cells
 
+A comparison of the two databases' masters counts the 81 swaps: 35 LVT to
+RVT and 21 SLVT to LVT for hold, and 23 RVT to SLVT and 2 LVT to SLVT for
+slew.
+
 The 15 endpoints that sign-off then reports at SS are spine registers of
 the gather fed by macro read data, 14 of them from bank 3, whose clock leads
 its drivers by 167 ps at SS (scripts/check_clock.tcl), the most of any
@@ -218,7 +222,9 @@ freed path object.
   the same 13 markers; lvs OPEN with the same 15 shorts; lock, design, bench, coverage,
   mutants, equiv, gatesim, rtl, placement, crossings, parasitics, corners,
   size and structure PASS. The flow's extraction had shown no hold miss at
-  FF; why sign-off sees one at ingest.stream[1]/SI was not looked into.
+  FF. No cell on the path to ingest.stream[1]/SI was swapped (its launching
+  flop and hold buffer are RVT), and why sign-off sees a miss there was not
+  looked into.
 - Hold at SS still misses on 15 macro read paths, which only a delay cell,
   and so new wires, can mend. A routed second round failed as described.
 - 136 router markers remain, in three clusters. The bin threshold of 85%
