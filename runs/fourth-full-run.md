@@ -221,7 +221,7 @@ freed path object.
   electrical OPEN, 18 slew pins at SS, 20 at TT and 26 at FF; drc OPEN with
   the same 13 markers; lvs OPEN with the same 15 shorts; lock, design, bench, coverage,
   mutants, equiv, gatesim, rtl, placement, crossings, parasitics, corners,
-  size and structure PASS. The flow's extraction had shown no hold miss at
+  size, structure, power and grid PASS. The flow's extraction had shown no hold miss at
   FF. No cell on the path to ingest.stream[1]/SI was swapped (its launching
   flop and hold buffer are RVT), and why sign-off sees a miss there was not
   looked into.
