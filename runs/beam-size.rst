@@ -1,19 +1,34 @@
-# Trial synthesis for the BEAM choice
+Trial synthesis for the BEAM choice
+===================================
 
-We synthesized the complete RTL of commit b9ed2fc three times with `make synth`
-(flow/synth.tcl, the same settings each time), changing only `BEAM` in a copy
+We synthesized the complete RTL of commit b9ed2fc three times with ``make synth``
+(flow/synth.tcl, the same settings each time), changing only ``BEAM`` in a copy
 of rtl/bsd_params.vh. Macros are black boxes, so the counts are standard cells
 only.
 
-| BEAM | cells | cell area (um2) | SLVT share |
-|---|---|---|---|
-| 8 | 104,285 | 13,387 | 9.3% |
-| 7 | 97,417 | 12,587 | 9.4% |
-| 6 | 91,585 | 11,785 | 10.1% |
+.. list-table::
+   :header-rows: 1
+
+   * - BEAM
+     - cells
+     - cell area (um2)
+     - SLVT share
+   * - 8
+     - 104,285
+     - 13,387
+     - 9.3%
+   * - 7
+     - 97,417
+     - 12,587
+     - 9.4%
+   * - 6
+     - 91,585
+     - 11,785
+     - 10.1%
 
 The plan expects about 46,200 cells at synthesis and about 52,000 placed
 instances, so every setting is far above the estimate and BEAM 6 comes
-nearest. We set `BEAM` to 6. The design was not cut to fit beyond that.
+nearest. We set ``BEAM`` to 6. The design was not cut to fit beyond that.
 
 Most of the excess is in logic the plan's table underestimates. A generic
 count of the BEAM 8 design per unit (Yosys without ABC) gave the lanes 47,215

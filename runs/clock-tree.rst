@@ -1,4 +1,5 @@
-# Clock tree from the port, with balanced gated branches
+Clock tree from the port, with balanced gated branches
+======================================================
 
 The trial tree (run record "Clock tree and global route trial") kept a drawn
 trunk and gave the tree builder a list of clock nets. With that list the
@@ -16,23 +17,39 @@ median. This runs after the macros' early taps are hung on the tree, since
 their load moves the free registers by about 40 ps.
 
 First, on the placed database of the RTL of f9d880c (scratch build, placement
-parasitics, before timing repair):
+parasitics, before timing repair)::
 
     round 1: gate lanes.snap_gate, 2976 registers, 86.0 ps early
     round 4: gate lanes.snap_gate, 2976 registers, 23.6 ps early
     round 5: gate lanes.snap_gate, 2976 registers, 4.6 ps early
 
-Then in the first full run (`make groute` at commit 1443274, 8 threads),
+Then in the first full run (``make groute`` at commit 1443274, 8 threads),
 from reports/clock_SS.txt and clock_FF.txt on 9_cts.odb:
 
-| figure | trial tree | this tree |
-|---|---|---|
-| clk insertion at SS (skew) | 382 to 637 ps (255 ps) | 485 to 587 ps (102 ps) |
-| clk insertion at FF (skew) | 237 to 412 ps (175 ps) | 295 to 383 ps (88.5 ps) |
-| worst port register from the mean, SS / FF | +43.5 / n.a. ps | +24.4 / +18.4 ps |
-| macros' worst lead over their drivers, SS / FF | 125 / 65 ps | 99.1 / 57.5 ps |
-| hold buffers from the tree's repair | about 19,900 | 13,092 |
-| setup / hold WNS after the tree's repair (placement parasitics) | +2.2 / -2.9 ps | +12.3 / +6.5 ps |
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial tree
+     - this tree
+   * - clk insertion at SS (skew)
+     - 382 to 637 ps (255 ps)
+     - 485 to 587 ps (102 ps)
+   * - clk insertion at FF (skew)
+     - 237 to 412 ps (175 ps)
+     - 295 to 383 ps (88.5 ps)
+   * - worst port register from the mean, SS / FF
+     - +43.5 / n.a. ps
+     - +24.4 / +18.4 ps
+   * - macros' worst lead over their drivers, SS / FF
+     - 125 / 65 ps
+     - 99.1 / 57.5 ps
+   * - hold buffers from the tree's repair
+     - about 19,900
+     - 13,092
+   * - setup / hold WNS after the tree's repair (placement parasitics)
+     - +2.2 / -2.9 ps
+     - +12.3 / +6.5 ps
 
 The macros' lead still meets design-review row R9 (55 ps at FF, about 100 ps
 at SS): the tightest macro is at 99.1 ps at SS. Most of the 13,092 hold

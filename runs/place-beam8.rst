@@ -1,4 +1,5 @@
-# First placement of the complete design, BEAM 8
+First placement of the complete design, BEAM 8
+==============================================
 
 The complete RTL of commit b9ed2fc, still at BEAM 8, went through the flow to
 detailed placement (make place, 8 threads). Synthesis gave 104,298 cells and
@@ -8,11 +9,25 @@ starting utilization of 51.9%, and 115,045 instances were placed.
 Placed worst setup slack was -366 ps (TNS -18.5 ns) before repair. The three
 worst groups had RTL causes, not placement ones:
 
-| path | slack | cause |
-|---|---|---|
-| core_reset.stages[1] to score_tready | -319 ps | the port was driven from the west-edge reset synchronizer through an OAI21 and 10 buffers across the die |
-| lanes.s5_first to every lane's list | -131 ps | one flop fanned out to all 16 lanes through a 15-buffer chain |
-| state_out_tready to gather.order_count | -119 ps | the port, with 500 ps of external delay, reached the gather's issue counters |
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack
+     - cause
+   * - core_reset.stages[1] to score_tready
+     - -319 ps
+     - the port was driven from the west-edge reset synchronizer through an
+       OAI21 and 10 buffers across the die
+   * - lanes.s5_first to every lane's list
+     - -131 ps
+     - one flop fanned out to all 16 lanes through a 15-buffer chain
+   * - state_out_tready to gather.order_count
+     - -119 ps
+     - the port, with 500 ps of external delay, reached the gather's issue
+       counters
+
+::
 
     Startpoint: core_reset.stages[1]$_DFF_PN0_
     Endpoint: score_tready (output port clocked by clk)

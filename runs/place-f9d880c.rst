@@ -1,21 +1,42 @@
-# Placement at BEAM 6 with the timing fixes
+Placement at BEAM 6 with the timing fixes
+=========================================
 
 The RTL of commit f9d880c (BEAM 6, the three timing fixes of the first
-placement) went through `make place` and the checks of `make ci-flow`, with
+placement) went through ``make place`` and the checks of ``make ci-flow``, with
 8 threads. It is the run that the README's figures come from.
 
-| figure | BEAM 8, b9ed2fc | BEAM 6, f9d880c |
-|---|---|---|
-| cells at synthesis | 104,298 | 93,992 |
-| placed instances | 115,045 | 104,927 |
-| SLVT share, synthesis / placed | 9.3% / 8.1% | 9.1% / 8.2% |
-| die, less the notch (um) | 352.2 x 220.3 less 140.9 x 77.0 | 344.7 x 215.5 less 137.9 x 75.3 |
-| starting / placed utilization over the L-shaped core | 51.98% / 53.29% | 52.03% / 53.30% |
-| placed worst setup slack at SS, before repair | -318.6 ps | |
-| placed worst setup slack at SS, after repair_timing | +2.3 ps | +8.2 ps, TNS 0 |
-| worst hold slack | +11.3 ps | +11.2 ps |
+.. list-table::
+   :header-rows: 1
 
-From reports/floorplan.txt (the scan netlist with taps, before placement):
+   * - figure
+     - BEAM 8, b9ed2fc
+     - BEAM 6, f9d880c
+   * - cells at synthesis
+     - 104,298
+     - 93,992
+   * - placed instances
+     - 115,045
+     - 104,927
+   * - SLVT share, synthesis / placed
+     - 9.3% / 8.1%
+     - 9.1% / 8.2%
+   * - die, less the notch (um)
+     - 352.2 x 220.3 less 140.9 x 77.0
+     - 344.7 x 215.5 less 137.9 x 75.3
+   * - starting / placed utilization over the L-shaped core
+     - 51.98% / 53.29%
+     - 52.03% / 53.30%
+   * - placed worst setup slack at SS, before repair
+     - -318.6 ps
+     -
+   * - placed worst setup slack at SS, after repair_timing
+     - +2.3 ps
+     - +8.2 ps, TNS 0
+   * - worst hold slack
+     - +11.3 ps
+     - +11.2 ps
+
+From reports/floorplan.txt (the scan netlist with taps, before placement)::
 
     cell_area_um2 12086.9
     scan_area_um2 1261.2
@@ -25,7 +46,7 @@ From reports/floorplan.txt (the scan netlist with taps, before placement):
     core_l_area_um2 61478.9
 
 The worst setup path now runs inside the merge, from a group entry to a pop
-pointer:
+pointer::
 
     Startpoint: merge.group_entry[0][10]$_DFF_P_
     Endpoint: merge.pointer[2][8]$_SDFFCE_PN0P_

@@ -1,4 +1,5 @@
-# Scan shift through the placed netlist
+Scan shift through the placed netlist
+=====================================
 
 scripts/scan_shift.py traces the 16 chains of the placed netlist from each
 scan_out port back to its scan_in port and shifts a pseudo-random pattern
@@ -13,11 +14,27 @@ showed X at scan_out whenever a chain carried a 1. The stitching now removes
 the buffer and its net, and the unloaded tie cell goes with the other unused
 tie-offs.
 
-| chains | clock | flops each | result |
-|---|---|---|---|
-| 0 to 13 | clk | 1,152 | pass |
-| 14 | clk | 1,144 | pass |
-| 15 | audio_clk | 29 | pass |
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - result
+   * - 0 to 13
+     - clk
+     - 1,152
+     - pass
+   * - 14
+     - clk
+     - 1,144
+     - pass
+   * - 15
+     - audio_clk
+     - 29
+     - pass
+
+::
 
     scan flops: 17301, on chains: 17301, unstitched: 0
     nets with more than one driver: 0
