@@ -1,4 +1,4 @@
-# Macro placement: predictor banks south-west, back-pointer rings north-west, records east
+# Macro placement: predictor banks in stream columns south-west, back-pointer rings north-west, records east
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 read_physical_views
@@ -34,26 +34,20 @@ set core_south [expr {double([$core yMin]) / $dbu}]
 set core_east [expr {double([$core xMax]) / $dbu}]
 set core_north [expr {double([$core yMax]) / $dbu}]
 
-# Predictor banks, 2 x stream + bank in name order. The banks of a stream face
-# each other across a channel (pins on the MY macro's east edge and the R0
-# macro's west edge), and the channels line up into two spines that open north.
+# Predictor banks, 2 x stream + bank in name order. Each stream has a column
+# of its own: its two banks stacked, both MY, so that their pins face east into
+# a channel that carries that stream's pins alone and opens north towards the
+# gather. The next column's banks show the channel their pinless backs.
 set banks [macros_of fakeram7_64x256]
 if {[llength $banks] != 8} {
   error "expected 8 fakeram7_64x256, found [llength $banks]"
 }
 lassign [macro_size fakeram7_64x256] bank_width bank_height
-set pair_width [expr {2 * $bank_width + $bank_channel}]
+set column_pitch [expr {$bank_width + $bank_channel}]
 foreach name $banks index {0 1 2 3 4 5 6 7} {
-  set stream [expr {$index / 2}]
-  set column [expr {$stream % 2}]
-  set row [expr {$stream / 2}]
-  set x [expr {$core_west + $column * $pair_width}]
-  set y [expr {$core_south + $row * ($bank_height + $bank_stack_gap)}]
-  if {$index % 2 == 0} {
-    put $name $x $y MY
-  } else {
-    put $name [expr {$x + $bank_width + $bank_channel}] $y R0
-  }
+  set x [expr {$core_west + ($index / 2) * $column_pitch}]
+  set y [expr {$core_south + ($index % 2) * ($bank_height + $bank_stack_gap)}]
+  put $name $x $y MY
 }
 
 # Back-pointer rings against the north edge, in facing pairs
@@ -95,28 +89,23 @@ foreach inst [$block getInsts] {
           [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
 }
 
-# Bank channels. Each channel carries the read-data and write-data pins of
-# its two banks, both sets on every M4 track of the same 12.3 um bands, and the
-# upper channels also carry the lower banks' wires north. In the second full
-# run the placer filled the channels with the bank multiplexers, and detailed
-# routing left 606 of its 628 markers in the upper channels' read-data bands.
-# A blockage over a channel keeps global placement's cells to
-# bank_channel_density percent there, or out of it (soft) when that is 0.
-foreach row $bank_channel_rows {
-  foreach column {0 1} {
-    set x0 [expr {$core_west + $column * $pair_width + $bank_width + $macro_halo}]
-    set x1 [expr {$x0 + $bank_channel - 2 * $macro_halo}]
-    set y0 [expr {$core_south + $row * ($bank_height + $bank_stack_gap)}]
-    set y1 [expr {$y0 + $bank_height + $macro_halo}]
-    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-                    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    if {$bank_channel_density == 0} {
-      $blockage setSoft
-    } else {
-      $blockage setMaxDensity $bank_channel_density
-    }
-    puts [format "bank channel blockage %.2f %.2f %.2f %.2f, density %s" $x0 $y0 $x1 $y1 $bank_channel_density]
+# Bank channels. The read multiplexers and spine registers of a stream sit
+# between its two banks' read-data bands, and a blockage can hold the placer's
+# density there to bank_channel_density percent (soft when 0), so that the
+# channel keeps tracks for the pins' escape.
+foreach column $bank_channel_columns {
+  set x0 [expr {$core_west + $column * $column_pitch + $bank_width + $macro_halo}]
+  set x1 [expr {$x0 + $bank_channel - 2 * $macro_halo}]
+  set y0 $core_south
+  set y1 [expr {$core_south + 2 * $bank_height + $bank_stack_gap + $macro_halo}]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                  [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  if {$bank_channel_density == 0} {
+    $blockage setSoft
+  } else {
+    $blockage setMaxDensity $bank_channel_density
   }
+  puts [format "bank channel blockage %.2f %.2f %.2f %.2f, density %s" $x0 $y0 $x1 $y1 $bank_channel_density]
 }
 
 write_db [stage_db 3_macros]

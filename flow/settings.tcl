@@ -65,13 +65,13 @@ set tap_distance 25
 # Macros
 set macro_halo 2.0
 set min_macro_edge_gap 14.0
-set bank_channel 25.0
+set bank_channel 17.0
 # Stacked banks stand one row apart: touching, the upper bank's lowest M4 pin is
 # 48 nm from the lower bank's obstruction, where wide metal needs 72 nm.
 set bank_stack_gap 0.27
-# Placement blockage over the bank channels of these rows (0 south, 1 north):
-# a density in percent, or 0 for a soft blockage that global placement keeps out of
-set bank_channel_rows {}
+# Placement blockage over the channels of these stream columns: a density in
+# percent, or 0 for a soft blockage that global placement keeps out of
+set bank_channel_columns {}
 set bank_channel_density 0
 set ring_channel 15.0
 set ring_west_gap 15.0

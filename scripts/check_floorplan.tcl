@@ -111,6 +111,8 @@ dict for {master insts} $macros {
     set orientation [$inst getOrient]
     if {$master eq "fakeram7_128x64"} {
       set planned R0
+    } elseif {$master eq "fakeram7_64x256"} {
+      set planned MY
     } else {
       set planned [expr {$index % 2 ? "R0" : "MY"}]
     }
