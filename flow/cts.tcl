@@ -340,9 +340,184 @@ estimate_parasitics -placement
 set lead [macro_lead $macro_clocks]
 puts [format "macro branch: worst lead %.1f ps (SS)" $lead]
 
+# Scan chains in clock-tree order. Placement stitched each chain along a
+# serpentine of bands, which pairs flops on far branches of the tree, and every
+# such pair's hold then carries the derate on both unshared branches. Within
+# each chain the flops are put in the order in which a depth-first walk of the
+# tree reaches their leaf nets, so that neighbours in a chain share all of the
+# tree but its last stage. The chains keep their flops, ports and lengths.
+proc tree_leaf_order {clock_net} {
+  set order {}
+  set index 0
+  set pending [list $clock_net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    dict set order [$net getName] $index
+    incr index
+    set children {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      foreach output {Y GCLK} {
+        set pin [$inst findITerm $output]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL" && ([string match BUF* $master] || [string match *INV* $master] || [string match ICG* $master])} {
+          lassign [$inst getLocation] x y
+          lappend children [list [$pin getNet] $x $y]
+        }
+      }
+    }
+    # Children in reverse of a sweep from the west, so that the walk visits them west to east
+    foreach child [lsort -integer -decreasing -index 1 $children] {
+      lappend pending [lindex $child 0]
+    }
+  }
+  return $order
+}
+
+proc scan_next {net} {
+  # The scan input that a net reaches, through the buffers that repair put on it
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_next [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+set leaf_order [tree_leaf_order $clock_net]
+set audio_net [[$block findBTerm audio_clk] getNet]
+dict for {name index} [tree_leaf_order $audio_net] {
+  dict set leaf_order $name [expr {1000000 + $index}]
+}
+proc reaches_port {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] && [reaches_port [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set restitched 0
+set old_nets {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set flops {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {1} {
+    set si [scan_next $net]
+    if {$si eq ""} {
+      break
+    }
+    set inst [$si getInst]
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {[llength $flops] == 0} {
+    error "scan chain $chain: no flop reached from scan_in\[$chain\]"
+  }
+  set keyed {}
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![dict exists $leaf_order [$leaf getName]]} {
+      error "scan flop [$inst getName] hangs on [$leaf getName], which no clock tree reaches"
+    }
+    lassign [$inst getLocation] x y
+    lappend keyed [list [dict get $leaf_order [$leaf getName]] $x $y $inst]
+  }
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] {lindex $entry 3}]
+
+  # The last flop reaches scan_out directly or through buffers: that load
+  # moves to the new last flop.
+  set tail_net [[[lindex $flops end] findITerm QN] getNet]
+  set tail_ports [$tail_net getBTerms]
+  set tail_loads {}
+  foreach iterm [$tail_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] && [reaches_port [$iterm getInst]]} {
+      lappend tail_loads $iterm
+    }
+  }
+  if {[llength $tail_ports] + [llength $tail_loads] != 1} {
+    error "scan chain $chain: the last flop does not reach scan_out\[$chain\] by one path"
+  }
+  foreach item [concat $tail_loads $tail_ports] {
+    $item disconnect
+  }
+
+  # The chain's head stays where the port and its buffers bring it
+  set previous [[[lindex $flops 0] findITerm SI] getNet]
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne $previous} {
+      lappend old_nets [[$si getNet] getName]
+    }
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  foreach item [concat $tail_loads $tail_ports] {
+    $item connect $previous
+  }
+  incr restitched [llength $ordered]
+  puts "scan chain $chain: [llength $ordered] flops restitched in clock-tree order"
+}
+
+# Repair buffers left on the old scan hops drive nothing now
+set removed 0
+set pending [lsort -unique $old_nets]
+while {[llength $pending]} {
+  set net [$block findNet [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set loaded 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      set loaded 1
+    }
+  }
+  if {$loaded || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input ne "NULL"} {
+    lappend pending [$input getName]
+  }
+}
+puts "scan: $restitched flops restitched, $removed unloaded buffers removed"
+
 # Setup, then hold, at both corners
+# No hold margin here: global routing repairs hold again on the routes' parasitics.
+estimate_parasitics -placement
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -verbose
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -41,7 +41,11 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 # Sign-off's extracted slews ran up to 463 ps against its 320 ps limit at SS
 # on 484 pins after the second full run's detailed route: repair keeps a margin.
+# The test controls are free meanwhile, so that scan_en's repeaters are sized
+# for their routed loads too. Sign-off's modes hold them by case analysis.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
