@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and the cases below were worked through it. A
 second set of cases (S1 to S5) was found later by reading the plan and the
-requirements. Each row gives the failing case, its severity, the fix that went
+requirements. A third set (C1 to C7) was found by reading the requirements
+and the plan as changed for the stream-column floorplan and the scan order
+after the clock tree. Their fixes are not made yet, and each is open until a
+run named in its last column shows it. Each row gives the failing case, its severity, the fix that went
 into the specification and the test or run that is meant to cover it. A test
 named here passes on the RTL of the commit that the README names, unless it
 is marked open.
@@ -133,3 +136,120 @@ is marked open.
        candidate is inserted behind existing entries and the lower lane wins
        in the merge.
      - bench ``ties``
+   * - C1
+     - The read multiplexers and spine register of a stream sit between its
+       two read bands (12.3 to 47.1 um). The cut just below the upper bank's
+       read band then carries the upper read data south, the spine north and
+       the lower bank's write data south, 768 wires plus the lower bank's 9
+       address, enable and clock wires. Once the via stacks under the M5
+       straps are taken off M3 and M7, the channel keeps about 1,030 vertical
+       tracks, so the cut needs 75% of them and not the plan's 520, unless
+       the through wires go over the banks on M5 and M7, which the plan does
+       not count.
+     - medium
+     - Place the lower bank of each column R180 (pins still east, read band
+       on top), so that the two read bands meet at 34.5 to 59.4 um and the
+       multiplexers and spine register sit level with both. Every cut then
+       carries at most the spine, the write bus and the lower bank's
+       controls (about 521). The orientation rules in
+       ``scripts/check_floorplan.tcl`` and ``scripts/channel_usage.py`` must
+       allow R180 under MY within a column.
+     - ``scripts/channel_usage.py`` on the next full run's global routes,
+       worst cut per channel, and the detailed route's markers in the
+       channels
+   * - C2
+     - The band between the bank tops (96.0 um) and the back-pointer macros
+       (129.6 um) is 33.5 um high and also holds the traceback. Under the
+       east end of the rings (x 105 to 114 um) it carries the spines of
+       streams 0 and 1 (512), the write bus (256) and the bank and ring
+       addresses and enables (about 70). That is about 840 wires on 698 M4
+       and about 450 M6 tracks, or 73%, and 84% if the back-pointer word
+       also comes through the band. The plan counts no horizontal cut, and
+       channels 0 and 1 open under the ring channels, so the rings' data
+       turns into the band at the same place.
+     - medium
+     - Count this cut in the plan. Gate each spine register's output with
+       its stream's select and OR the four into one 256-bit read bus along
+       the band, in the same cycle, which brings the cut to about 580 (50%).
+       Otherwise plan the spines on M6 and M7 over the bank columns and
+       count those tracks.
+     - congestion report of the next full run's global route, read over the
+       band, and equivalence and bench ``workload`` if the read bus changes
+   * - C3
+     - Channel 3 (x 186.2 to 203.2 um) has no bank back to its east. Below
+       the notch the core runs on into the east part, where the lanes, the
+       merge and the score table sit near the placement density, and
+       ``bank_channel_columns`` is empty. The placer can fill channel 3 with
+       east-part cells and their wires, where stream 3's 1,042 pins must
+       escape, so the plan's statement that a channel holds one stream's
+       wires only does not hold there.
+     - medium
+     - Give channel 3 an edge of its own, a placement blockage with a
+       maximum density over the channel (``bank_channel_columns`` {3}) and a
+       2 um keep-out along its east side up to the band. The plan describes
+       this edge.
+     - floorplan check in CI (keep-outs), ``scripts/channel_usage.py``
+       comparing channel 3 with channels 0 to 2, and detailed route markers
+       in channel 3
+   * - C4
+     - The restitch makes the first flop of the depth-first walk the
+       ``scan_in`` register and the last one the ``scan_out`` register,
+       chosen only by their place in the tree. These are the west-most and
+       east-most leaves, which may be gated or at the far end of a branch,
+       and ``scripts/check_clock.tcl`` holds every scan port register within
+       30 ps of the mean arrival. The tail of a southern chain moves to the
+       east part, about 500 um from its pin at the top of the west edge, and
+       drives the old tail's buffers through an unbuffered stub on a
+       functional output until global routing. The ends of chain 15 are in
+       no window check.
+     - medium
+     - Treat each chain's walk as a cycle and cut it where both ends lie
+       within 20 ps of the mean arrival, nearest the west edge. The one
+       wrap-around hop then shares only the root and is left to hold
+       repair. Add ``scan_in[15]`` and ``scan_out[15]`` to the
+       ``audio_clk`` port group of ``scripts/check_clock.tcl``.
+     - ``scripts/check_clock.tcl`` at SS and FF after the clock tree, and
+       sign-off's port budgets in both modes
+   * - C5
+     - Neighbours share all of the tree but its last stage only within one
+       leaf cluster (at most 24 flops). Where the walk passes from one
+       subtree to the next, the pair shares only their common ancestor.
+       Every core chain spans the die, so it crosses near the top of the
+       tree at least once, where the plan's own figure of up to 50 ps at SS
+       applies, and each entry to or exit from a clock gate's tree leaves
+       the gate and its delay buffers unshared (up to 2 per gate and chain).
+     - low
+     - The plan states the rule for leaf clusters and says that the
+       remaining hops are left to hold repair after the tree.
+       ``flow/cts.tcl`` reports per chain the hops between different leaf
+       nets.
+     - clock tree run, hold endpoints after the restitch, and sign-off hold
+       in shift mode at FF
+   * - C6
+     - The read data's hold at a spine register sets a ceiling on the macro
+       lead that nothing checks. At SS the typical-only view gives 196 ps
+       of clock-to-output (0.90 derate), with about 14 ps of multiplexer
+       and wire and the flop's -10 ps hold. Less 8 ps of uncertainty and
+       about 20 ps of derate on the unshared branches, the lead over the
+       spine flop must stay under about 192 ps. ``flow/cts.tcl`` aims its
+       first estimate at 175 ps and moves only taps under 110 ps, and a
+       spine flop that arrives 20 to 30 ps after the macro's earliest driver
+       crosses the ceiling.
+     - low
+     - Check a ceiling of 160 ps at SS against the read-data capture
+       registers in ``scripts/check_clock.tcl`` and in the second pass of
+       the macro branch. The plan states the ceiling and marks the read
+       path's hold figures as estimates, since they rest on a typical-only
+       macro view.
+     - ``scripts/check_clock.tcl`` at SS and FF, and sign-off hold at SS on
+       the spine registers
+   * - C7
+     - The chains are restitched in the clock tree stage, after the chain
+       check of the floorplan check in CI, which reads the placed design. A
+       chain broken or shortened by the restitch is then found only by
+       ``scripts/scan_shift.py`` at the end of ``make signoff``.
+     - low
+     - Run the chain section of ``scripts/check_floorplan.tcl`` on the
+       clock tree stage's database as well, and stop the stage when it
+       fails.
+     - clock tree run and ``scripts/scan_shift.py`` on the routed netlist

@@ -141,14 +141,71 @@ scan, 200 um2 of taps and 18,430 um2 of macros, that is 28,190 um2 over
 
 * East part, under the notch: the 16 lanes in order along the score pins,
   then the merge, the score table and the records macro.
-* South-west: the 8 predictor macros in two rows of two stream pairs, the two
-  macros of a stream facing each other across a 25 um channel.
+* South-west: the 8 predictor macros in four stream columns, each column
+  the two banks of one stream stacked with their pins facing east into a
+  17 um channel of that stream's own (below).
 * North-west: the 4 back-pointer macros against the north edge, in pairs
   facing 15 um channels, with the traceback below them.
 * Between: the state ports' registers, the stream multiplexer and the gather
   and return control, behind the notch's vertical edge.
 * West edge: clock entry, reset synchronizers, scan ports and the FIFO's
   audio side.
+
+Predictor banks
+~~~~~~~~~~~~~~~
+
+A bank (33.25 x 46.8 um) has all of its pins on one edge on M4, at the M4
+pitch of 48 nm: 256 read-data pins in a 12.24 um band at the bottom, 256
+write-data pins in a band from 19.5 to 31.8 um, and the address, enables and
+clock near the top. Every M4 track in a band carries a pin, so each wire must
+turn onto a vertical layer within a few microns of the edge. The read data of
+a stream's two banks meets in its read multiplexer and spine register
+(256 bits), and the write data is one 256-bit bus to all eight banks.
+
+Until the fourth full run, the two banks of a stream faced each other across
+a 25 um channel, in two rows of two streams. Each channel then took 1,042
+pins on one 46.8 um stretch, with the two banks' read bands on the same M4
+tracks from both sides, and the upper channels also carried the lower row's
+spine data and write bus north. Detailed routing left its markers there in
+every run (89 of the fourth run's 136 in one 2 um spot).
+
+Now each stream has a column: its two banks stacked (both MY, a row apart),
+pins east, and a 17 um channel beside them that opens north towards the
+gather. The next column's banks show the channel their backs, so a channel
+holds one stream's pins and no other stream's wires. Its read bands lie at
+0 to 12.3 and 47.1 to 59.4 um above the core's south edge and never share an
+M4 track. Four columns of 33.25 + 17 um take 201 um of the west part's 205.
+
+.. list-table::
+   :header-rows: 1
+
+   * - per channel
+     - facing pairs, 25 um
+     - stream column, 17 um
+   * - pins on the channel
+     - 1,042 on 46.8 um, both sides
+     - 1,042 on 93.9 um, one side
+   * - pins on one M4 track
+     - up to 2
+     - 1
+   * - vertical tracks (M3, M5 less straps, M7)
+     - 694 + 486 + 390
+     - 472 + 330 + 265
+   * - wires across the worst horizontal cut, counted
+     - about 1,300 (two read bands, write bus, the lower row's spine and bus)
+     - about 520 (one read band or the spine, and the write bus)
+   * - nets across the worst cut in global routing
+     - 810 and 1,177 (fourth full run)
+     - 630 to 853 (stream-column trial)
+
+The count assumed that each stream's read multiplexer sits above both read
+bands. Global placement puts it between them, so the cut under the upper
+read band carries both read buses or the spine as well as the write bus, and
+global routing used 58 to 78% of the column channels' vertical tracks, with
+M3 at up to 94% in channel 3, against 50 and 73% in the facing-pair channels
+(run record "Stream-column floorplan trial"). Whether the single-sided pin
+escape routes cleaner than the facing pairs is judged by detailed routing,
+which has not been run on this floorplan yet.
 
 Score pins are on the notch's horizontal edge (M5 and M7, lane order), state
 pins on its vertical edge (M4 and M6), and the transcript, clocks, resets and
@@ -172,6 +229,24 @@ puts the macro about 130 ps ahead of the registers that drive it. The macros'
 cells. The lead must be at least 55 ps at FF and about 100 ps at SS, and
 ``scripts/check_clock.tcl`` checks it at both corners together with skew and
 the port registers' distance from the mean arrival.
+
+Scan chains are stitched by location after global placement, along a
+serpentine of bands. That pairs flops on distant branches of the tree, and
+the hold check of each such pair carries the 5% derate on both unshared
+branches: with about 500 ps of insertion at SS that is up to 50 ps, more
+than a flop's clock-to-output at FF. In the fourth full run 6,001 endpoints
+missed hold after the tree (worst -60.8 ps, nearly all scan inputs), and
+repair added 13,488 hold buffers. So once the tree is built, each chain keeps
+its flops, ports and length but is put in the order in which a depth-first
+walk of the tree reaches the flops' leaf nets. Neighbours in a chain then
+share all of the tree but its last stage, and their common path is removed
+from the derate.
+
+Hold is repaired after the tree without a margin, because global routing
+repairs it again on the routes' parasitics. During the repairs after
+placement and after global routing, ``scan_en`` and ``scan_mode`` are free
+of case analysis, so that the scan-enable net's repeaters are sized for
+their loads, which the func mode alone would leave as a constant.
 
 Power grid
 ----------

@@ -69,3 +69,10 @@ otherwise.
        routed database take sign-off hold at FF to -4.8 ps (one endpoint) and
        leave SS at -7.7 ps
      - fourth-full-run.rst
+   * - stream-column floorplan trial to global routing
+     - ece8047, flow of the commit that adds the record
+     - scan restitch in clock-tree order cuts the tree's hold buffers from
+       13,488 to 2,249; global routing has no overflow, but the column
+       channels use 58 to 78% of their vertical tracks (facing pairs 50 and
+       73%); detailed routing not run
+     - stream-columns-trial.rst
