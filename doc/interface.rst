@@ -110,8 +110,16 @@ saturated to the 20-bit range, from -524288 (-512 nats) to 524287.
 The log-add of two scores ``a`` and ``b`` is ``sat(max(a, b) + T[index])``,
 with ``d = |a - b|`` in units of 2^-10. ``T[i] = round(1024 * ln(1 + exp(-i/8)))``
 for ``i`` from 0 to 63 (``T[0]`` is 710), and ``T[i] = 0`` for ``i`` of 64
-and more. Revision A takes ``index = d >> 7``. Revision B takes
-``index = (d + 64) >> 7``.
+and more. Revision A takes ``index = d >> 7``.
+
+Revision B rounds ``d`` to the nearest table step of 128 instead of truncating
+it, in every lane, with ``index = (d + 64) >> 7``. Its index is one higher
+than revision A's exactly when bit 6 of ``d`` is set. For ``d = 200``,
+revision A takes index 1 (``T[1]`` is 648) and revision B takes index 2
+(``T[2]`` is 590), so revision B's sum is 58 lower. Rounding passes entry 63
+from ``d = 8128``, where the index is 64 and the correction is 0. The lanes
+treat every ``d`` of 8192 and more as far and take index 64 for it, which also
+adds 0.
 
 The prefix hash is 32 bits. The empty prefix hashes to ``0xFFFFFFFF``. Appending
 label ``l`` steps the hash over the 10 label bits, least significant first,
