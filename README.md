@@ -20,6 +20,19 @@ The RTL is frozen at commit ece8047, and so is the outline that it gave
 (below). It has been taken four times from synthesis to a GDS, and four
 times through a whole `signoff run` in both modes. It is not signed off.
 
+Since the fourth full run the flow places the predictor banks in four
+stream columns, each stream's two banks stacked with their pins facing east
+into a 17 um channel of its own, and the clock tree stage restitches every
+scan chain in clock-tree order (commits defb591 and 3d5c34d). That flow has
+been taken to global routing only, in the stream-column trial (run record
+"Stream-column floorplan trial"): no overflow, setup -1.8 ps and hold
+-46.5 ps on the routes' estimates, 2,249 hold buffers at the tree instead of
+13,488, and 105,391 cells after global routing instead of 115,112. Its
+channels use 58 to 78% of their vertical tracks, against 50 and 73% for the
+facing pairs, so the new floorplan is not yet shown to route cleaner, and it
+has not been through detailed routing or sign-off. Every figure below comes
+from the fourth full run, whose flow had the facing-pair floorplan.
+
 The latest whole sign-off is that of the fourth full run (run record "Fourth
 full run: the timing ECO"), which ran the third run's flow and then the
 timing ECO of commit 31791bf on the routed database. The figures below come
@@ -79,6 +92,37 @@ outline (third full run).
 
 Open:
 
+- The stream-column floorplan has no detailed route yet. Design-review rows
+  C1 to C7 list its open cases: the read multiplexers sit between the two
+  read bands, so a channel cut carries about 770 wires (C1), the band under
+  the back-pointer macros is crowded (C2), channel 3 has no bank to its east
+  (C3), and the restitched chains' end registers are in no port-window check
+  (C4).
+- The clock tree is still the builder's, with about 500 ps of insertion at
+  SS. A designed trunk, clock gates placed by cluster, and the macros' clock
+  as one balanced branch held inside a window at SS and FF are not done, and
+  scripts/check_clock.tcl still judges a minimum lead at FF and a maximum at
+  SS rather than a window derived in the plan. The bank read data misses hold
+  at SS by 46.5 ps at global routing in the trial (gather.spine_data[2][49]).
+- The clock tree stage stops when a bank has no register within two gates of
+  its inputs (`earliest_driver` on an empty list), as it did in the trial
+  with soft blockages over the channels.
+- The flow's margins (40 ps of hold at the input ports, 5 ps of hold and 10%
+  of slew at global routing) have no derivation in the plan yet.
+- Stages rebuild by file dates, so a fresh checkout over a kept build folder
+  reruns every stage. A full `make signoff` takes about 8.5 hours, longer
+  than a session.
+- Revision B exists as a specification, an RTL patch, a bench patch and
+  vectors in eco/revb/. In `signoff run` bench runs made by hand with scratch
+  configurations, its bench passed on the patched RTL (score_accept_pct 100,
+  turnaround 16 cycles) and failed on revision A's, revision A's bench failed
+  on the patched RTL, and the patched RTL gave 99.9% of lines and 98.5% of
+  branches and 29 of 30 mutants. There is no make target, sign-off
+  configuration or routed ECO for it yet, so none of this is repeated by
+  make or CI. At 17 of the 64 table entries, and at the table's top end, the two
+  revisions give the same correction (for example T[63] and T[64] are both 0),
+  so no bench can tell them apart there.
+
 - The misses of the fourth run's sign-off, with their figures, are in
   signoff/pending.
 - Hold at SS on 15 spine registers of the gather, fed by macro read data,
@@ -133,6 +177,7 @@ Open:
 | reference/ | the frozen cycle reference and the script that compares the RTL with it |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | runs/ | table of runs and their records |
+| eco/revb/ | revision B: RTL and bench patches, vectors and their generator |
 
 ## Tools
 
@@ -153,8 +198,10 @@ the four-state reset check (`make xcheck`) and the nine unit testbenches of
 tb/unit/ (`make unit`, about a minute), then `make ci-flow`: the flow
 through detailed placement, the SLVT, floorplan, constraint, placed-slack
 and revision B checks, a shift through every scan chain of the placed
-netlist, and `signoff run --early` on the placed database. It takes about
-20 minutes with 8 threads.
+netlist, and `signoff run --early` on the placed database. It took 49 minutes (2,967 s) in the CI run of commit 05f354c. The
+sign-off items took 212 s of that and the unit testbenches about 3 minutes;
+how the rest divides between the flow stages, the project checks and the
+early sign-off was not measured.
 
 Each unit testbench is built by Verilator with only the RTL that it
 instantiates, and it passes when its log in build/unit/ holds its own pass
