@@ -123,6 +123,19 @@ $(FF_LIB_STAMP): $(LIB_STAMP)
 	done
 	touch $@
 
+# SEQ Liberty for the final timing, without the condition on the ICG cells'
+# falling clock arc, which leaves the gated registers untimed in shift mode.
+# A file that sed leaves unchanged stops the rule.
+UNGATED_STAMP := $(BUILD)/lib/ungated/.done
+$(UNGATED_STAMP): $(LIB_STAMP) $(FF_LIB_STAMP)
+	mkdir -p $(BUILD)/lib/ungated
+	for lib in $(BUILD)/lib/asap7sc7p5t_SEQ_*.lib; do \
+	  ungated=$(BUILD)/lib/ungated/$$(basename $$lib); \
+	  sed '/timing_type : combinational_fall;/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/;}' $$lib > $$ungated; \
+	  if cmp -s $$lib $$ungated; then echo "$$lib: no ICG arc condition found"; exit 1; fi; \
+	done
+	touch $@
+
 cts: $(OUT)/9_cts.odb check-clock
 groute: $(OUT)/10_groute.odb
 

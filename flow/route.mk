@@ -2,7 +2,7 @@
 
 .PHONY: route finish gds
 route: $(OUT)/11_droute.odb
-finish: $(OUT)/final.odb $(OUT)/final.gds
+finish: $(OUT)/final.odb $(OUT)/final.gds $(FINAL_TIMING)
 gds: $(OUT)/final.gds
 
 $(OUT)/11_droute.odb: $(OUT)/10_groute.odb flow/detail_route.tcl $(SETTINGS)
@@ -28,6 +28,14 @@ $(OUT)/13_final.odb: $(OUT)/12_eco_vt.odb flow/finish.tcl constraints/$(DESIGN).
 	$(RUN_OPENROAD) flow/finish.tcl -log $(OUT)/logs/13_final.log
 $(OUT)/final.odb: $(OUT)/13_final.odb
 	cp $< $@
+
+# Final timing, one session for each mode and corner
+FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(OUT)/reports/final_timing_$(mode)_$(corner).txt))
+.PHONY: final-timing
+final-timing: $(FINAL_TIMING)
+$(OUT)/reports/final_timing_%.txt: $(OUT)/13_final.odb flow/final_timing.tcl constraints/$(DESIGN).sdc $(SETTINGS) $(UNGATED_STAMP)
+	TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(RUN_OPENROAD) flow/final_timing.tcl -log $(OUT)/logs/13_final_timing_$*.log
 
 # GDS from the final DEF and the cells' layouts. The fakeram macros ship no
 # layout, so they stay empty cells, which sign-off takes as black boxes.

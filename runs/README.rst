@@ -76,3 +76,10 @@ otherwise.
        channels use 58 to 78% of their vertical tracks (facing pairs 50 and
        73%); detailed routing not run
      - stream-columns-trial.rst
+   * - final timing against sign-off, fourth full run's final database
+     - ece8047, flow of the commit that adds the record
+     - one session a mode and corner, SPEF before the SDC, SEQ Liberty
+       without the ICG arc condition: flow and sign-off slack equal at SS, TT
+       and FF in both modes; ECO log's 520 hold buffers are the last stretch
+       of 6,245
+     - final-timing-correlation.rst
