@@ -33,6 +33,11 @@ facing pairs, so the new floorplan is not yet shown to route cleaner, and it
 has not been through detailed routing or sign-off. Every figure below comes
 from the fourth full run, whose flow had the facing-pair floorplan.
 
+The flow's final timing now runs one session for each mode and corner
+(flow/final_timing.tcl, commit 15d5a95). On the fourth run's final database
+its slack equals sign-off's at SS, TT and FF in both modes (run record
+"Final timing against sign-off").
+
 The latest whole sign-off is that of the fourth full run (run record "Fourth
 full run: the timing ECO"), which ran the third run's flow and then the
 timing ECO of commit 31791bf on the routed database. The figures below come
