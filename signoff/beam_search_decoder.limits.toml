@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size at synthesis is about 52,000 cells; this is twice that, as a ceiling.
+# Ceiling on synthesized cells: twice the first planned estimate of 52,000.
 cells = 104000
 
 [limits]
@@ -70,3 +70,10 @@ min = 100.0
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 30
+
+# Frozen outline at RTL freeze: 52% starting utilization over the L-shaped core
+# gives a die of 344.844 x 215.730 um less a north-east notch of
+# 137.916 x 75.330 um. The figure counts the die's bounding box.
+[[goal]]
+figure = "die_area_um2"
+max = 74393.2
