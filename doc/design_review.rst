@@ -82,9 +82,13 @@ is marked open.
      - The early macro clock branch, set at 60 ps at SS, shrinks to about
        35 ps at FF and misses the macros' 50 ps hold.
      - high
-     - The offset is at least 55 ps at FF (about 100 ps at SS), checked at
-       both corners before the tree is accepted.
-     - clock tree run (not built yet)
+     - A window instead of a minimum: the macros must lead their drivers by
+       92 to 150 ps at SS and at least 45 ps at FF, and no capture register
+       of the read data may clock more than 225 ps after the macro at SS,
+       since the typical-only views do not slow down at SS while the tree
+       does. The tree stage tunes each macro's tap into 105 to 135 ps, and
+       ``scripts/check_clock.tcl`` judges the window at both corners.
+     - stream-column CTS trial (open until a routed run passes the check)
    * - R10
      - The lanes draw about 14 mW beside the notch, where no bump lands, and
        read 2.2 to 2.7% of drop against 2%.

@@ -223,12 +223,53 @@ so the flow puts delay buffers ahead of each gate until its registers' median
 arrival is within 10 ps of the free registers'.
 
 The 13 macros' clock pins are taken off before the tree is built. Each is
-then hung on a buffer beside the macro, fed from the point of the tree that
-puts the macro about 130 ps ahead of the registers that drive it. The macros'
-50 ps hold (typical view only, at every corner) is then met without delay
-cells. The lead must be at least 55 ps at FF and about 100 ps at SS, and
-``scripts/check_clock.tcl`` checks it at both corners together with skew and
-the port registers' distance from the mean arrival.
+then hung on a buffer beside the macro (its tap), fed from a point of the
+tree chosen so that the macro's clock arrives ahead of the registers that
+drive it. How far ahead is bounded on both sides, and the bounds come from
+the macros' typical-only views, which keep the same access time (218 ps) and
+input hold (50 ps) at every corner while the tree slows down at SS.
+
+* At FF the lead must cover the 50 ps input hold, the 8 ps hold uncertainty
+  and the derate on the unshared clock branches, less the driver's
+  clock-to-output and the shortest input path. That is about 45 ps at FF.
+  In the stream-column CTS trial the FF lead came out at 0.6 times the SS
+  lead less 10 ps across all 13 macros, so the floor is 92 ps at SS.
+* At SS the read word arrives 196 ps after the macro's clock (218 ps with
+  the 0.9 early derate) plus the bank multiplexer and the spine register's
+  enable, three gates. The trial's read-data hold slack at SS was about
+  265 ps less the lag of the last capture register behind the macro, and
+  global routing took another 44 ps off it. A lag of at most 225 ps keeps
+  the hold without delay cells on the read bus. The capture registers trail
+  the drivers by up to 95 ps, so the lead over the drivers must stay under
+  about 150 ps at SS.
+
+The window is therefore a lead of 92 to 150 ps at SS over the drivers, at
+least 45 ps at FF, and a capture lag of at most 225 ps at SS. The first taps
+miss it by up to 100 ps, because the taps' wires and the gate delays below
+move the arrivals. So the flow measures every macro's lead again and again:
+one that leads by more than 135 ps gets delay buffers (BUFx2, about 25 ps
+each) ahead of its tap, and one that leads by less than 105 ps loses them or
+moves its tap to an earlier point of the tree, until all 13 sit between 105
+and 135 ps. ``scripts/check_clock.tcl`` judges the window at SS and FF, after
+the tree and on the final extracted wires.
+
+The tuning measures SS only, and that leaves the FF floor open. In the
+stream-column CTS trial every macro ended between 97 and 142 ps at SS, but
+banks 0 to 2 kept only 29 to 36 ps at FF. Their taps hang on the root nets
+with long wires, and a wire does not speed up at FF as the register tree
+does. Tuning on both corners by moving taps was tried on that tree and did
+not settle, since every move loads the shared tree nets and shifts the other
+macros by up to 50 ps. The next step is a branch of its own for the 13
+macros, taken from the trunk and trimmed with delay buffers at each macro,
+so that a trim moves only its own macro.
+
+Port registers follow sign-off's rule of 5% of the period from the mean
+arrival of their clock's port registers (62.5 ps), and the tree stage aims
+at 45 ps to leave room for the estimate's error. The registers nearest the
+root come out early, so each one more than 45 ps early gets delay buffers on
+its own clock pin, once after the gate delays and again after the scan chains are
+reordered, since a reordered chain ends on another flop. A register that is
+late by more than 45 ps is only reported.
 
 Scan chains are stitched by location after global placement, along a
 serpentine of bands. That pairs flops on distant branches of the tree, and
@@ -243,9 +284,22 @@ share all of the tree but its last stage, and their common path is removed
 from the derate.
 
 Hold is repaired after the tree without a margin, because global routing
-repairs it again on the routes' parasitics. During the repairs after
-placement and after global routing, ``scan_en`` and ``scan_mode`` are free
-of case analysis, so that the scan-enable net's repeaters are sized for
+repairs it again on the routes' parasitics. There the input ports keep a
+40 ps hold margin. Their budgets count from the mean arrival of the port
+registers, and in the second full run the extracted tree put the input
+registers up to 44 ps later than this stage's estimate, so that 386 input
+paths missed hold at SS by up to 44 ps. The margin is that error less the
+5 ps that every hold repair keeps. Those 5 ps are the hold that a block lost
+in flat timing at a top, by the sign-off tool's closing notes.
+
+Global routing's repair aims slews 20% under the limit. In the fourth full
+run the routed slew of pins above 150 ps was at the median 1.01 times the
+global-route estimate and 1.25 times or more on 1.7% of them. Of the pins
+that repair had left between 245 and 288 ps (a 10% margin), 70 of 524 went
+over 320 ps once routed, and of those between 218 and 256 ps only 8 of 660.
+
+During the repairs after placement and after global routing, ``scan_en`` and
+``scan_mode`` are free of case analysis, so that the scan-enable net's repeaters are sized for
 their loads, which the func mode alone would leave as a constant.
 
 Power grid

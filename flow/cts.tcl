@@ -126,8 +126,9 @@ proc median_arrival {iterms} {
 }
 
 # Registers behind a macro's inputs, through at most two gates. Deeper paths
-# have delay to spare for hold and would only hide the near drivers.
-proc fanin_registers {macro} {
+# have delay to spare for hold and would only hide the near drivers. Buffers
+# that repair added count as wire.
+proc fanin_registers {macro {gate_limit 2}} {
   set found {}
   set seen {}
   set pending {}
@@ -148,21 +149,29 @@ proc fanin_registers {macro} {
         continue
       }
       set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       if {[$inst findITerm CLK] ne "NULL"} {
-        if {![string match ICG* [[$inst getMaster] getName]]} {
+        if {![string match ICG* $master]} {
           lappend found $inst
         }
         continue
       }
-      if {$depth >= 2} {
+      set step [expr {[string match BUF* $master] || [string match HB* $master] ? 0 : 1}]
+      if {$depth + $step > $gate_limit} {
         continue
       }
       foreach input [$inst getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend pending [list [$input getNet] [expr {$depth + 1}]]
+          lappend pending [list [$input getNet] [expr {$depth + $step}]]
         }
       }
     }
+  }
+  if {![llength $found] && $gate_limit < 4} {
+    return [fanin_registers $macro [expr {$gate_limit + 1}]]
+  }
+  if {![llength $found]} {
+    error "no register within four gates of the inputs of macro [$macro getName]"
   }
   return [lsort -unique $found]
 }
@@ -196,7 +205,7 @@ proc tree_points {clock_net} {
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_macro_tap* [$inst getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_macro_* [$inst getName]] || [string match clk_port_delay* [$inst getName]]} {
         continue
       }
       lassign [box_center [$iterm getBBox]] x y
@@ -264,36 +273,6 @@ foreach iterm $macro_clocks {
 }
 detailed_placement
 
-# A macro still short of the lead gets one more choice, its first miss taken
-# off the estimate. Only those move, so the others keep their measured lead.
-set lead_floor_ps 110
-estimate_parasitics -placement
-set points [tree_points $clock_net]
-foreach iterm $macro_clocks {
-  set macro [$iterm getInst]
-  set earliest [earliest_driver $macro]
-  set arrival [rise_arrival [sta::find_pin [$iterm getName]]]
-  if {$earliest - $arrival >= $lead_floor_ps} {
-    continue
-  }
-  set miss [expr {$arrival - [dict get $estimates $iterm]}]
-  set target [expr {$earliest - $lead_target_ps + 45 - $miss}]
-  foreach candidate [[$iterm getNet] getITerms] {
-    if {[$candidate isOutputSignal]} {
-      set tap [$candidate getInst]
-    }
-  }
-  lassign [box_center [[$tap findITerm A] getBBox]] tap_x tap_y
-  lassign [best_point $points $tap_x $tap_y $target] net estimate
-  set input [$tap findITerm A]
-  $input disconnect
-  $input connect $net
-  puts [format "macro %s: lead %.1f, missed by %.1f, tap moved to %s" [$macro getName] \
-          [expr {$earliest - $arrival}] $miss [$net getName]]
-}
-
-detailed_placement
-
 # Gated branches. The builder starts each gate's tree at the gate and leaves
 # its registers 60 to 90 ps ahead of the free ones, once the macros' taps
 # load the register tree. Buffers ahead of the
@@ -332,6 +311,200 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   detailed_placement
   if {$added == 0} {
+    break
+  }
+}
+
+# Port registers. Sign-off allows 5% of the period (62.5 ps) between a port
+# register's clock and the mean of its clock's port registers, and the tree
+# stage aims at 45 ps to leave room for the estimate's error. Registers near
+# the root come out early, so each one more than 45 ps early gets delay
+# buffers on its own clock pin. A late register would need a new leaf, which
+# this does not build, so it is only reported.
+set port_window_ps 45.0
+set delay_step_ps 25.0
+proc port_registers {block patterns} {
+  global audio_chain
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in [list "scan_in\[$audio_chain\]" "scan_out\[$audio_chain\]"]} {
+      continue
+    }
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    set inward [expr {[$bterm getIoType] eq "INPUT"}]
+    set seen {}
+    set pending [list [list [$bterm getNet] 0]]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] net depth
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {[[$iterm getMTerm] getName] ni {CLK SE} && ![string match ICG* [[$inst getMaster] getName]]} {
+            lappend found $inst
+          }
+          continue
+        }
+        if {$depth >= 2 || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($inward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend pending [list [$other getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc insert_clock_delay {block pin count prefix} {
+  global delay_cell delay_index
+  lassign [[$pin getInst] getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set upstream [$pin getNet]
+    set buffer [odb::dbInst_create $block $delay_cell ${prefix}_$delay_index]
+    set delayed [odb::dbNet_create $block ${prefix}_net_$delay_index]
+    incr delay_index
+    $delayed setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $delayed
+    $pin disconnect
+    $pin connect $delayed
+  }
+}
+
+proc balance_port_registers {block registers} {
+  global port_window_ps delay_step_ps
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set arrivals {}
+    foreach inst $registers {
+      dict set arrivals $inst [rise_arrival [sta::find_pin [[$inst findITerm CLK] getName]]]
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set added 0
+    set late 0
+    dict for {inst arrival} $arrivals {
+      set early [expr {$mean - $arrival}]
+      if {$early > $port_window_ps} {
+        set count [expr {max(1, int(round(($early - 10.0) / $delay_step_ps)))}]
+        insert_clock_delay $block [$inst findITerm CLK] $count clk_port_delay
+        incr added $count
+      } elseif {-$early > $port_window_ps} {
+        incr late
+      }
+    }
+    puts [format "port round %d: %d port registers, mean %.1f ps, %d delay buffers added, %d late by more than %.0f ps" \
+            $round [llength $registers] $mean $added $late $port_window_ps]
+    detailed_placement
+    if {$added == 0} {
+      break
+    }
+  }
+}
+
+set clk_port_patterns {score_* state_out_* state_in_* scan_in* scan_out*}
+balance_port_registers $block [port_registers $block $clk_port_patterns]
+
+# Macro window. Each macro must lead the registers that drive it by 105 to
+# 135 ps at SS (doc/plan.rst, "Clock tree"): less and its inputs miss the 50 ps
+# hold at FF, more and its read data misses hold at SS. The first taps miss
+# that by up to 100 ps, since the gate delays above and the taps' own wires
+# move the arrivals. A macro that leads too much gets delay buffers ahead of
+# its tap, and one that leads too little loses them or moves its tap to an
+# earlier point of the tree.
+set window_low_ps 105.0
+set window_high_ps 135.0
+set window_target_ps 120.0
+proc macro_tap {iterm} {
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  error "macro clock pin [$iterm getName] has no driver"
+}
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  set points [tree_points $clock_net]
+  set changed 0
+  foreach iterm $macro_clocks {
+    set macro [$iterm getInst]
+    set arrival [rise_arrival [sta::find_pin [$iterm getName]]]
+    set lead [expr {[earliest_driver $macro] - $arrival}]
+    if {$lead >= $window_low_ps && $lead <= $window_high_ps} {
+      continue
+    }
+    set tap [macro_tap $iterm]
+    set tap_input [$tap findITerm A]
+    set shift [expr {$lead - $window_target_ps}]
+    if {$shift > 0} {
+      set count [expr {max(1, int(round($shift / $delay_step_ps)))}]
+      insert_clock_delay $block $tap_input $count clk_macro_delay
+      set action "$count delay buffers added"
+    } else {
+      # Take off delay buffers first, then move the tap
+      set removed 0
+      while {$removed * $delay_step_ps < -$shift} {
+        set driver ""
+        foreach candidate [[$tap_input getNet] getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq "" || ![string match clk_macro_delay_* [$driver getName]]} {
+          break
+        }
+        set upstream [[$driver findITerm A] getNet]
+        set delayed [$tap_input getNet]
+        $tap_input disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $delayed
+        $tap_input connect $upstream
+        incr removed
+      }
+      if {$removed > 0} {
+        set action "$removed delay buffers removed"
+      } else {
+        set input_arrival [rise_arrival [sta::find_pin [$tap_input getName]]]
+        lassign [box_center [$tap_input getBBox]] tap_x tap_y
+        lassign [best_point $points $tap_x $tap_y [expr {$input_arrival + $tap_delay_ps + $shift}]] net estimate
+        if {$net eq [$tap_input getNet]} {
+          puts [format "window round %d: macro %s leads by %.1f ps, no earlier point" $round [$macro getName] $lead]
+          continue
+        }
+        $tap_input disconnect
+        $tap_input connect $net
+        set action "tap moved to [$net getName]"
+      }
+    }
+    incr changed
+    puts [format "window round %d: macro %s leads by %.1f ps, %s" $round [$macro getName] $lead $action]
+  }
+  detailed_placement
+  if {$changed == 0} {
     break
   }
 }
@@ -512,6 +685,10 @@ while {[llength $pending]} {
   }
 }
 puts "scan: $restitched flops restitched, $removed unloaded buffers removed"
+
+# The restitched chains end on other flops, so the port registers are
+# balanced again
+balance_port_registers $block [port_registers $block $clk_port_patterns]
 
 # Setup, then hold, at both corners
 # No hold margin here: global routing repairs hold again on the routes' parasitics.

@@ -39,12 +39,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-# Sign-off's extracted slews ran up to 463 ps against its 320 ps limit at SS
-# on 484 pins after the second full run's detailed route: repair keeps a margin.
+# Detailed routing lengthens wires. In the fourth full run the routed slew of
+# pins above 150 ps was at the median 1.01 times this stage's estimate, and
+# 1.25 times or more on 1.7% of them. With repair aimed at 288 ps (10% under
+# sign-off's 320 ps), 70 of the 524 pins between 245 and 288 ps went over the
+# limit once routed, and at 256 ps only 8 of 660 would have. So repair keeps
+# a 20% slew margin.
 # The test controls are free meanwhile, so that scan_en's repeaters are sized
 # for their routed loads too. Sign-off's modes hold them by case analysis.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin 5 -verbose

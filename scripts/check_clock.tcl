@@ -18,12 +18,15 @@ if {[info exists ::env(CHECK_SPEF)]} {
 }
 set block [ord::get_db_block]
 
-# Limits. Port registers follow sign-off's ASAP7 rule (5% of the period or
-# 30 ps of the mean), read at its tighter end. The macro lead is the
-# register's lead over the macro that keeps the macros' 50 ps hold without
-# delay cells: at least 55 ps at FF and about 100 ps at SS.
-set port_window_ps 30.0
-set lead_limit_ps [dict get {SS 90.0 FF 55.0} $corner]
+# Limits. Port registers are held to 45 ps of their mean arrival, which
+# leaves 17.5 ps of sign-off's 5% of the period for what the placement
+# estimate misses. The macro window is derived in
+# doc/plan.rst ("Clock tree"): the lead over the driving registers keeps the
+# macros' 50 ps input hold at FF, and the capture registers' lag behind the
+# macro keeps the read data's hold at SS.
+set port_window_ps 45.0
+set lead_window_ps [dict get {SS {92.0 150.0} FF {45.0 1e9}} $corner]
+set lag_limit_ps [dict get {SS 225.0 FF 1e9} $corner]
 
 set failures {}
 proc fail {message} {
@@ -194,13 +197,17 @@ dict for {clock patterns} $port_groups {
   }
 }
 
-# Macro lead over the registers within two gates of its inputs, buffers aside
-proc macro_drivers {macro} {
+# Registers within a few gates of a macro's inputs (drivers) or of its
+# outputs (capture registers), buffers aside
+proc macro_registers {macro direction gate_limit} {
   set found {}
   set seen {}
   set pending {}
   foreach iterm [$macro getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    if {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
       lappend pending [list [$iterm getNet] 0]
     }
   }
@@ -212,23 +219,27 @@ proc macro_drivers {macro} {
     }
     dict set seen $net 1
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
+      if {$direction eq "in" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {[$inst findITerm CLK] ne "NULL"} {
-        lappend found $inst
+      if {[[$inst getMaster] isBlock]} {
         continue
       }
-      # Buffers that repair added count as wire, not as a gate
+      if {[$inst findITerm CLK] ne "NULL"} {
+        if {![string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ni {CLK SE}} {
+          lappend found $inst
+        }
+        continue
+      }
       set master [[$inst getMaster] getName]
       set step [expr {[string match BUF* $master] || [string match HB* $master] ? 0 : 1}]
-      if {$depth + $step > 2} {
+      if {$depth + $step > $gate_limit} {
         continue
       }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend pending [list [$input getNet] [expr {$depth + $step}]]
+      foreach other [$inst getITerms] {
+        if {($direction eq "in" ? [$other isInputSignal] : [$other isOutputSignal]) && [$other getNet] ne "NULL"} {
+          lappend pending [list [$other getNet] [expr {$depth + $step}]]
         }
       }
     }
@@ -236,10 +247,22 @@ proc macro_drivers {macro} {
   return [lsort -unique $found]
 }
 
+proc clock_arrivals {registers} {
+  set arrivals {}
+  foreach register $registers {
+    set arrival [rise_arrival [$register findITerm CLK]]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  return $arrivals
+}
+
 if {[llength $macro_pins] != 13} {
   fail "expected 13 macros, found [llength $macro_pins]"
 }
-set worst_lead 1e9
+lassign $lead_window_ps lead_low lead_high
+set leads {}
 foreach iterm $macro_pins {
   set macro [$iterm getInst]
   set macro_arrival [rise_arrival $iterm]
@@ -247,28 +270,36 @@ foreach iterm $macro_pins {
     fail "macro [$macro getName] has no clock arrival"
     continue
   }
-  set drivers {}
-  foreach register [macro_drivers $macro] {
-    if {[string match ICG* [[$register getMaster] getName]]} {
-      continue
-    }
-    set arrival [rise_arrival [$register findITerm CLK]]
-    if {$arrival ne ""} {
-      lappend drivers $arrival
-    }
-  }
+  # The read path passes the bank multiplexer and the spine's enable, so
+  # captures are looked for through four gates
+  set drivers [clock_arrivals [macro_registers $macro in 2]]
+  set captures [clock_arrivals [macro_registers $macro out 4]]
   if {![llength $drivers]} {
     fail "no clocked registers drive macro [$macro getName]"
     continue
   }
+  if {![llength $captures]} {
+    fail "no clocked registers capture the outputs of macro [$macro getName]"
+    continue
+  }
   set lead [expr {[tcl::mathfunc::min {*}$drivers] - $macro_arrival}]
-  set worst_lead [expr {min($worst_lead, $lead)}]
-  puts [format "%s macro %s: clock %.1f ps, %d drivers from %.1f, lead %.1f" $corner [$macro getName] \
-          $macro_arrival [llength $drivers] [tcl::mathfunc::min {*}$drivers] $lead]
-  if {$lead < $lead_limit_ps} {
-    fail [format "macro %s leads its drivers by %.1f ps, limit %.0f" [$macro getName] $lead $lead_limit_ps]
+  set lag [expr {[tcl::mathfunc::max {*}$captures] - $macro_arrival}]
+  lappend leads $lead
+  puts [format "%s macro %s: clock %.1f ps, lead %.1f over %d drivers, last of %d captures %.1f after" $corner \
+          [$macro getName] $macro_arrival $lead [llength $drivers] [llength $captures] $lag]
+  if {$lead < $lead_low || $lead > $lead_high} {
+    fail [format "macro %s leads its drivers by %.1f ps, window %.0f to %.0f" [$macro getName] $lead $lead_low $lead_high]
+  }
+  if {$lag > $lag_limit_ps} {
+    fail [format "macro %s: a capture register clocks %.1f ps after it, limit %.0f" [$macro getName] $lag $lag_limit_ps]
   }
 }
+if {![llength $leads]} {
+  fail "no macro lead measured"
+  set leads {0}
+}
+set worst_lead [tcl::mathfunc::min {*}$leads]
+puts [format "%s macro leads %.1f to %.1f ps" $corner $worst_lead [tcl::mathfunc::max {*}$leads]]
 
 # Hold at the macro inputs
 set macro_inputs {}
@@ -287,4 +318,4 @@ if {[llength $failures]} {
   puts "check_clock $corner: [llength $failures] failures"
   exit 1
 }
-puts [format "check_clock %s: pass, worst macro lead %.1f ps" $corner $worst_lead]
+puts [format "check_clock %s: pass, macro leads from %.1f ps" $corner $worst_lead]
