@@ -12,5 +12,5 @@ power-sources: $(OUT)/placed.odb
 drop: $(OUT)/placed.odb
 	$(CHECK_ENV) CHECK_DB=$(OUT)/placed.odb DROP_CONFIG=$(DROP_CONFIG) DROP_WORK=$(OUT)/drop \
 	  $(if $(DROP_LIMIT_PCT),DROP_LIMIT_PCT=$(DROP_LIMIT_PCT)) \
-	  $(RUN_OPENROAD) scripts/ir_placed.tcl > $(OUT)/reports/drop.txt; \
+	  $(RUN_CHECK) scripts/ir_placed.tcl > $(OUT)/reports/drop.txt; \
 	  status=$$?; grep -v -e '^\[INFO ODB' $(OUT)/reports/drop.txt; exit $$status

@@ -2,8 +2,8 @@
 
 set design beam_search_decoder
 set build_dir $::env(BUILD_DIR)
-# Results repeat exactly only at a fixed thread count: 8 unless the caller pins another.
-set threads 8
+# Results repeat exactly only at a fixed thread count: 14 unless the caller pins another.
+set threads 14
 if {[info exists ::env(FLOW_THREADS)]} {
   set threads $::env(FLOW_THREADS)
 }

@@ -41,11 +41,12 @@ unit:
 	$(MAKE) -k $(addprefix unit-,$(UNIT_BENCHES))
 
 # A bench passes only when both build and run exit 0 within the time limit,
-# the log holds its pass line and no line of the log contains FAIL.
+# the log holds its pass line and no line of the log contains FAIL. Only the
+# result line is printed, so that benches run side by side stay readable.
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
-	rm -rf $(UNIT_DIR)/$* $(UNIT_DIR)/$*.log
-	mkdir -p $(UNIT_DIR)
-	start=$$(date +%s); \
+	@rm -rf $(UNIT_DIR)/$* $(UNIT_DIR)/$*.log
+	@mkdir -p $(UNIT_DIR)
+	@start=$$(date +%s); \
 	{ timeout $(UNIT_TIMEOUT) $(VERILATOR) --binary --timing -j 2 -I$(UNIT_RTL) --top-module $*_tb \
 	    -Mdir $(UNIT_DIR)/$* -o $*_tb tb/unit/lint.vlt tb/unit/$*_tb.sv $($*_SOURCES) && \
 	  timeout $(UNIT_TIMEOUT) $(UNIT_DIR)/$*/$*_tb; } > $(UNIT_DIR)/$*.log 2>&1; \
