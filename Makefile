@@ -244,8 +244,11 @@ check-clock: $(OUT)/9_cts.odb
 	$(CHECK_ENV) CHECK_DB=$(OUT)/9_cts.odb CHECK_CORNER=FF $(RUN_CHECK) scripts/check_clock.tcl > $(OUT)/reports/clock_FF.txt; \
 	  status=$$?; cat $(OUT)/reports/clock_FF.txt; exit $$status
 
-# Detailed routing, fill, GDS and the hand-off views
+# Detailed routing, fill and GDS
 include flow/route.mk
+
+# Hand-off views of each revision and their check in a small top
+include flow/handoff.mk
 
 # Four-state check of the control outputs after reset
 include flow/xcheck.mk

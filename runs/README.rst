@@ -83,3 +83,9 @@ otherwise.
        and FF in both modes; ECO log's 520 hold buffers are the last stretch
        of 6,245
      - final-timing-correlation.rst
+   * - hand-off views of the fourth full run's database
+     - ece8047, flow of the commit that adds the record
+     - views of revision A; the small top's port timing is within 10 ps of
+       the block's at SS, TT and FF; write_timing_model leaves out the
+       derates, so the views are written from derated copies
+     - handoff-views.rst

@@ -1,0 +1,479 @@
+Integration of the beam search decoder
+======================================
+
+The beam search decoder is a hard block, ``beam_search_decoder``, built flat
+in ASAP7 with 13 SRAM macros and closed at 800 MHz at SS (0.63 V, 100 C). Its
+outline is an L: a rectangle of 344.844 x 215.730 um less its north-east
+corner of 137.916 x 75.330 um, which is left for the NPU's activation buffer.
+The NPU's ports face that notch, so the score and state buses cross it
+directly, and every other port enters from the west edge. This page gives
+what the chip needs to place, connect, time and power the block. What the
+ports do is in the interface specification.
+
+The block is not signed off yet (see "Open items"). Unless a passage names
+another run, every figure here comes from the fourth full run's final
+database, the one after its threshold-voltage swaps, and the figures of the
+views and their check come from the hand-off run of that database (run
+record "Hand-off views of the fourth full run's database"). The clock
+figures in particular will change with the next layout.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each revision into
+``build/handoff/A`` and ``build/handoff/B``, and ``manifest.txt`` in each
+folder gives every file's sha256 and size, the database it came from and
+the repository commit. Times are in ps and capacitances in fF, as in the
+kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``beam_search_decoder.gds``
+     - the final GDS; the fakeram macros are empty cells, since the kit
+       ships no layout for them
+   * - abstract
+     - ``beam_search_decoder.lef``
+     - pins, and obstructions in the L-shaped outline on every layer
+   * - timing, late
+     - ``beam_search_decoder_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - setup and hold arcs, the latest clock-to-output, clock insertion
+   * - timing, early
+     - ``beam_search_decoder_SS_early.lib``, ``_TT_early.lib``,
+       ``_FF_early.lib``
+     - the same, with the earliest clock-to-output
+   * - netlist
+     - ``beam_search_decoder.v``
+     - the final netlist, without filler
+   * - parasitics
+     - ``beam_search_decoder_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the final database's extraction
+   * - constraints
+     - ``beam_search_decoder_func.sdc``, ``_shift.sdc``
+     - the block's constraints of each mode
+   * - reference RTL
+     - ``rtl/``
+     - the revision's RTL and header; ``rtl/files.txt`` gives the order
+
+The kit's extraction rules hold one process corner, so the three SPEF files
+are the same extraction under each corner's name. That extraction equals
+sign-off's SS, TT and FF parasitics apart from the date (run record "Final
+timing against sign-off").
+
+The SDC files are the block's own constraints written out by
+``write_sdc``, with each port budget's reference register named. The
+reference is the register whose clock arrival is nearest the mean at SS, TT
+and FF together, where sign-off takes the nearest at each corner alone.
+That difference moved setup slack by 1.2 ps at TT and 2.5 ps at FF (run
+record "Final timing against sign-off"). Read back on the final database,
+the func SDC gave sign-off's slack at SS (setup +4.7 ps, hold -7.7 ps) and
+setup 2.5 ps better at FF (+368.1 against +365.6 ps, hold -4.8 ps equal),
+and the shift SDC gave sign-off's slack at SS (+56.6 and -7.7 ps).
+
+Outline and pins
+----------------
+
+LEF has no outline polygon other than an obstruction on a layer of type
+``OVERLAP``, and the kit's technology LEF has no such layer. The abstract's
+``SIZE`` is therefore the bounding box, 344.844 x 215.730 um, and the notch
+shows in the obstructions: on every layer from the implants up to ``Pad``
+the obstruction is the L-shaped polygon (``POLYGON`` in ``OBS``), so no
+obstruction and no pin lies in the notch. OpenROAD reads each polygon as two
+rectangles. A router can use the notch on every layer, but a placer takes
+the block as its bounding box, so the chip's floorplan must allow the
+activation buffer to overlap the block's ``SIZE`` there.
+
+Every signal pin is a rectangle 0.4 um deep that ends on the outline. Pins
+on M4 and M5 are 0.024 um wide and pins on M6 and M7 0.032 um, and the two
+layers alternate from one pin to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - layers
+     - span (um)
+   * - notch, horizontal (y = 140.400), west to east
+     - ``score_tdest[0]``, ``score_tdest[1]``, ``score_tlast``,
+       ``score_tready``, ``score_tuser``, ``score_tvalid``, then
+       ``score_tdata[0]`` to ``score_tdata[255]``
+     - M5, M7
+     - x 209.196 to 342.608
+   * - notch, vertical (x = 206.928), south to north
+     - ``state_out_tdata[0]`` to ``[255]``, ``state_out_tdest[1:0]``,
+       ``state_out_tlast``, ``state_out_tready``, ``state_out_tuser[0]`` to
+       ``[13]``, ``state_out_tvalid``, then ``state_in_tdest[1:0]``,
+       ``state_in_tlast``, ``state_in_tready``, ``state_in_tvalid``,
+       ``state_in_tdata[0]`` to ``[255]``
+     - M4, M6
+     - y 142.476 to 213.648
+   * - west (x = 0), south to north
+     - ``transcript_data[0]`` to ``[31]``, ``transcript_ready``,
+       ``transcript_valid``, ``audio_rst_n``, ``audio_clk``, ``clk``,
+       ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``[15]``,
+       ``scan_out[0]`` to ``[15]``
+     - M4, M6
+     - y 104.316 to 212.944
+
+The 536 state pins share 71.2 um of the notch's vertical edge (0.133 um
+apart), and the 262 score pins 133.4 um of its horizontal edge. The supply
+pins are described under "Power".
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty, setup and hold
+     - relation
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - 35 ps, 8 ps
+     - core clock
+   * - ``audio_clk``
+     - 5.086 ns
+     - 120 ps, 8 ps
+     - asynchronous to ``clk``
+   * - both, shift mode
+     - 10 ns
+     - as above
+     -
+
+The only crossings between the two clocks are inside the block (the
+transcript FIFO and the reset copies), so the chip needs no relation between
+them.
+
+The chip must balance its own registers against the mean clock arrival at
+the block's registers, since every port budget below counts from it. The
+Liberty also gives each clock pin's insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path``, counted from the pin
+with no driver and with the block's derates (the minimum early, the maximum
+late). The register arrivals are midway between early and late at each
+register, with a BUFx4_ASAP7_75t_L driving the clock port, as the port
+budgets count them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` at the registers: earliest, mean, latest (ps)
+     - ``clk`` in the Liberty: min, max, rising edge (ps)
+     - ``audio_clk`` at the registers, mean (ps)
+     - ``audio_clk`` in the Liberty: min, max (ps)
+   * - SS
+     - 413.6, 485.3, 558.7
+     - 259.9, 577.2
+     - 74.0
+     - 52.5, 63.5
+   * - TT
+     - 323.2, 378.0, 444.5
+     - 200.9, 463.2
+     - 56.2
+     - 41.6, 50.8
+   * - FF
+     - 272.0, 316.9, 379.6
+     - 169.0, 397.6
+     - 46.1
+     - 35.4, 43.7
+
+The ``clk`` figures are over its 17,205 registers and the ``audio_clk``
+figures over its 42. For example, at SS an NPU register whose clock arrives
+485.3 ps after the edge at the block's ``clk`` pin sees the budgets below
+exactly. The Liberty minimum of ``clk`` lies 150 ps below the earliest
+register at SS. It is probably set by a clock pin that is not a register's
+(a macro, which leads by design, or a clock gate), but which pin sets it was
+not looked up.
+
+I/O budgets
+-----------
+
+Each budget counts from the mean clock arrival at the block's registers, so
+it is the chip's share of the path when the chip's registers clock at that
+same time. The block was closed with a BUFx4_ASAP7_75t_L driving every
+input (clocks too) and 10 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input, latest and earliest arrival
+     - output, external delay max and min
+   * - ``score_*``, ``state_out_*``, ``state_in_*``
+     - ``clk``
+     - 500 ps, 0 ps
+     - 560 ps, 0 ps
+   * - ``transcript_*``
+     - ``audio_clk``
+     - 2,500 ps, 0 ps
+     - 2,500 ps, 0 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 500 ps, 0 ps
+     - 560 ps, 0 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``audio_clk``
+     - 500 ps, 0 ps
+     - 560 ps, 0 ps
+   * - ``rst_n``, ``audio_rst_n``
+     - none
+     - at most 1,250 ps from the pin to every register, no hold check
+     -
+
+For example, a score beat launched by an NPU register that clocks with the
+block's registers may take up to 500 ps to reach ``score_tdata``, and a state
+word sent by the block leaves the NPU 560 ps of the cycle to capture it. The
+same budgets hold in shift mode.
+
+Using the timing models
+-----------------------
+
+The models are written in func mode (``scan_mode`` and ``scan_en`` at 0),
+one corner to an OpenROAD session, from the block's SDC without its driving
+cells and loads. ``write_timing_model`` leaves out the SDC's derates (run
+record "Hand-off views of the fourth full run's database"), so they are
+carried in through derated copies of the cell Liberty (5% early and late on
+cells, 10% on the macros) and of the SPEF (5% on wire resistance), read for
+max and min paths. The models therefore hold the block's derates but not
+its clock uncertainty, which the chip sets on its own clocks. The chip reads
+each corner's pair as its max and min library and gives the block's
+instance no further derate:
+
+::
+
+    read_liberty -corner SS -max beam_search_decoder_SS.lib
+    read_liberty -corner SS -min beam_search_decoder_SS_early.lib
+    set_timing_derate -early 1.0 [get_cells u_decoder]
+    set_timing_derate -late 1.0 [get_cells u_decoder]
+
+(``u_decoder`` stands for the chip's instance of the block.) A Liberty arc has
+one delay, and the late model's clock-to-output is the latest. In the early
+copy every output table is moved to the earliest arrival, and hold at the
+NPU's registers must be judged with it. The scan ports carry their func-mode
+arcs only, so shift-mode timing at the ports is not modelled.
+
+The resets appear as setup arcs to their own clock, as if they were
+synchronous inputs. The block's own constraint on them is only the 1,250 ps
+bound above, since inside they reach the reset synchronizers and the
+unscanned flops behind the handshake outputs.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released after two
+edges of their own clock. ``score_tready``, ``state_in_tready``,
+``state_out_tvalid`` and ``transcript_valid`` fall as soon as their reset is
+asserted and rise only once the logic behind them is out of reset. In scan
+mode the reset synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - domain
+     - what it clears
+     - the other domain
+   * - ``rst_n``
+     - ``clk``
+     - every stream to idle, the command queues, any gather and return, and
+       the transcript FIFO (its audio side through a synchronized copy);
+       the words in the FIFO are lost
+     - keeps running
+   * - ``audio_rst_n``
+     - ``audio_clk``
+     - the transcript FIFO (its core side through a synchronized copy);
+       the words in it are lost
+     - keeps running; later transcript words wait until the audio side is
+       out of reset
+
+Scan and test controls
+----------------------
+
+``scan_mode`` and ``scan_en`` are both 0 in functional mode and both 1 in
+shift mode, where both clocks run at 10 ns. Each of the 16 chains runs from
+``scan_in[i]`` to ``scan_out[i]`` within one clock, so there is no lockup
+latch. The scan flop (SDFHx1_ASAP7_75t_L) passes on its inverted output, so
+the data is inverted at every stage and a pattern tool must take each
+chain's polarity from the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 13
+     - ``clk``
+     - 1,146
+   * - 14
+     - ``clk``
+     - 1,143
+   * - 15
+     - ``audio_clk``
+     - 29
+
+These lengths are those of the final netlist, which ``scripts/scan_shift.py``
+traced and shifted through every chain in the hand-off run (17,216 flops,
+all chains pass). The capture cycle and the patterns are not part of the
+hand-off.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, whose pins are its M9
+straps: vertical, 1.6 um wide, 44 for each net, every 10.8 um for each net
+over the west part and every 5.4 um over the east part under the notch. The
+chip lands its bumps on these straps. The block's drop was judged with bumps
+50 um apart on each rail, each under a 16 um pad, the ``VSS`` grid half a
+pitch off the ``VDD`` grid in both axes, and the supply fed at points every
+2 um along the M9 straps under each pad (``scripts/power_sources.py``). On
+the L-shaped outline that gives 25 ``VDD`` pads and 18 ``VSS`` pads. Another
+bump pattern needs the drop to be judged again.
+
+Of the 2% static drop allowed on each rail, the block uses 0.72% on ``VDD``
+and 1.61% on ``VSS``, which leaves the chip 1.28% and 0.39% from its supply
+down to the block's M9. ``VSS`` takes more because fewer of its pads fit on
+the outline. These figures come from the fourth full run's sign-off of the
+ECO's routed result, before the threshold-voltage swaps. The sign-off run of
+the swapped database passed its power and grid checks, but its drop figures
+were not recorded. The block drew 75.7 mW at TT over the bench workload in
+the same sign-off run as the drop.
+
+Revision A or B
+---------------
+
+The two revisions differ only in the log-add correction index: revision A
+takes ``d >> 7`` and revision B ``(d + 64) >> 7`` (interface specification,
+"Number formats"). Which one goes on the chip is the system's choice of
+rounding rule. Each revision has its own folder of views, and the chip must
+take every view from the same folder. ``make handoff`` writes revision A,
+and revision B as soon as its final database exists in
+``build/beam_search_decoder_revb``. ``make handoff HANDOFF_REVISIONS="A B"``
+fails while it is missing. Revision A's reference RTL is the repository's
+``rtl`` folder as frozen, and revision B's is the patched copy that ``make
+revb-src`` writes into ``build/revb/src/rtl``.
+
+Revision B's database is to come from an ECO on revision A's routed
+database, so its outline and pins are meant to equal revision A's, while its
+netlist, parasitics and timing models are its own. No database of revision
+B exists yet, so none of its views has been written, checked or compared
+with revision A's.
+
+Estimates
+---------
+
+The fakeram macros have a single typical timing view, used at every corner
+with a 10% derate in place of slow and fast views. Every figure that goes
+through a macro arc is therefore an estimate: the block's internal slack on
+macro paths, among them the 15 read paths that miss hold at SS, and the
+macros' clock lead. The port timing does not go through a macro arc, since
+every port has a register directly behind it, but the clock tree's delays
+include the macros' clock pin loads. The static drop and the power rest on
+an estimate of the macros' power (1.6 mW for each predictor and
+back-pointer macro, 0.6 mW for the records macro), and the Liberty minimum
+insertion may be a macro's clock pin. The GDS has no macro layout.
+
+Checking the views
+------------------
+
+``make handoff-check`` first compares each revision's folder with its
+manifest and fails on any view that is missing, empty, unlisted or changed.
+It then loads the abstract and the Liberty of each corner in a fresh
+OpenROAD session, under a top (``tests/cases/handoff_top``) that
+instantiates the block with BUFx4_ASAP7_75t_L driving every input and 10 fF
+on every output. Every port is given zero delay from its clock, so that the
+setup and hold slack of an input read as the latest and earliest arrival
+that it allows after the clock edge at the port, and the arrival at an
+output as its clock-to-output. The same figures are taken from the final
+database at the same corner, read as the final timing reads it, with the
+block's own SDC, its clocks propagated from the ports and the same port
+constraints. Since both sides count from the clock at the port, a difference
+in these figures is the difference in port slack that the chip would see
+against the block's own sign-off budgets. The check also fails on differing
+port constraints, and on an abstract whose obstructions or pins enter the
+notch, whose pins leave the outline's edge or whose obstructions do not
+cover the outline on every metal layer.
+
+The tolerance is 10 ps on every figure. It is the hold margin that the
+block's own timing repair keeps, so a model error within it cannot use more
+than that margin. In the hand-off run the check passed at all three corners,
+with 1,710 figures a corner (5,130 in all) within the tolerance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - latest input (setup)
+     - earliest input (hold)
+     - clock-to-output, late
+     - clock-to-output, early
+   * - SS
+     - 7.4 ps optimistic to 0.4 ps pessimistic
+     - 2.8 ps optimistic to 8.3 ps pessimistic
+     - 7.0 ps optimistic to 5.7 ps pessimistic
+     - 1.7 ps optimistic to 5.0 ps pessimistic
+   * - TT
+     - 6.3 to 0.5 ps optimistic
+     - 0.7 ps optimistic to 7.6 ps pessimistic
+     - 3.7 ps optimistic to 5.7 ps pessimistic
+     - 2.4 ps optimistic to 2.7 ps pessimistic
+   * - FF
+     - 5.0 to 0.8 ps optimistic
+     - 0.3 to 6.9 ps pessimistic
+     - 1.9 ps optimistic to 5.1 ps pessimistic
+     - 2.6 ps optimistic to 1.4 ps pessimistic
+
+A difference is optimistic where the top allows a later latest input or an
+earlier earliest input, or sees an earlier late or a later early
+clock-to-output, than the block does. ``scan_en``,
+``scan_mode`` and ``transcript_data[19:10]`` have no path on either side
+(case analysis and constant outputs), and neither has the hold of the two
+resets.
+
+``make handoff-check-bad`` runs the check on five bad sets of revision A's
+views, each with a manifest written for it, and passes only if each fails for
+its own reason: the SS models with the setup arc of ``score_tdata[17]``
+30 ps later, the SS models without its hold arc, the SS models offered as
+the FF views, an abstract obstructed over its bounding box, and a folder
+without the TT early model. They gave 1, 1, 1,623, 87 and 2 failures.
+
+Open items
+----------
+
+- The block is not signed off. In the sign-off run of the swapped
+  database, which had not ended when its figures were taken, hold misses by
+  7.7 ps at SS on 15 macro read paths into the gather and by 4.8 ps at FF on
+  one endpoint (``ingest.stream[1]``), and slew misses on 18 pins at SS, 20
+  at TT and 26 at FF. The fourth full run's sign-off also leaves 13 DRC
+  markers, 15 LVS shorts, 136 routing markers and one ``clk`` port register
+  71.7 ps from the mean arrival. The sign-off's pending list gives each
+  with its figures.
+- The next layout (stream-column floorplan, scan restitched after the
+  tree) has been taken only to global routing. Its clock tree, and so the
+  insertion delay, the models and the SPEF, will differ from these.
+- Revision B has no database, so its views are neither written nor checked.
+- The models hold func mode only. Shift-mode timing at the scan ports and
+  the resets' own bound are not modelled.
+- The check's figures differ by up to 8.3 ps, and the inputs' setup figures
+  are optimistic by up to 7.4 ps at SS. At each corner the inputs' setup and
+  hold figures move together by about 5 to 7 ps, as if the top clocked the
+  block's registers that much later. We take that to be the chip's driver
+  seeing the ``clk`` pin's capacitance lumped (14.2 fF at SS), where inside
+  the block it drives a resistive trunk, but that was not shown. Until it
+  is, the chip should keep the 10 ps tolerance as margin at the block's
+  ports.
+- The SDC files name reference registers chosen at the three corners
+  together (see "Hand-off views"). They were read back at SS in both modes
+  and at FF in func mode only.
+- The macros' views are typical only (see "Estimates"), and the GDS holds
+  no macro layout.
+- The drop figures are from the run before the swaps, with an assumed bump
+  pattern, which the chip's bump plan must confirm.
