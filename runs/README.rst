@@ -89,3 +89,9 @@ otherwise.
        the block's at SS, TT and FF; write_timing_model leaves out the
        derates, so the views are written from derated copies
      - handoff-views.rst
+   * - clock-window trial on the stream-column placement
+     - ece8047, flow of 84cca21 (port window 30 ps)
+     - macro SS leads 97 to 142 ps and capture lags at most 219 ps; hold at
+       global routing -10.5 ps (total -430 ps) against -46.5 ps (-2,772 ps);
+       FF lead of banks 0 to 2 still under 45 ps
+     - clock-window-trial.rst

@@ -1,0 +1,114 @@
+Clock-window trial
+==================
+
+The stream-column trial's placed database (frozen RTL ece8047, flow of
+commit 3d5c34d) was taken through the clock tree and global routing again
+with the clock tree stage of commit 84cca21, at 8 threads. That stage tunes
+every macro's tap into an SS lead of 105 to 135 ps over the registers that
+drive it, and delays port registers that come out early. This trial ran it
+with a port window of 30 ps, which the commit widens to 45 ps because 30 ps
+did not settle (below). Global routing ran with the 20% slew margin of the
+same commit.
+
+The detailed route of the stream-column trial was stopped in its first pass
+to give the machine to this trial, so the routed figures of the stream
+columns come from this trial's database (below).
+
+Macro window
+------------
+
+The stream-column trial's taps came out between 53 and 250 ps of lead at SS,
+and four banks and two back-pointer macros had capture lags of 226 to
+270 ps, which is where its read-data hold misses at global routing came
+from (-46.5 ps at ``gather.spine_data[2][49]``). Here the tuning took three
+rounds and left every macro between 97 and 142 ps::
+
+   window round 1: macro gather.g_bank\[3\].u_bank.u_macro leads by 33.1 ps, tap moved to clknet_1_0_0_clk_regs
+   window round 1: macro gather.g_bank\[5\].u_bank.u_macro leads by 159.2 ps, 2 delay buffers added
+   window round 2: macro gather.g_bank\[7\].u_bank.u_macro leads by 142.2 ps, 1 delay buffers added
+   window round 6: macro gather.g_bank\[0\].u_bank.u_macro leads by 97.5 ps, tap moved to clknet_0_clk_regs
+
+Bank 0's tap was already on the root net, so rounds 4 to 6 changed nothing
+for it. The commit stops such a macro's rounds. ``scripts/check_clock.tcl``
+on the tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - stream-column trial
+     - this trial
+   * - SS lead over the drivers
+     - 52.9 to 189.2 ps
+     - 96.8 to 141.5 ps
+   * - SS lag of the last capture register
+     - up to 269.8 ps
+     - up to 218.8 ps
+   * - FF lead over the drivers
+     - 22.4 to 110.8 ps
+     - 28.8 to 75.9 ps (banks 0 to 2 under 45)
+   * - check at SS / FF
+     - 16 / 4 failures
+     - pass / 3 failures
+   * - clk insertion at SS (skew)
+     - 496.3 to 607.3 ps (111.0)
+     - 464.4 to 569.2 ps (104.8)
+
+The FF floor is missed by banks 0 to 2 (28.8, 35.5 and 35.8 ps). Their taps
+hang on the root nets with long wires, whose delay does not shrink at FF as
+the register tree's does. A tuning on both corners that moves taps was tried
+on this tree database (outside the flow) and did not settle in six rounds:
+each move loads a shared tree net and moved other macros by up to 50 ps. It
+was not committed. A branch of the macros' own, trimmed at each macro, is
+the next step.
+
+Port registers
+--------------
+
+With a 30 ps window the stage added 304 delay buffers in three rounds
+without settling, since the mean rose with each round and 226 registers
+were late by more than 30 ps, which delay buffers cannot fix::
+
+   port round 1: 793 port registers, mean 495.2 ps, 108 delay buffers added, 226 late by more than 30 ps
+   port round 3: 793 port registers, mean 500.7 ps, 134 delay buffers added, 226 late by more than 30 ps
+
+Sign-off allows 62.5 ps, so the commit aims at 45 ps. ``check_clock``
+(which counts fewer port registers, 271) found the worst +33.9 ps at SS.
+The 45 ps setting has not been run.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - stream-column trial
+     - this trial
+   * - hold endpoints after the tree, before repair
+     - 1,223
+     - 1,164
+   * - hold buffers at the tree / at global routing
+     - 2,249 / 2,091
+     - 2,270 / 2,207
+   * - cells after global routing
+     - 105,391
+     - 106,672
+   * - global routing overflow
+     - 0
+     - 0
+   * - setup at global routing (worst / total)
+     - -1.8 / -2.2 ps
+     - -3.2 / -22.0 ps
+   * - hold at global routing (worst / total)
+     - -46.5 / -2,771.6 ps
+     - -10.5 / -430.4 ps
+   * - time of the tree / global routing stage
+     - about 68 / 60 min at 6 threads
+     - 25 / 77 min at 8 threads
+
+The worst hold at global routing is now ``lanes.snap_full[88]`` (-10.5 ps),
+and the worst read-data hold ``gather.spine_data[2][92]`` (-4.4 ps). Global
+routing's hold repair spent most of its 77 minutes on one scan input,
+``gather.spine_data[3][52]/SI`` at -10.9 ps, which it could not mend while
+it inserted buffers elsewhere.
