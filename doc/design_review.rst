@@ -246,7 +246,9 @@ is marked open.
        path's hold figures as estimates, since they rest on a typical-only
        macro view.
      - ``scripts/check_clock.tcl`` at SS and FF, and sign-off hold at SS on
-       the spine registers
+       the spine registers. The check now holds the last capture register
+       within 225 ps of the macro at SS (clock-window trial: at most
+       218.8 ps, read-data hold -4.4 ps at global routing)
    * - C7
      - The chains are restitched in the clock tree stage, after the chain
        check of the floorplan check in CI, which reads the placed design. A

@@ -1,23 +1,32 @@
 # Threshold-voltage swaps on the routed database, for the hold and slew misses
-# that remain after the timing ECO's route
+# left by detailed routing
 #
 # A swap between LVT, RVT and SLVT keeps the cell's size and pins, so every
 # wire stays as the router left it and the extracted parasitics still hold.
-# Routing the ECO's changed nets again (a second round) was tried, but the
-# router laid new wires over the kept ones.
+# What the swaps cannot mend goes to the hold ECO (flow/eco_hold.tcl).
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 read_physical_views
 read_corner_views
-read_db [stage_db 12_eco]
+read_db [stage_db 11_droute]
 set ::sdc_mode func
 set ::clock_tree_built 1
 source constraints/$design.sdc
 set reports $build_dir/$design/reports
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires
-set spef $build_dir/$design/12_eco.spef
+# A net that has an instance's name loses its parasitics in the SPEF reader,
+# which takes NAME:N for a pin of the instance. Renaming keeps every wire.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "eco_vt: net [$net getName] renamed [$net getName]_net"
+    $net rename [$net getName]_net
+  }
+}
+
+# Parasitics of the routed wires. The swaps keep them, so the hold ECO reads
+# this SPEF for the swapped database too.
+set spef $build_dir/$design/11_droute.spef
 if {[info exists ::env(ECO_VT_SPEF)]} {
   set spef $::env(ECO_VT_SPEF)
 } else {

@@ -2,7 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 read_physical_views
-read_db [stage_db 12_eco_vt]
+read_db [stage_db 12_eco_hold]
 set reports $build_dir/$design/reports
 set out $build_dir/$design
 

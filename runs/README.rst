@@ -95,3 +95,10 @@ otherwise.
        global routing -10.5 ps (total -430 ps) against -46.5 ps (-2,772 ps);
        FF lead of banks 0 to 2 still under 45 ps
      - clock-window-trial.rst
+   * - routed hold ECO that keeps every untouched wire, fourth full run's
+       12_eco_vt.odb
+     - ece8047, flow of the commit that adds the record
+     - first version: hold met at SS and FF, every untouched net unchanged,
+       10 router markers left; second version (windows, blockages for
+       global routing, marker passes) not run to its end on the full design
+     - eco-keep-wires.rst

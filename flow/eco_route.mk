@@ -1,0 +1,99 @@
+# Routed ECOs that route only the nets they touch and keep every other wire
+
+# Interface of eco_route, used by the hold ECO below and by other ECOs:
+#
+#   $(eval $(call eco_route,STAGE,INPUT,EDIT_SCRIPT,SPEF))
+#
+#   STAGE        output stage: $(OUT)/STAGE.odb, and the target STAGE-check
+#   INPUT        input stage, read from $(OUT)/INPUT.odb
+#   EDIT_SCRIPT  Tcl sourced by flow/eco_route.tcl once the input is timed
+#   SPEF         parasitics of the input's wires, or empty to extract them
+#
+# The edit script finds block and dbu set, the SS and FF corners loaded with
+# the SPEF, and the func mode's SDC. It may add, remove, resize, move or
+# reconnect cells by any command. The session compares the netlist and the
+# placement before and after, legalizes only new and resized cells, and takes
+# filler cells out before the edits and puts them back after.
+#
+# Files in $(OUT), one name a line and sorted where they are lists:
+#   STAGE.touched    nets whose wires the edits destroyed (new nets, nets
+#                    whose pins changed, every net of a changed cell, and the
+#                    nets of ECO_FREE_NETS)
+#   STAGE.cells      cells added, resized, moved or removed (not fillers)
+#   STAGE.rerouted   every net that was routed again: STAGE.touched and the
+#                    nets that a later pass freed around markers
+#   STAGE_timing.txt, STAGE_electrical.txt   timing after the edits (estimates
+#                    on the touched nets)
+#   STAGE_passN.odb, .routes, _drc.rpt   routing pass N: its output, the nets
+#                    it routed and its markers
+#   STAGE_passN_cK.def, .routes, _drc.rpt, _routed.odb   its scratch designs
+#   STAGE_drc.rpt    markers of the last pass
+#
+# Environment: ECO_FREE_NETS names a file of nets to route again as well.
+# ECO_KEEP_CLOCK = 1 stops the edit session if a clock net would be touched.
+# ECO_WINDOW_MARGIN (um, default 10), ECO_PASSES (default 2) and
+# ECO_ROUTE_ITERATIONS (the router's last pass, default 20) tune routing.
+#
+# Routing runs in passes. Each pass writes scratch DEFs of its windows with
+# every kept wire as a special wire, routes the pass's nets there and splices
+# their wires into the pass's input. The first pass routes the touched nets.
+# A later pass starts from the one before and routes again every signal net
+# within 0.05 um of its markers, clock nets excepted. The stage fails if the
+# last pass leaves markers.
+ECO_WINDOW_MARGIN ?= 10
+ECO_PASSES ?= 2
+ECO_ROUTE_ITERATIONS ?= 20
+
+define eco_route
+$$(eval $$(call stage,$(OUT)/$(1)_edited.odb,$(OUT)/$(2).odb $(FF_LIB_STAMP),$(3) $(4) flow/eco_route.tcl $$(SDC_FILES) $$(OPENROAD_INPUTS),ECO_FREE_NETS ECO_KEEP_CLOCK $$(OPENROAD_VARIABLES)))
+$(OUT)/$(1)_edited.odb:
+	$$(stage_begin)
+	ECO_INPUT=$(OUT)/$(2).odb ECO_EDITS=$(3) ECO_SPEF=$(4) ECO_OUTPUT=$(OUT)/$(1).odb ECO_FREE_NETS=$(ECO_FREE_NETS) \
+	  ECO_KEEP_CLOCK=$(ECO_KEEP_CLOCK) $$(RUN_OPENROAD) flow/eco_route.tcl -log $(OUT)/logs/$(1).log
+	$$(stage_end)
+
+$$(eval $$(call stage,$(OUT)/$(1).odb,$(OUT)/$(1)_edited.odb,flow/eco_route_hold.py flow/eco_route_detail.tcl flow/eco_route_splice.py $$(OPENROAD_INPUTS),ECO_PASSES ECO_WINDOW_MARGIN ECO_ROUTE_ITERATIONS $$(OPENROAD_VARIABLES)))
+$(OUT)/$(1).odb:
+	$$(stage_begin)
+	rm -f $(OUT)/$(1)_pass* $(OUT)/$(1).rerouted
+	input=$(OUT)/$(1)_edited.odb; markers=; \
+	for pass in $$$$(seq 1 $(ECO_PASSES)); do \
+	  root=$(OUT)/$(1)_pass$$$$pass; \
+	  $$(OPENROAD) -python -exit flow/eco_route_hold.py $$$$input $(OUT)/$(1).touched $$$$root \
+	    --margin $(ECO_WINDOW_MARGIN) $$$$markers > $(OUT)/logs/$(1)_pass$$$${pass}_held.log 2>&1 \
+	    || { tail -3 $(OUT)/logs/$(1)_pass$$$${pass}_held.log; exit 1; }; \
+	  grep '^eco_route_hold' $(OUT)/logs/$(1)_pass$$$${pass}_held.log; \
+	  cat $$$$root.routes >> $(OUT)/$(1).rerouted; \
+	  for cluster in $$$$(cat $$$$root.clusters); do \
+	    ECO_PASS=$$$$cluster ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $$(RUN_OPENROAD) flow/eco_route_detail.tcl \
+	      -log $(OUT)/logs/$$$$(basename $$$$cluster).log || exit 1; \
+	  done; \
+	  $$(OPENROAD) -python -exit flow/eco_route_splice.py $$$$input $$$$root.odb $$$$root \
+	    > $(OUT)/logs/$(1)_pass$$$${pass}_splice.log 2>&1 || { tail -3 $(OUT)/logs/$(1)_pass$$$${pass}_splice.log; exit 1; }; \
+	  tail -1 $(OUT)/logs/$(1)_pass$$$${pass}_splice.log; \
+	  count=$$$$(grep -c '^violation type' $$$${root}_drc.rpt); \
+	  input=$$$$root.odb; markers="--markers $$$${root}_drc.rpt"; \
+	  if [ $$$$count -eq 0 ]; then break; fi; \
+	done; \
+	sort -u -o $(OUT)/$(1).rerouted $(OUT)/$(1).rerouted; \
+	cp $$$${root}_drc.rpt $(OUT)/$(1)_drc.rpt; \
+	if [ $$$$count -gt 0 ]; then echo "$(1): $$$$count markers left after $(ECO_PASSES) passes, see $(OUT)/$(1)_drc.rpt"; exit 1; fi; \
+	cp $$$$input $$@
+	$$(stage_end)
+
+# Every net outside the rerouted list keeps its wire exactly, every rerouted
+# net carries the wire of the last pass that routed it, and only the ECO's
+# cells changed
+.PHONY: $(1)-check
+$(1)-check: $(OUT)/$(1).odb
+	$$(OPENROAD) -python -exit scripts/compare_wires.py $(OUT)/$(2).odb $(OUT)/$(1).odb \
+	  --touched $(OUT)/$(1).touched $(OUT)/$(1).rerouted --cells $(OUT)/$(1).cells \
+	  --routed $$$$(ls $(OUT)/$(1)_pass*_c*_routed.odb | sort -V) --report $(OUT)/reports/$(1)_wires.txt
+endef
+
+# Hold and slew repair on the swapped database, timed on the routed wires'
+# SPEF, which the swaps left as it was
+.PHONY: eco-hold eco-hold-check
+eco-hold: $(OUT)/12_eco_hold.odb
+eco-hold-check: 12_eco_hold-check
+$(eval $(call eco_route,12_eco_hold,12_eco_vt,flow/eco_hold.tcl,$(OUT)/11_droute.spef))
