@@ -247,6 +247,9 @@ check-clock: $(OUT)/9_cts.odb
 # Detailed routing, fill and GDS
 include flow/route.mk
 
+# Revision B: patched sources, bench, cross checks and the routed ECO
+include flow/revb.mk
+
 # Hand-off views of each revision and their check in a small top
 include flow/handoff.mk
 

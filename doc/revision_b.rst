@@ -1,0 +1,49 @@
+Revision B as an ECO
+====================
+
+Revision B rounds each lane's log-add table index to the nearest step
+instead of truncating it, as the interface specification states. It is
+built as a scripted ECO on revision A's routed database, so that the clock
+tree, the macros, the pins and the outline stay as revision A has them.
+
+Each lane changes in two places. At the X3 to C4 boundary, c4_distance now
+takes bits 12:6 of the difference instead of 13:7, and the far test takes bit 13
+too. At stage C4, the table index becomes c4_distance[6:1] + c4_distance[0],
+seven bits wide. The register names stay, so every register of revision A is
+still there with the same name.
+
+The distance flops keep only QN, and revision A's input gate of bit 6 already
+computes the complement of the new near flag (not a duplicate, far, or bit 13
+set). So each of the gates of bits 0 to 5 moves up one flop and takes that flag
+in place of its own, which costs at most one inverter a lane. Bit 6 of the
+difference is new. It is the XNOR of both operands' bit 6 and the borrow of the
+low six bits, taken from the forward or the backward subtraction by the sign,
+and needs one full adder (its sum output), one AO22 or AOI22 for the select, and
+the two borrows. Where a lane's subtractors do not carry those borrows as
+nets, they are built from the nets that are there, with MAJ gates for the
+missing bits. The index is an incrementer on the QN outputs: six OR gates for
+the carries and six XNOR gates for the sums, and every table load of the
+distance flops moves to it. The scan chain keeps the flops' own QN.
+
+eco/revb/lane_map.py finds these nets by simulation, since the lanes were
+synthesized flat and no two have the same gates. For each lane it proves the new
+flop inputs against the rounding rule on 8,192 patterns, and stage C4's new key
+against revision A's own logic fed with the rounded index, for all 128
+distances. It then places each new cell on free sites nearest its pins. The
+edit script eco/revb/eco.tcl dumps the netlist and rows, runs the mapping and
+sources the edits. The routed ECO itself (flow/eco_route.mk) keeps every other
+wire and routes only the touched nets.
+
+The cell count per lane is 16 to 26, the most in lane 13, where no net of the
+low bits carries a borrow and both borrows are built bit by bit.
+
+On revision A's final database, the edit added 298 cells (16 to 26 a lane)
+and reconnected 561 pins. Legalization moved none of them, and 685 nets lost
+their wires for routing again, none of them a clock net. The estimated worst
+slack after the edits was the same as before them (setup 4.7 ps, hold -7.7 ps,
+both on paths outside the lanes), so nothing was repaired. Sign-off's frozen
+check on the edited database, before routing, passed its five items with 298
+cells added and none removed, resized or moved, and its equiv check against
+build/revb/synth.v passed all six items with no point left unproved. The
+routed result and its GDS have not been made yet, so these figures are from
+the unrouted edit.
