@@ -102,3 +102,8 @@ otherwise.
        10 router markers left; second version (windows, blockages for
        global routing, marker passes) not run to its end on the full design
      - eco-keep-wires.rst
+   * - detailed route of the clock-window trial
+     - ece8047, flow of 84cca21
+     - 21 markers (fourth run's first route: 183), none in a bank channel;
+       all on the clock trunk's double-width wires and two root nets
+     - clock-window-trial.rst

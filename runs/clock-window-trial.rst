@@ -112,3 +112,26 @@ and the worst read-data hold ``gather.spine_data[2][92]`` (-4.4 ps). Global
 routing's hold repair spent most of its 77 minutes on one scan input,
 ``gather.spine_data[3][52]/SI`` at -10.9 ps, which it could not mend while
 it inserted buffers elsewhere.
+
+Detailed route
+--------------
+
+The global-routed database was then routed at 14 threads (flow/detail_route.tcl,
+eight passes): 152 minutes, peak 39.6 GB. The router ended with 21 markers,
+against 183 after the fourth full run's first detailed route, whose markers
+sat in the facing-pair channels (116 of them in one 20 um square at the
+channel of banks 4 and 5). None of the 21 is in a bank channel. All lie on
+the clock trunk (``clk``, 9) and on two nets from the tree's root buffers
+(``net4210``, 8, and ``net4209``, 3, one of them against VDD), 18 of them
+"Rect Only" on M4 and M5 and 3 metal spacing on M4::
+
+   [INFO DRT-0199]   Number of violations = 44252.
+   [INFO DRT-0199]   Number of violations = 7022.
+   [INFO DRT-0199]   Number of violations = 5158.
+   [INFO DRT-0199]   Number of violations = 305.
+   [INFO DRT-0199]   Number of violations = 102.
+   detailed route: 21 violations
+
+"Rect Only" on the double-width wires of the trunk's non-default rule points
+at that rule's shapes, not at congestion. The ECOs after routing, the final
+stage, DRC, LVS and sign-off were not run on this database.

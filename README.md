@@ -20,23 +20,48 @@ The RTL is frozen at commit ece8047, and so is the outline that it gave
 (below). It has been taken four times from synthesis to a GDS, and four
 times through a whole `signoff run` in both modes. It is not signed off.
 
-Since the fourth full run the flow places the predictor banks in four
-stream columns, each stream's two banks stacked with their pins facing east
-into a 17 um channel of its own, and the clock tree stage restitches every
-scan chain in clock-tree order (commits defb591 and 3d5c34d). That flow has
-been taken to global routing only, in the stream-column trial (run record
-"Stream-column floorplan trial"): no overflow, setup -1.8 ps and hold
--46.5 ps on the routes' estimates, 2,249 hold buffers at the tree instead of
-13,488, and 105,391 cells after global routing instead of 115,112. Its
-channels use 58 to 78% of their vertical tracks, against 50 and 73% for the
-facing pairs, so the new floorplan is not yet shown to route cleaner, and it
-has not been through detailed routing or sign-off. Every figure below comes
-from the fourth full run, whose flow had the facing-pair floorplan.
+Neither revision is signed off, and release 1.0 has not been made. The
+latest whole sign-off is still that of the fourth full run (below). The
+flow has changed since, and the changes have been taken through trials, not
+yet through a full run:
 
-The flow's final timing now runs one session for each mode and corner
-(flow/final_timing.tcl, commit 15d5a95). On the fourth run's final database
-its slack equals sign-off's at SS, TT and FF in both modes (run record
-"Final timing against sign-off").
+- The predictor banks stand in four stream columns, each stream's two banks
+  stacked with their pins facing east into a 17 um channel of its own
+  (commit defb591). The clock tree stage restitches every scan chain in
+  clock-tree order (3d5c34d).
+- The clock tree stage tunes each macro's tap into a window of lead over its
+  drivers, delays early port registers, and ``scripts/check_clock.tcl``
+  judges the window derived in the plan (84cca21). In the clock-window trial
+  on the stream-column placement the 13 macros lead by 97 to 142 ps at SS,
+  no read-data capture register trails its macro by more than 219 ps, and
+  hold at global routing is -10.5 ps (total -430 ps) against -46.5 ps
+  (-2,772 ps) without the tuning, with no overflow and setup at -3.2 ps. Banks
+  0 to 2 still lead by only 29 to 36 ps at FF (floor 45 ps). Run record
+  "Clock-window trial".
+- The clock-window trial's database was taken through detailed routing at
+  14 threads (152 minutes, peak 39.6 GB). The router left 21 markers,
+  against 183 after the fourth run's first detailed route, and none of them
+  in a bank channel, where 116 of the fourth run's sat in one 20 um square.
+  All 21 are on the clock trunk and two root nets of the tree, 18 of them
+  "Rect Only" on M4 and M5 at the trunk's double-width rule. Its ECOs, final
+  stage, DRC, LVS and sign-off were not run.
+- After detailed routing the chain is now the Vt swaps and a hold and slew
+  ECO that routes only the nets it touched and keeps every other wire
+  (fe5a5a3). Its first version met hold on the fourth run's database and
+  left every untouched net unchanged but left 10 router markers. The
+  current version, with routing windows and marker passes, has routed a
+  small design clean and has not run to its end on this design (run record
+  "Routed ECO that keeps every untouched wire").
+- Every stage rebuilds when the content of its inputs changes, not their
+  dates, and the thread count is pinned at 14 (681bcee). A fresh clone over
+  a kept build folder runs no stage, which was shown through placement.
+- ``make handoff`` writes the hand-off views of each revision, and
+  ``make handoff-check`` times a small top on them (5b0722b). On the fourth
+  run's database the top's port figures are within 10 ps of the block's at
+  SS, TT and FF. doc/integration.rst gives the chip team what it needs.
+- The flow's final timing equals sign-off's slack at SS, TT and FF in both
+  modes on the fourth run's database (15d5a95, run record "Final timing
+  against sign-off").
 
 The latest whole sign-off is that of the fourth full run (run record "Fourth
 full run: the timing ECO"), which ran the third run's flow and then the
@@ -79,7 +104,7 @@ equal the table's run.
 | starting utilization over the L-shaped core | 52% | 51.96% | fourth full run |
 | size | about 52,000 placed instances | 94,589 cells at synthesis, 128,797 final (without filler), at BEAM 6 (about twice the estimate) | fourth full run |
 | stage C4 setup slack after routing (revision B headroom) | at least 150 ps | 316.1 ps; lanes' worst density 58.7% | scripts/check_revb.tcl, fourth full run |
-| macros' clock lead (R9) | at least 55 ps at FF, about 100 ps at SS | after routing, banks 0, 1, 4 and 5 lead by 25.3 to 41.5 ps at FF and 56.4 to 87.9 ps at SS (missed); hold at the macro inputs +35.5 ps at FF | scripts/check_clock.tcl, fourth full run |
+| macros' clock window (R9) | lead over the drivers 92 to 150 ps at SS and at least 45 ps at FF, last read-data capture at most 225 ps after the macro at SS (plan, "Clock tree") | fourth full run: banks 0, 1, 4 and 5 lead by 25.3 to 41.5 ps at FF (missed); clock-window trial, after the tree: 96.8 to 141.5 ps at SS and lag at most 218.8 ps (met), banks 0 to 2 at 28.8 to 35.8 ps at FF (missed) | scripts/check_clock.tcl, fourth full run and clock-window trial |
 | coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | `signoff`, fourth full run |
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `signoff`, fourth full run |
 | scan chains | 16 chains, 15 on clk and one on audio_clk | all 16 shift in the final netlist | scripts/scan_shift.py, fourth full run |
@@ -97,65 +122,43 @@ outline (third full run).
 
 Open:
 
-- The stream-column floorplan has no detailed route yet. Design-review rows
-  C1 to C7 list its open cases: the read multiplexers sit between the two
-  read bands, so a channel cut carries about 770 wires (C1), the band under
-  the back-pointer macros is crowded (C2), channel 3 has no bank to its east
-  (C3), and the restitched chains' end registers are in no port-window check
-  (C4).
-- The clock tree is still the builder's, with about 500 ps of insertion at
-  SS. A designed trunk, clock gates placed by cluster, and the macros' clock
-  as one balanced branch held inside a window at SS and FF are not done, and
-  scripts/check_clock.tcl still judges a minimum lead at FF and a maximum at
-  SS rather than a window derived in the plan. The bank read data misses hold
-  at SS by 46.5 ps at global routing in the trial (gather.spine_data[2][49]).
-- The clock tree stage stops when a bank has no register within two gates of
-  its inputs (`earliest_driver` on an empty list), as it did in the trial
-  with soft blockages over the channels.
-- The flow's margins (40 ps of hold at the input ports, 5 ps of hold and 10%
-  of slew at global routing) have no derivation in the plan yet.
-- Stages rebuild by file dates, so a fresh checkout over a kept build folder
-  reruns every stage. A full `make signoff` takes about 8.5 hours, longer
-  than a session.
-- Revision B exists as a specification, an RTL patch, a bench patch and
-  vectors in eco/revb/. In `signoff run` bench runs made by hand with scratch
-  configurations, its bench passed on the patched RTL (score_accept_pct 100,
-  turnaround 16 cycles) and failed on revision A's, revision A's bench failed
-  on the patched RTL, and the patched RTL gave 99.9% of lines and 98.5% of
-  branches and 29 of 30 mutants. There is no make target, sign-off
-  configuration or routed ECO for it yet, so none of this is repeated by
-  make or CI. At 17 of the 64 table entries, and at the table's top end, the two
-  revisions give the same correction (for example T[63] and T[64] are both 0),
-  so no bench can tell them apart there.
-
+- A full run of the current flow from an empty build folder, and so the
+  routed figures, sign-off and DRC and LVS of the stream-column floorplan
+  with the tuned clock tree. A full `make signoff` took about 8.5 hours at
+  the fourth run, with 99 minutes of ECO routing that the new ECO replaces.
+  The goal of 5.5 hours has not been measured.
 - The misses of the fourth run's sign-off, with their figures, are in
-  signoff/pending.
-- Hold at SS on 15 spine registers of the gather, fed by macro read data,
-  14 of them from bank 3, whose clock leads its drivers by 167 ps at SS, the
-  most of any bank. The threshold-voltage swaps of flow/eco_vt.tcl leave them
-  at -7.7 ps. On the worst of them every cell is RVT already. They need a
-  delay cell, and so new wires. A second routed ECO round that keeps the untouched wires
-  was tried and stopped, because the router laid new wires over the kept
-  ones (1.7 million markers, run record).
-- Detailed routing leaves 136 markers, 34 of them shorts: 89 in the channel
-  of banks 4 and 5 (about 2 um square), 22 between banks 2 and 3, 13
-  between banks 6 and 7 and 12 elsewhere. They give the DRC and LVS misses.
-  The read-data multiplexers pack those channels. The ECO's thinning of
-  bins over 85% (flow/spread.tcl) shrank the main cluster from 136 markers
-  but did not clear it. Mirroring one bank (commit fc6c1d6) and a soft
-  blockage over the north channels both overflowed global routing.
-- Slew: after the swaps, sign-off's electrical check finds 18 pins over
-  320 ps at SS, 20 at TT and 26 at FF, the worst on a scan-enable repeater
-  net of 51 loads (bp_frame[8]/SE) and the rest on nets that the router
-  lengthened. Upsizing or buffering them needs new wires.
-- About 13,500 hold buffers at the clock tree, mostly on scan inputs, since
-  the chains are stitched before the tree. Restitching after the tree is not
-  done.
-- The macros' clock lead as scripts/check_clock.tcl counts it (R9): banks 0,
-  1, 4 and 5 lead by 25.3 to 41.5 ps at FF in the fourth run (limit 55). Two
-  port registers are outside the script's 30 ps window (score_ready, 37.6 ps
-  early at SS, and state_out_tdata[161], 30.3 ps late at FF). The earliest
-  drivers of every bank are the return unit's write-data registers.
+  signoff/pending: hold at SS (-7.7 ps on 15 spine registers fed by bank 3's
+  read data) and at FF, slew on 18 to 67 pins, port skew (71.7 ps), 136
+  routing markers, 13 DRC markers and 15 LVS shorts. The routing, DRC and
+  LVS misses sat in the facing-pair channels that the stream columns
+  replace. The read-data hold is what the macro window now bounds.
+- The FF floor of the macro window: banks 0 to 2 keep 29 to 36 ps of lead at
+  FF in the trial, because their taps hang on the root nets with long wires.
+  Moving taps on both corners did not settle. A branch of the macros' own,
+  from the trunk, trimmed at each macro, is the next step.
+- The rest of the clock structure: the tree is still the builder's from the
+  register centroid, with 464 to 569 ps of insertion and 105 ps of skew at
+  SS in the trial (goal 300 to 350 ps and under 50 ps), and the lanes'
+  snapshot gate still heads 2,976 registers. Port registers that come out
+  late are only reported. The 45 ps port window has not been run (the trial
+  ran 30 ps and added 304 delay buffers without settling).
+- The scan-enable net is not built as a tree with a fanout limit when the
+  chains are stitched. Repair after placement and global routing buffers it
+  with the test controls free, and the hold ECO splits it into groups.
+- The cap margin of global routing's repair (10%) has no derivation.
+- The hold ECO from a freshly routed database (about -26 ps and -17.5 ns of
+  hold TNS after the fourth run's route) is far larger than the 16 endpoints
+  it was tried on.
+- CI takes about 28 minutes side by side at 4 threads on a shared machine
+  (measured), against a goal of about 20. Its critical path is the flow to
+  placement and then the scan shift.
+- Revision B: see "Revision B" below.
+- Design-review rows C1 to C7 on the stream columns are open: the read
+  multiplexers between the two read bands (C1), the band under the
+  back-pointer macros (C2), channel 3 with no bank to its east (C3), and
+  the ports' registers of the restitched chains (C4), which the tree stage
+  now balances again after the restitch.
 - One mutant of the sign-off draw survives: an inverted clock on a clock
   gate. Its registers then load at the falling edge of clk, and no port of
   the top-level testbench shows the difference in zero-delay simulation.
@@ -165,6 +168,43 @@ Open:
   with the gates' clock inverted, but sign-off's mutant figure does not
   count unit testbenches (29 of 30 remains).
 - The placer does not keep the 16 lanes in lane order along the score pins.
+- At 17 of the 64 log-add table entries, and at the table's top end, the two
+  revisions give the same correction (for example T[63] and T[64] are both
+  0), so no bench can tell them apart there.
+
+## Revision B
+
+Revision B rounds each lane's log-add table index to the nearest step
+instead of truncating it (interface specification). Revision A's RTL and
+scripts are left as they are. The change is kept as patches in eco/revb/,
+which make applies to a copy of rtl/, model/ and tb/ under build/revb, and as
+a scripted ECO on revision A's routed database (doc/revision_b.rst). It is
+not signed off: the ECO has not been routed.
+
+| target | what it does |
+|---|---|
+| `make revb-verify` | sign-off's lock, design, bench, coverage and mutants checks on the patched copy |
+| `make revb-cases` | writes the revision B vectors again and compares them with eco/revb/cases |
+| `make revb-cross` | revision A's bench on the revision B RTL, which must fail in the duplicates run alone |
+| `make revb-cross-back` | revision B's bench on revision A's RTL, which must fail in the duplicates_revb and logadd_rounding runs alone |
+| `make revb-synth` | synthesis of the patched copy, the reference for equivalence |
+| `make eco-revb` | the routed ECO on revision A's final database, written to build/beam_search_decoder_revb |
+| `make eco-revb-signoff` | sign-off's frozen and equiv checks on the ECO, then scripts/check_eco_size.py (at most 300 cells added, resized or moved) |
+
+| figure | revision B | run |
+|---|---|---|
+| bench | 11 of 11 runs, score_accept_pct 100, turnaround 16 cycles | `make revb-verify` on the files of commit 536fa58 (run before it in a clone) |
+| coverage | 99.9% of lines, 98.5% of branches | same |
+| mutants | 29 of 30, 20 of 20 (the survivor is the clock-gate inversion of revision A) | same |
+| cross checks | each bench fails on the other revision's RTL in the runs whose vectors differ, and only there | `make revb-cross`, `make revb-cross-back` |
+| ECO size | 298 cells added, none removed, resized or moved (limit 300) | sign-off frozen check on the edited, unrouted database of the fourth run's final database |
+| equivalence | 6 of 6 items, nothing unproved, against the patched RTL's netlist | sign-off equiv on the same edited database (log only; the run with it was stopped by lack of memory) |
+| frozen | clock tree, pins, pin order, outline and ports unchanged (5 of 5) | same |
+
+The ECO's route, its GDS, the whole sign-off of revision B and its timing on
+routed wires have not been run. At 298 of 300 cells the ECO leaves almost no
+room for repair after routing. The cycle-reference comparison belongs to
+revision A, and revision B's reference is its patched RTL.
 
 ## Layout of the repository
 
@@ -197,16 +237,22 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
     bash .ci/run
 
-It regenerates the bench's vectors and checks them unchanged, runs
+It starts from an empty build folder and runs its steps side by side with
+make: it regenerates the bench's vectors and checks them unchanged, runs
 `signoff run signoff/beam_search_decoder.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset check (`make xcheck`) and the nine unit testbenches of
-tb/unit/ (`make unit`, about a minute), then `make ci-flow`: the flow
-through detailed placement, the SLVT, floorplan, constraint, placed-slack
-and revision B checks, a shift through every scan chain of the placed
-netlist, and `signoff run --early` on the placed database. It took 49 minutes (2,967 s) in the CI run of commit 05f354c. The
-sign-off items took 212 s of that and the unit testbenches about 3 minutes;
-how the rest divides between the flow stages, the project checks and the
-early sign-off was not measured.
+tb/unit/ (`make unit`), and the flow through detailed placement at 14
+threads, followed by the SLVT, floorplan, constraint, placed-slack and
+revision B checks, a shift through every scan chain of the placed netlist,
+and `signoff run --early` on the placed database. It prints each step's
+time and fails if any step fails. At commit fe5a5a3, in a fresh clone with
+an empty HOME, it passed all 13 steps in 54 minutes 40 seconds with the
+flow at 4 threads and 3 steps at a time, niced beside a 14-thread detailed
+route (`CI_JOBS=3`, `CI_THREADS=4`). Alone on the machine it runs the flow
+at 14 threads and 10 steps at a time, which has not been timed. Side by side
+at 4 threads on a shared machine it took 28 minutes in a trial, and step by
+step 56 minutes, of which the scan shift in Icarus took 10. The scan shift
+now runs in Verilator (4.2 minutes on the placed netlist).
 
 Each unit testbench is built by Verilator with only the RTL that it
 instantiates, and it passes when its log in build/unit/ holds its own pass
@@ -219,11 +265,20 @@ minutes; not in CI).
 (148 minutes with `SIGNOFF_ARGS="-j 14"` in the fourth full run, most of it
 in two single-threaded timing audits and the routing check), and then the
 project's checks on the final netlist and layout: SLVT share, utilization
-and floorplan, clock tree, revision B headroom, scan shift, the four-state
-reset check and the cycle reference. In the fourth full run the stages up to
-global routing took 73 minutes, the first detailed route 161 minutes at 8
-threads (peak 38.1 GB), the ECO's repair and global route 15 minutes, its
-detailed route 99 minutes at 14 threads (peak 40.6 GB), the threshold-voltage
-swaps 6 minutes and the final stage with its GDS 12 minutes.
+and floorplan, clock tree, revision B headroom, scan shift, the hold ECO's
+wire comparison, the four-state reset check and the cycle reference. In the
+fourth full run the stages up to global routing took 73 minutes, the first
+detailed route 161 minutes at 8 threads (peak 38.1 GB), the ECO that routed
+every net again 15 and 99 minutes (now replaced by the hold ECO that keeps
+wires), the threshold-voltage swaps 6 minutes and the final stage with its
+GDS 12 minutes. In the clock-window trial the tree took 25 minutes and
+global routing 77 at 8 threads.
+
+Stages rebuild when the content of their inputs changes: each result has a
+stamp of its files' sums, the make variables and tool versions it follows
+and the stamps of the results it reads (scripts/stage_stamp.sh). A changed
+recipe line in a makefile is not seen, so remove the result's `.done` file
+to redo it. `make adopt-stamps STAGE_GOALS=...` declares a build folder made
+before the stamps as made from the current checkout.
 
 `build/` is where every result goes. It is not committed.
