@@ -216,16 +216,24 @@ Clock tree
 
 The tree builder starts from the ``clk`` port on the west edge. It places its
 root buffer at the registers' centre and buffers the wire from the port to
-it, and that trunk gets double width and spacing. The five clock gates (one
-for the lanes' snapshot, one for each stream's score table) start trees of
-their own, which the builder leaves 60 to 90 ps ahead of the free registers,
-so the flow puts delay buffers ahead of each gate until its registers' median
-arrival is within 10 ps of the free registers'.
+it, which gives a trunk of three nets. No clock net carries a non-default
+rule. ASAP7's width tables allow no double width on M2 to M7 (M4 and M5 take
+0.024 um and then 0.12 um), and the doubled spacing that the builder puts on
+its root nets still left "Rect Only" markers at their pins, 21 of them in
+the clock-window trial's detailed route. The five clock gates (one for the
+lanes' snapshot, one for each stream's score table) start trees of their
+own, and the flow puts delay buffers ahead of a gate until its registers'
+median arrival is within 10 ps of the free registers'.
 
-The 13 macros' clock pins are taken off before the tree is built. Each is
-then hung on a buffer beside the macro (its tap), fed from a point of the
-tree chosen so that the macro's clock arrives ahead of the registers that
-drive it. How far ahead is bounded on both sides, and the bounds come from
+The 13 macros' clock pins are taken off before the tree is built and hang
+on a branch of their own from the end of the trunk. A root buffer sits
+there, and each macro gets a chain of SLVT repeaters about 80 um apart that
+runs along the row to the macro's pin column, then along the column, and
+ends on a tap beside the clock pin. The chains are made of cell delays, so
+the branch speeds up at FF as the register tree does, and the macros no
+longer load the register tree's nets. Delay buffers ahead of each tap trim
+that macro alone. How far the macro's clock must arrive ahead of the
+registers that drive it is bounded on both sides, and the bounds come from
 the macros' typical-only views, which keep the same access time (218 ps) and
 input hold (50 ps) at every corner while the tree slows down at SS.
 
@@ -244,24 +252,20 @@ input hold (50 ps) at every corner while the tree slows down at SS.
   about 150 ps at SS.
 
 The window is therefore a lead of 92 to 150 ps at SS over the drivers, at
-least 45 ps at FF, and a capture lag of at most 225 ps at SS. The first taps
-miss it by up to 100 ps, because the taps' wires and the gate delays below
-move the arrivals. So the flow measures every macro's lead again and again:
-one that leads by more than 135 ps gets delay buffers (BUFx2, about 25 ps
-each) ahead of its tap, and one that leads by less than 105 ps loses them or
-moves its tap to an earlier point of the tree, until all 13 sit between 105
-and 135 ps. ``scripts/check_clock.tcl`` judges the window at SS and FF, after
-the tree and on the final extracted wires.
+least 45 ps at FF, and a capture lag of at most 225 ps at SS. The flow
+measures every macro's lead at SS and trims its chain with delay buffers
+(BUFx2, about 25 ps each) ahead of the tap until it sits between 110 and
+135 ps, which keeps 18 ps inside the low edge for the estimate's error.
+A trim moves only its own macro. ``scripts/check_clock.tcl`` judges the
+window at SS and FF, after the tree and on the final extracted wires.
 
-The tuning measures SS only, and that leaves the FF floor open. In the
-stream-column CTS trial every macro ended between 97 and 142 ps at SS, but
-banks 0 to 2 kept only 29 to 36 ps at FF. Their taps hang on the root nets
-with long wires, and a wire does not speed up at FF as the register tree
-does. Tuning on both corners by moving taps was tried on that tree and did
-not settle, since every move loads the shared tree nets and shifts the other
-macros by up to 50 ps. The next step is a branch of its own for the 13
-macros, taken from the trunk and trimmed with delay buffers at each macro,
-so that a trim moves only its own macro.
+The FF floor follows from the SS window only because the branch is made of
+cells. In the clock-window trial the taps hung on the root nets with long
+wires, which do not speed up at FF, and banks 0 to 2 kept only 29 to 36 ps
+at FF for 97 to 106 ps at SS. With the macro branch on the same placement
+(run record "Macro branch and scan-enable tree") the banks' FF lead came out
+at about 0.7 times their SS lead, 80 to 92 ps for 117 to 135 ps, and every
+macro that met the SS window met the FF floor.
 
 Port registers follow sign-off's rule of 5% of the period from the mean
 arrival of their clock's port registers (62.5 ps), and the tree stage aims
@@ -298,9 +302,17 @@ global-route estimate and 1.25 times or more on 1.7% of them. Of the pins
 that repair had left between 245 and 288 ps (a 10% margin), 70 of 524 went
 over 320 ps once routed, and of those between 218 and 256 ps only 8 of 660.
 
-During the repairs after placement and after global routing, ``scan_en`` and
-``scan_mode`` are free of case analysis, so that the scan-enable net's repeaters are sized for
-their loads, which the func mode alone would leave as a constant.
+The scan-enable net reaches every scan flop and the clock gates' test
+enables, 17,216 loads. Repair after placement buffers it for slew alone,
+which left repeater nets of 50 loads and more spread over the die. Once the
+tree stage has put the chains in their final order, the net is built again
+as a tree: leaf buffers of at most 32 loads, and upper buffers of at most 8,
+each group cut along its longer side into as many parts as the limit needs.
+That gives about 540 leaves and 80 upper buffers. During the repairs after
+placement and after global routing, ``scan_en`` and ``scan_mode`` are free
+of case analysis, so that this tree's long upper nets are buffered and its
+buffers sized for their loads, which the func mode alone would leave as a
+constant.
 
 Power grid
 ----------

@@ -1,4 +1,4 @@
-# Clock trees, the macros' early branch, and timing repair at SS and FF
+# Clock trees, the macros' branch, the scan-enable tree and timing repair at SS and FF
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 read_physical_views
@@ -33,19 +33,20 @@ puts "macro clock pins taken off clk: [llength $macro_clocks]"
 # Tree from the west-edge port. The builder puts its root buffer at the
 # registers' centre and buffers the wire from the port to it, which gives the
 # trunk. Gated branches are balanced against free ones only when the builder
-# finds the nets itself, so no -clk_nets list is given.
+# finds the nets itself, so no -clk_nets list is given. No clock net gets a
+# non-default rule: ASAP7's width tables have no double width on M2 to M7,
+# and the doubled spacing on the root nets still left "Rect Only" markers at
+# their pins after detailed routing.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets
+  -repair_clock_nets -apply_ndr none
 
-# Double width and spacing on the trunk: every net from the port down to the
-# first net that fans out
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Trunk: every net from the port down to the first net that fans out
 set trunk_net $clock_net
 set trunk_nets {}
 while {1} {
-  lappend trunk_nets [$trunk_net getName]
+  lappend trunk_nets $trunk_net
   set loads {}
   foreach iterm [$trunk_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -61,10 +62,7 @@ while {1} {
   }
   set trunk_net [$output getNet]
 }
-foreach name $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $name
-}
-puts "clk trunk: [llength $trunk_nets] nets with double width and spacing"
+puts "clk trunk: [llength $trunk_nets] nets, ending on [$trunk_net getName]"
 detailed_placement
 
 # From here on clocks are propagated and port budgets count from the tree.
@@ -194,56 +192,6 @@ proc macro_lead {macro_clocks} {
   return $worst
 }
 
-# Pins of the clk tree, from the port down to the clock gates, with their
-# arrival and place: the points where a macro's branch can start.
-proc tree_points {clock_net} {
-  report_worst_slack -max
-  set points {}
-  set pending [list $clock_net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_macro_* [$inst getName]] || [string match clk_port_delay* [$inst getName]]} {
-        continue
-      }
-      lassign [box_center [$iterm getBBox]] x y
-      lappend points [list $net $x $y [rise_arrival [sta::find_pin [$iterm getName]]]]
-      if {[$iterm isInputSignal] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $points
-}
-
-# Early branch: each macro gets a buffer beside its clock pin, fed from the
-# tree point whose arrival puts the macro the target lead ahead of the
-# registers that drive it. The stubs load the tree and the estimate runs
-# about 45 ps early, so the target is set that much above the 130 ps wanted.
-set lead_target_ps 175
-set tap_delay_ps 20
-set wire_delay_ps_per_um 0.3
-set tap_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-estimate_parasitics -placement
-set points [tree_points $clock_net]
-proc best_point {points pin_x pin_y target} {
-  global dbu tap_delay_ps wire_delay_ps_per_um
-  set best_cost 1e9
-  foreach point $points {
-    lassign $point net x y point_arrival
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set estimate [expr {$point_arrival + $tap_delay_ps + $wire_delay_ps_per_um * $distance}]
-    set cost [expr {abs($estimate - $target) + 0.1 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $net $estimate]
-    }
-  }
-  return $best
-}
-
 proc earliest_driver {macro} {
   set drivers {}
   foreach register [fanin_registers $macro] {
@@ -252,32 +200,10 @@ proc earliest_driver {macro} {
   return [tcl::mathfunc::min {*}$drivers]
 }
 
-set tap_index 0
-set estimates {}
-foreach iterm $macro_clocks {
-  set macro [$iterm getInst]
-  set target [expr {[earliest_driver $macro] - $lead_target_ps}]
-  lassign [box_center [$iterm getBBox]] pin_x pin_y
-  lassign [best_point $points $pin_x $pin_y $target] net estimate
-  set tap [odb::dbInst_create $block $tap_cell clk_macro_tap_$tap_index]
-  $tap setLocation $pin_x $pin_y
-  $tap setPlacementStatus PLACED
-  [$tap findITerm A] connect $net
-  set branch [odb::dbNet_create $block clk_macro_branch_$tap_index]
-  $branch setSigType CLOCK
-  [$tap findITerm Y] connect $branch
-  $iterm connect $branch
-  dict set estimates $iterm $estimate
-  puts [format "macro %s: target %.1f ps, tap on %s (estimate %.1f)" [$macro getName] $target [$net getName] $estimate]
-  incr tap_index
-}
-detailed_placement
-
 # Gated branches. The builder starts each gate's tree at the gate and leaves
-# its registers 60 to 90 ps ahead of the free ones, once the macros' taps
-# load the register tree. Buffers ahead of the
-# gate's clock pin bring each branch's median to the free registers' median,
-# one buffer a round while a branch is more than half a buffer early.
+# its registers ahead of the free ones. Buffers ahead of the gate's clock pin
+# bring each branch's median to the free registers' median, one buffer a round
+# while a branch is more than half a buffer early.
 set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delay_index 0
 for {set round 1} {$round <= 8} {incr round} {
@@ -428,16 +354,72 @@ proc balance_port_registers {block registers} {
 set clk_port_patterns {score_* state_out_* state_in_* scan_in* scan_out*}
 balance_port_registers $block [port_registers $block $clk_port_patterns]
 
-# Macro window. Each macro must lead the registers that drive it by 105 to
-# 135 ps at SS (doc/plan.rst, "Clock tree"): less and its inputs miss the 50 ps
-# hold at FF, more and its read data misses hold at SS. The first taps miss
-# that by up to 100 ps, since the gate delays above and the taps' own wires
-# move the arrivals. A macro that leads too much gets delay buffers ahead of
-# its tap, and one that leads too little loses them or moves its tap to an
-# earlier point of the tree.
-set window_low_ps 105.0
+# Macro branch. The 13 macros hang on a branch of their own from the end of
+# the trunk: a root buffer there, then for each macro a chain of repeaters
+# about 80 um apart that starts beside the root, runs along the row to the
+# macro's pin column and then along the column, and ends on a tap beside the
+# clock pin. The chains are made of cell delays, so the branch speeds up at FF
+# as the register tree does. Taps hung on the root nets by long wires kept
+# banks 0 to 2 short of the FF floor. The repeaters are SLVT, since in LVT a
+# hop took 42 ps at SS and the records macro, 266 um from the root, could not
+# lead its drivers by 92 ps.
+set repeater_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set repeater_pitch_um 80.0
+set branch_index 0
+proc add_clock_buffer {block master x y input} {
+  global branch_index
+  set buffer [odb::dbInst_create $block $master clk_macro_branch_$branch_index]
+  set output [odb::dbNet_create $block clk_macro_branch_net_$branch_index]
+  incr branch_index
+  $output setSigType CLOCK
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+set trunk_driver ""
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set trunk_driver [$iterm getInst]
+  }
+}
+if {$trunk_driver eq ""} {
+  error "the trunk's last net [$trunk_net getName] has no driving buffer"
+}
+lassign [$trunk_driver getLocation] root_x root_y
+set branch_root [add_clock_buffer $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] $root_x $root_y $trunk_net]
+foreach iterm $macro_clocks {
+  lassign [box_center [$iterm getBBox]] pin_x pin_y
+  set run_x [expr {abs($pin_x - $root_x) / double($dbu)}]
+  set run_y [expr {abs($pin_y - $root_y) / double($dbu)}]
+  set steps [expr {max(1, int(ceil(($run_x + $run_y) / $repeater_pitch_um)))}]
+  set net $branch_root
+  for {set step 0} {$step <= $steps} {incr step} {
+    set along [expr {($run_x + $run_y) * $step / double($steps)}]
+    if {$along <= $run_x} {
+      set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * $along * $dbu}]
+      set y $root_y
+    } else {
+      set x $pin_x
+      set y [expr {$root_y + ($pin_y > $root_y ? 1 : -1) * ($along - $run_x) * $dbu}]
+    }
+    set net [add_clock_buffer $block $repeater_cell $x $y $net]
+  }
+  $iterm connect $net
+  puts [format "macro %s: %d repeaters over %.0f um from %s" [[$iterm getInst] getName] [expr {$steps + 1}] \
+          [expr {$run_x + $run_y}] [$trunk_net getName]]
+}
+detailed_placement
+
+# Macro window. Each macro must lead the registers that drive it by 92 to
+# 150 ps at SS and by 45 ps at FF (the plan, "Clock tree"). The chains
+# are trimmed at SS with delay buffers ahead of each tap, aiming at the middle
+# of the window, and a trim moves only its own macro.
+set window_low_ps 110.0
 set window_high_ps 135.0
-set window_target_ps 120.0
+set window_target_ps 122.0
 proc macro_tap {iterm} {
   foreach candidate [[$iterm getNet] getITerms] {
     if {[$candidate isOutputSignal]} {
@@ -448,7 +430,7 @@ proc macro_tap {iterm} {
 }
 for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
-  set points [tree_points $clock_net]
+  report_worst_slack -max
   set changed 0
   foreach iterm $macro_clocks {
     set macro [$iterm getInst]
@@ -457,17 +439,15 @@ for {set round 1} {$round <= 6} {incr round} {
     if {$lead >= $window_low_ps && $lead <= $window_high_ps} {
       continue
     }
-    set tap [macro_tap $iterm]
-    set tap_input [$tap findITerm A]
+    set tap_input [[macro_tap $iterm] findITerm A]
     set shift [expr {$lead - $window_target_ps}]
     if {$shift > 0} {
       set count [expr {max(1, int(round($shift / $delay_step_ps)))}]
       insert_clock_delay $block $tap_input $count clk_macro_delay
       set action "$count delay buffers added"
     } else {
-      # Take off delay buffers first, then move the tap
       set removed 0
-      while {$removed * $delay_step_ps < -$shift} {
+      while {$removed * $delay_step_ps < -$shift - $delay_step_ps / 2} {
         set driver ""
         foreach candidate [[$tap_input getNet] getITerms] {
           if {[$candidate isOutputSignal]} {
@@ -485,20 +465,11 @@ for {set round 1} {$round <= 6} {incr round} {
         $tap_input connect $upstream
         incr removed
       }
-      if {$removed > 0} {
-        set action "$removed delay buffers removed"
-      } else {
-        set input_arrival [rise_arrival [sta::find_pin [$tap_input getName]]]
-        lassign [box_center [$tap_input getBBox]] tap_x tap_y
-        lassign [best_point $points $tap_x $tap_y [expr {$input_arrival + $tap_delay_ps + $shift}]] net estimate
-        if {$net eq [$tap_input getNet]} {
-          puts [format "window round %d: macro %s leads by %.1f ps, no earlier point" $round [$macro getName] $lead]
-          continue
-        }
-        $tap_input disconnect
-        $tap_input connect $net
-        set action "tap moved to [$net getName]"
+      if {$removed == 0} {
+        puts [format "window round %d: macro %s leads by %.1f ps with no trim left" $round [$macro getName] $lead]
+        continue
       }
+      set action "$removed delay buffers removed"
     }
     incr changed
     puts [format "window round %d: macro %s leads by %.1f ps, %s" $round [$macro getName] $lead $action]
@@ -685,6 +656,95 @@ while {[llength $pending]} {
   }
 }
 puts "scan: $restitched flops restitched, $removed unloaded buffers removed"
+
+# Scan enable. Repair after placement buffered scan_en for slew alone, which
+# left repeater nets of 50 loads and more spread over the die. Once the chains
+# are in their final order it is built again as a tree of at most 32 loads a
+# leaf buffer and 8 an upper one, each group cut along its longer side into
+# as many parts as the limit needs. The repairs at global routing buffer and
+# size its long upper nets with the test controls free.
+set scan_enable_fanout 32
+set scan_enable_upper_fanout 8
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set scan_enable_sinks {}
+set old_buffers {}
+set pending [list $scan_enable_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      lappend scan_enable_sinks $iterm
+    }
+  }
+}
+if {[llength $scan_enable_sinks] == 0} {
+  error "scan_en reaches no load"
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+proc split_groups {items limit} {
+  set count [expr {([llength $items] + $limit - 1) / $limit}]
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set cut [expr {int(round([llength $sorted] * ($count / 2) / double($count)))}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] [split_groups [lrange $sorted $cut end] $limit]]
+}
+
+set items {}
+foreach iterm $scan_enable_sinks {
+  lassign [box_center [$iterm getBBox]] x y
+  lappend items [list $x $y $iterm]
+}
+set scan_enable_index 0
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set upper_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set master $leaf_master
+set limit $scan_enable_fanout
+while {[llength $items] > 1} {
+  set next {}
+  foreach group [split_groups $items $limit] {
+    set x [expr {int([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group])}]
+    set y [expr {int([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group])}]
+    set buffer [odb::dbInst_create $block $master scan_enable_buffer_$scan_enable_index]
+    set net [odb::dbNet_create $block scan_enable_net_$scan_enable_index]
+    incr scan_enable_index
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend next [list $x $y [$buffer findITerm A]]
+  }
+  set items $next
+  set master $upper_master
+  set limit $scan_enable_upper_fanout
+}
+foreach item $items {
+  [lindex $item 2] disconnect
+  [lindex $item 2] connect $scan_enable_net
+}
+puts "scan_en: [llength $scan_enable_sinks] loads, [llength $old_buffers] repair buffers replaced by a tree of $scan_enable_index"
+detailed_placement
 
 # The restitched chains end on other flops, so the port registers are
 # balanced again

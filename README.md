@@ -150,9 +150,9 @@ Open:
 - The hold ECO from a freshly routed database (about -26 ps and -17.5 ns of
   hold TNS after the fourth run's route) is far larger than the 16 endpoints
   it was tried on.
-- CI takes about 28 minutes side by side at 4 threads on a shared machine
-  (measured), against a goal of about 20. Its critical path is the flow to
-  placement and then the scan shift.
+- CI took 22.6 minutes (1,357 s) on the landing of commit 60ca2dc, against
+  a goal of about 20. Its critical path is the flow to placement and then
+  the scan shift.
 - Revision B: see "Revision B" below.
 - Design-review rows C1 to C7 on the stream columns are open: the read
   multiplexers between the two read bands (C1), the band under the
@@ -245,14 +245,13 @@ tb/unit/ (`make unit`), and the flow through detailed placement at 14
 threads, followed by the SLVT, floorplan, constraint, placed-slack and
 revision B checks, a shift through every scan chain of the placed netlist,
 and `signoff run --early` on the placed database. It prints each step's
-time and fails if any step fails. At commit fe5a5a3, in a fresh clone with
-an empty HOME, it passed all 13 steps in 54 minutes 40 seconds with the
-flow at 4 threads and 3 steps at a time, niced beside a 14-thread detailed
-route (`CI_JOBS=3`, `CI_THREADS=4`). Alone on the machine it runs the flow
-at 14 threads and 10 steps at a time, which has not been timed. Side by side
-at 4 threads on a shared machine it took 28 minutes in a trial, and step by
-step 56 minutes, of which the scan shift in Icarus took 10. The scan shift
-now runs in Verilator (4.2 minutes on the placed netlist).
+time and fails if any step fails. On the landing of commit 60ca2dc it
+passed in 1,357 s (22.6 minutes), with the flow at 14 threads and 10 steps
+at a time. At commit fe5a5a3, niced beside a 14-thread detailed route with
+the flow at 4 threads and 3 steps at a time (`CI_JOBS=3`, `CI_THREADS=4`),
+it took 54 minutes 40 seconds, and step by step 56 minutes, of which the
+scan shift in Icarus took 10. The scan shift now runs in Verilator
+(4.2 minutes on the placed netlist).
 
 Each unit testbench is built by Verilator with only the RTL that it
 instantiates, and it passes when its log in build/unit/ holds its own pass
