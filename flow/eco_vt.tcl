@@ -129,6 +129,7 @@ note "slew: $slew_swaps drivers faster, [llength [slew_violators]] pins still ov
 # Hold: the cells of each missing path, from the endpoint back to its launching
 # register, go to a slower Vt one step at a time while setup holds
 set hold_swaps 0
+set hold_before [worst min]
 for {set round 1} {$round <= 6} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
   if {[llength $ends] == 0} {
@@ -181,10 +182,15 @@ for {set round 1} {$round <= 6} {incr round} {
     }
   }
   incr hold_swaps $swapped
-  note "hold round $round: $ends endpoints, $swapped cells slower, hold [time_ps [worst min]] ps"
-  if {$swapped == 0} {
+  set hold_now [worst min]
+  note "hold round $round: $ends endpoints, $swapped cells slower, hold [time_ps $hold_now] ps"
+  # Later rounds swap fewer cells and left the worst endpoint where it was in
+  # the clock-window trial (rounds 3 to 6 of 6), so a round that gains less
+  # than 1 ps there is the last.
+  if {$swapped == 0 || $hold_now - $hold_before < 1e-12} {
     break
   }
+  set hold_before $hold_now
 }
 
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
