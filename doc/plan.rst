@@ -294,7 +294,12 @@ registers, and in the second full run the extracted tree put the input
 registers up to 44 ps later than this stage's estimate, so that 386 input
 paths missed hold at SS by up to 44 ps. The margin is that error less the
 5 ps that every hold repair keeps. Those 5 ps are the hold that a block lost
-in flat timing at a top, by the sign-off tool's closing notes.
+in flat timing at a top, by the sign-off tool's closing notes. Global
+routing's hold repair keeps 20 ps, those 5 ps and the 15 ps by which
+detailed routing took hold further down than the global-route estimate in
+the clock-window trial (-10.5 ps after repair there, -25.7 ps on the routed
+extraction). With 5 ps alone, the ECO after routing had 1,035 endpoints to
+mend and routed a window as large as the die.
 
 Global routing's repair aims slews 20% under the limit. In the fourth full
 run the routed slew of pins above 150 ps was at the median 1.01 times the

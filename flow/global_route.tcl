@@ -51,7 +51,12 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 5 -verbose
+# Detailed routing takes hold further down than this stage's estimate. In the
+# clock-window trial repair here left -10.5 ps, the routed extraction read
+# -25.7 ps, and the ECO after routing had 1,035 endpoints to mend, which made
+# its routing window the whole die. So repair keeps the 5 ps margin of every
+# hold repair plus that 15 ps shift.
+repair_timing -hold -hold_margin 20 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
 check_placement -verbose
