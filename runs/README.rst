@@ -107,3 +107,9 @@ otherwise.
      - 21 markers (fourth run's first route: 183), none in a bank channel;
        all on the clock trunk's double-width wires and two root nets
      - clock-window-trial.rst
+   * - macro branch and scan-enable tree, tree stage on the flow's placement
+     - ece8047, flow of 8f3b1e1
+     - the macros on SLVT repeater chains from the trunk's end: all 13 in
+       the window at SS (113.7 to 135.5 ps) and FF (62.4 to 83.1 ps); clk
+       skew 61 ps at SS against 105; no non-default rule on clock nets
+     - macro-branch-trial.rst
