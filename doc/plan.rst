@@ -307,6 +307,16 @@ global-route estimate and 1.25 times or more on 1.7% of them. Of the pins
 that repair had left between 245 and 288 ps (a 10% margin), 70 of 524 went
 over 320 ps once routed, and of those between 218 and 256 ps only 8 of 660.
 
+Its loads are aimed 20% under the capacitance limit too. In the fourth full
+run the routed load of drivers at a quarter of their limit or more was at
+the median 0.99 times the global-route estimate and 1.25 times or more on
+1.8% of them. With a 10% margin about one driver in seven at the margin
+would have gone over once routed, and with 20% about one in fifty. No
+driver came within 20% of its limit in that run (the fullest, AOI21x1
+cells, reached 76%), but the limit can come first. The SLVT AOI21x1 reaches
+its 23.04 fF at SS with a 231 ps transition, under the 256 ps that slews
+are aimed at.
+
 The scan-enable net reaches every scan flop and the clock gates' test
 enables, 17,216 loads. Repair after placement buffers it for slew alone,
 which left repeater nets of 50 loads and more spread over the die. Once the

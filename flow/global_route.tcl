@@ -45,10 +45,15 @@ global_route -start_incremental
 # sign-off's 320 ps), 70 of the 524 pins between 245 and 288 ps went over the
 # limit once routed, and at 256 ps only 8 of 660 would have. So repair keeps
 # a 20% slew margin.
+# Loads grow too. Of the drivers that this stage's estimate put at a quarter
+# of their capacitance limit or more, the routed load was 1.25 times the
+# estimate or more on 1.8% and 1.10 times or more on 14.7%. No driver came
+# near its limit in that run, but an SLVT AOI21x1 reaches its limit before
+# the slew aim, so repair keeps a 20% capacitance margin as well.
 # The test controls are free meanwhile, so that scan_en's repeaters are sized
 # for their routed loads too. Sign-off's modes hold them by case analysis.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -verbose
 # Detailed routing takes hold further down than this stage's estimate. In the

@@ -113,3 +113,9 @@ otherwise.
        the window at SS (113.7 to 135.5 ps) and FF (62.4 to 83.1 ps); clk
        skew 61 ps at SS against 105; no non-default rule on clock nets
      - macro-branch-trial.rst
+   * - capacitance margin, fourth full run's 10_groute and 11_droute
+     - ece8047, flow of the commit that adds the record
+     - cap margin 20%: routed load 1.25 times the estimate or more on 1.8%
+       of drivers at a quarter of their limit or more; no driver within 20%
+       of its limit
+     - cap-margin.rst
