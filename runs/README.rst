@@ -119,3 +119,10 @@ otherwise.
        of drivers at a quarter of their limit or more; no driver within 20%
        of its limit
      - cap-margin.rst
+   * - lane order along the score pins, flow's placement and one with the
+       lanes held under their pins
+     - ece8047, flow of 60ca2dc
+     - the order does not matter: the guided placement has 12.8% more wire
+       and 82 dense windows against 2, and no lane path is near its limit
+       in either; no guide in the flow
+     - lane-order.rst
