@@ -289,17 +289,19 @@ from the derate.
 
 Hold is repaired after the tree without a margin, because global routing
 repairs it again on the routes' parasitics. There the input ports keep a
-40 ps hold margin. Their budgets count from the mean arrival of the port
+45 ps hold margin. Their budgets count from the mean arrival of the port
 registers, and in the second full run the extracted tree put the input
 registers up to 44 ps later than this stage's estimate, so that 386 input
-paths missed hold at SS by up to 44 ps. The margin is that error less the
-5 ps that every hold repair keeps. Those 5 ps are the hold that a block lost
+paths missed hold at SS by up to 44 ps. The margin is that error, rounded
+up to the 5 ps step of the others. The 5 ps that every hold repair keeps are the hold that a block lost
 in flat timing at a top, by the sign-off tool's closing notes. Global
 routing's hold repair keeps 20 ps, those 5 ps and the 15 ps by which
 detailed routing took hold further down than the global-route estimate in
 the clock-window trial (-10.5 ps after repair there, -25.7 ps on the routed
 extraction). With 5 ps alone, the ECO after routing had 1,035 endpoints to
-mend and routed a window as large as the die.
+mend and routed a window as large as the die. Both errors come mostly from
+the clock tree's wires, so they are not added at the inputs: those keep
+45 ps in all, 25 ps in their minimum delay and the repair's 20 ps.
 
 Global routing's repair aims slews 20% under the limit. In the fourth full
 run the routed slew of pins above 150 ps was at the median 1.01 times the

@@ -15,9 +15,10 @@ set reports $build_dir/$design/reports
 # full run sign-off's extracted clock tree put the input ports' registers
 # later, against the mean arrival that the input budgets count from, than
 # this stage's estimate did, and 386 input paths missed hold at SS by up to
-# 44 ps. Repair here takes the inputs' minimum delay 40 ps below the budget.
-set_input_delay {*}$core_outside -min -40 -add_delay [concat $npu_inputs $core_scan_in]
-set_input_delay {*}$audio_outside -min -40 -add_delay [get_ports {transcript_ready scan_in[15]}]
+# 44 ps. Repair here keeps 45 ps at the inputs: their minimum delay is taken
+# 25 ps below the budget, and the hold repair below keeps 20 ps everywhere.
+set_input_delay {*}$core_outside -min -25 -add_delay [concat $npu_inputs $core_scan_in]
+set_input_delay {*}$audio_outside -min -25 -add_delay [get_ports {transcript_ready scan_in[15]}]
 
 # Layers and capacity. At an adjustment of 0.25, ten rip-up rounds left 20
 # gcells of overflow at the predictor banks' east edge, where their read-data
