@@ -23,18 +23,16 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Parasitics of the routed wires, from ECO_SPEF when it belongs to the input's
-# wires. Estimates go in first, so that a net the edits change is estimated
-# again from placement instead of losing its parasitics.
+# Parasitics of the routed wires, from ECO_SPEF, which must belong to the
+# input's wires. Extraction here would drop the router's patch rectangles from
+# the database that this session writes. Estimates go in first, so that a net
+# the edits change is estimated again from placement instead of losing its
+# parasitics.
 estimate_parasitics -placement
-if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-  set spef $::env(ECO_SPEF)
-} else {
-  set spef ${eco_root}_input.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+if {![info exists ::env(ECO_SPEF)] || ![file exists $::env(ECO_SPEF)]} {
+  error "ECO_SPEF must name the parasitics of the input's wires"
 }
+set spef $::env(ECO_SPEF)
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }

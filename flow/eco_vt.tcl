@@ -15,8 +15,7 @@ source constraints/$design.sdc
 set reports $build_dir/$design/reports
 set block [ord::get_db_block]
 
-# A net that has an instance's name loses its parasitics in the SPEF reader,
-# which takes NAME:N for a pin of the instance. Renaming keeps every wire.
+# The nets that flow/extract.tcl renamed for the SPEF reader
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
     puts "eco_vt: net [$net getName] renamed [$net getName]_net"
@@ -24,15 +23,12 @@ foreach net [$block getNets] {
   }
 }
 
-# Parasitics of the routed wires. The swaps keep them, so the hold ECO reads
-# this SPEF for the swapped database too.
+# Parasitics of the routed wires, extracted in a session of their own so that
+# this database keeps the router's patches. The swaps keep every wire, so the
+# hold ECO reads this SPEF for the swapped database too.
 set spef $build_dir/$design/11_droute.spef
-if {[info exists ::env(ECO_VT_SPEF)]} {
-  set spef $::env(ECO_VT_SPEF)
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+if {![file exists $spef]} {
+  error "no parasitics of the detailed route: $spef"
 }
 foreach corner {SS FF} {
   read_spef -corner $corner $spef

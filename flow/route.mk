@@ -16,7 +16,12 @@ $(OUT)/11_droute.odb:
 # touches and keeps every other wire as it is.
 .PHONY: eco-vt
 eco-vt: $(OUT)/12_eco_vt.odb
-$(eval $(call stage,$(OUT)/12_eco_vt.odb,$(OUT)/11_droute.odb $(FF_LIB_STAMP),flow/eco_vt.tcl $(SDC_FILES) $(OPENROAD_INPUTS),$(OPENROAD_VARIABLES)))
+$(eval $(call stage,$(OUT)/11_droute.spef,$(OUT)/11_droute.odb,flow/extract.tcl $(OPENROAD_INPUTS) $(PLATFORM)/rcx_patterns.rules,$(OPENROAD_VARIABLES)))
+$(OUT)/11_droute.spef:
+	$(stage_begin)
+	$(RUN_OPENROAD) flow/extract.tcl -log $(OUT)/logs/11_extract.log
+	$(stage_end)
+$(eval $(call stage,$(OUT)/12_eco_vt.odb,$(OUT)/11_droute.odb $(OUT)/11_droute.spef $(FF_LIB_STAMP),flow/eco_vt.tcl $(SDC_FILES) $(OPENROAD_INPUTS),$(OPENROAD_VARIABLES)))
 $(OUT)/12_eco_vt.odb:
 	$(stage_begin)
 	$(RUN_OPENROAD) flow/eco_vt.tcl -log $(OUT)/logs/12_eco_vt.log
