@@ -133,5 +133,69 @@ the clock trunk (``clk``, 9) and on two nets from the tree's root buffers
    detailed route: 21 violations
 
 "Rect Only" on the double-width wires of the trunk's non-default rule points
-at that rule's shapes, not at congestion. The ECOs after routing, the final
-stage, DRC, LVS and sign-off were not run on this database.
+at that rule's shapes, not at congestion. The technology LEF's width tables
+confirm it: M4 and M5 allow 0.024 um and then 0.12 um, so the doubled
+0.048 um is not a legal width (macro-branch record).
+
+After detailed routing
+----------------------
+
+The routed database was then taken on with the post-route chain of commit
+60ca2dc, at 8 threads, in a build folder of its own (the stages above
+declared made with ``make adopt-stamps``).
+
+The threshold-voltage swaps (flow/eco_vt.tcl) took 49 minutes, most of them
+in six hold rounds of 1,000 endpoints each. Rounds 3 to 6 left the worst
+endpoint where round 2 had put it, so commit 90dec12 stops after a round
+that gains less than 1 ps::
+
+   before: setup -2.6 ps, hold -25.7 ps
+   hold round 1: 1000 endpoints, 1148 cells slower, hold -20.1 ps
+   hold round 2: 1000 endpoints, 937 cells slower, hold -17.5 ps
+   hold round 6: 1000 endpoints, 49 cells slower, hold -17.5 ps
+
+The hold ECO that keeps every untouched wire (flow/eco_hold.tcl through the
+eco_route rules) then added 1,209 hold buffers for 1,035 endpoints and
+touched 2,468 nets all over the die. Their routing windows merged into one
+scratch design as large as the die, and its detailed route grew to 45.5 GB
+and was killed by the kernel 33 minutes in, with 74 markers left in its
+stubborn-tiles passes (``Out of memory: Killed process ... openroad.bin
+... anon-rss:45486596kB``). Two changes follow from it. Global routing now
+repairs hold with a 20 ps margin, the shift that routing caused here
+(-10.5 ps at global routing, -25.7 ps routed), so that the ECO after routing
+stays small (commit 8b5a241), and the ECO's windows are to be bounded in
+size.
+
+The final stage was run on the swapped database without the hold ECO, and
+sign-off's routing, drc, lvs, electrical and slack checks on its result
+(``--only``, 4 jobs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack, setup
+     - -2.6 ps at SS in func (1 endpoint, ``ingest.frame_count[2][15]``), met
+       elsewhere
+   * - slack, hold
+     - met at SS; -4.6 ps at TT (9 endpoints) and -17.5 ps at FF (1,035
+       endpoints, total -3.99 ns), both modes, all on lane list registers
+       into ``lanes.snap_entry``
+   * - electrical
+     - 8 slew pins at each corner (worst 381 ps at ``wire1994/A``), none of
+       them on scan enable
+   * - lvs
+     - no short and no open; 10 wires of the database missing from the GDS,
+       on M2
+   * - drc
+     - 33,322 V1 enclosure markers (V1.M2.EN.2) and 4,793 corner spacing
+       markers on M2 and M3 over the whole die, and 18 markers on the clock
+       trunk's double-width shapes (M4.W.3, M5.W.3, M5.AUX.3, M6.W.3)
+
+The enclosure and corner markers come from the flow, not the layout. The
+Vt-swap stage extracted its parasitics in the session that wrote its
+database, and extract_parasitics drops the router's patch rectangles from
+the block. On this route the written DEF held 174,994 patch rectangles
+before extraction and 13 after it. Commit 87402a6 extracts in a session of
+its own (flow/extract.tcl) and makes the routed ECO require a SPEF.

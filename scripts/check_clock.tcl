@@ -155,9 +155,12 @@ proc near_registers {bterm} {
   return $found
 }
 
+# Chain 15 shifts on audio_clk, so its scan ports belong to that group. The
+# doubled backslashes survive the list parse as one, so that string match
+# takes the bracket literally.
 set port_groups {
-  clk {score_* state_out_* state_in_* scan_in\[* scan_out\[*}
-  audio_clk {transcript_*}
+  clk {score_* state_out_* state_in_* scan_in\\[* scan_out\\[*}
+  audio_clk {transcript_* scan_in\\[15\\] scan_out\\[15\\]}
 }
 dict for {clock patterns} $port_groups {
   if {![dict exists $means $clock]} {
@@ -167,7 +170,7 @@ dict for {clock patterns} $port_groups {
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     foreach pattern $patterns {
-      if {[string match $pattern $name] && $name ni {scan_in[15] scan_out[15]}} {
+      if {[string match $pattern $name] && !($clock eq "clk" && $name in {scan_in[15] scan_out[15]})} {
         lappend registers {*}[near_registers $bterm]
       }
     }
