@@ -44,6 +44,19 @@ slack after the edits was the same as before them (setup 4.7 ps, hold -7.7 ps,
 both on paths outside the lanes), so nothing was repaired. Sign-off's frozen
 check on the edited database, before routing, passed its five items with 298
 cells added and none removed, resized or moved, and its equiv check against
-build/revb/synth.v passed all six items with no point left unproved. The
-routed result and its GDS have not been made yet, so these figures are from
-the unrouted edit.
+build/revb/synth.v passed all six items with no point left unproved. These
+figures are from the fourth run's database, before routing.
+
+The ECO was then routed once, on the clock-window trial's final database
+(stream columns, flow of commit 60ca2dc, without the hold ECO), with
+``make eco-revb`` at 8 threads. The edit again added 298 cells and touched
+685 nets, none of them clock nets. The touched nets' windows made one
+scratch design of 10,687 um2 of window in a 191.9 x 100.9 um die, and every
+other wire of the design was held. The first pass routed 684 of the 685
+nets and left 29 markers. The second pass routed again the 77 nets near
+them and left one, a short on M2 between ``revb_lane4_index3`` and the
+clock leaf net ``clknet_leaf_323_clk_regs``, which the pass held because
+it never routes a clock net again. So the stage stopped after its two
+passes (86 minutes in all, most of it in the first pass's route), and its
+GDS and sign-off were not made.
+

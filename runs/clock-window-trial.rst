@@ -199,3 +199,35 @@ database, and extract_parasitics drops the router's patch rectangles from
 the block. On this route the written DEF held 174,994 patch rectangles
 before extraction and 13 after it. Commit 87402a6 extracts in a session of
 its own (flow/extract.tcl) and makes the routed ECO require a SPEF.
+
+So the detailed route itself was taken straight to the final stage, with
+its patches, and sign-off's routing, drc and lvs checks run on that GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fourth full run
+     - clock-window trial, detailed route only
+   * - lvs
+     - 15 shorts
+     - passes (no short, no open, every database wire in the GDS)
+   * - drc, on 154 of 770 windows
+     - 13 markers in 5 rules, 5 of them in the channel of banks 4 and 5
+     - 19 markers in 5 rules (M4.AUX.3, M4.W.3, M5.AUX.3, M5.W.3, M6.W.3),
+       all on the clock trunk's and root nets' non-default shapes at
+       (155, 119 to 123) um and (247, 88) um; none in a bank channel
+   * - routing
+     - 136 markers
+     - not judged: one of its tiles was killed by the kernel (exit -9) while
+       the machine was short of memory
+
+.. image:: ../doc/images/routed-clock-window-trial.png
+
+The picture is that final database (``make picture-final``, reduced): the
+four stream columns of banks in the south-west, the back-pointer macros
+along the north edge, and the east part under the notch.
+
+The drc markers are the widths and bends that the doubled-width rule made,
+which the tree stage of commit 8f3b1e1 no longer applies. Hold and slew are
+not repaired in this layout, so its slack is that of the table above.
