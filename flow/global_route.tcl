@@ -62,13 +62,12 @@ repair_timing -setup -verbose
 # -25.7 ps, and the ECO after routing had 1,035 endpoints to mend, which made
 # its routing window the whole die. So repair keeps the 5 ps margin of every
 # hold repair plus that 15 ps shift.
-# In the fifth full run the repair met every endpoint but one by its 870th
+# In the fifth full run this repair met every endpoint but one by its 870th
 # iteration and then went on adding buffers without moving that one
 # (ingest.port_last, behind the score_tlast input buffer's long wire), past
-# iteration 1,380 with -max_iterations 1000 given. The log's iterations are
-# the repair's passes, so they are capped with -max_passes, which has not yet
-# run, and what is left goes to the ECO after routing.
-repair_timing -hold -hold_margin 20 -max_passes 1000 -verbose
+# iteration 1,380 with -max_iterations 1000 and again with -max_passes 1000,
+# so neither bounds it. The loop is open.
+repair_timing -hold -hold_margin 20 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
 check_placement -verbose

@@ -126,3 +126,16 @@ otherwise.
        and 82 dense windows against 2, and no lane path is near its limit
        in either; no guide in the flow
      - lane-order.rst
+   * - clock-window trial's route through the post-route chain and part of
+       sign-off
+     - ece8047, flow of 60ca2dc
+     - the hold ECO's die-wide window needs more than 45 GB (global routing
+       now keeps 20 ps of hold); extraction dropped the router's patches
+       (now in a session of its own); the stream-column route has no LVS
+       short and 19 DRC markers, all on the clock rules' shapes
+     - clock-window-trial.rst
+   * - fifth full run, from an empty build folder
+     - ece8047, flow of 60ca2dc to bc110ab
+     - placement and clock tree with the macro branch; global routing's
+       hold repair loops on one input register
+     - fifth-full-run.rst

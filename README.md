@@ -22,36 +22,49 @@ times through a whole `signoff run` in both modes. It is not signed off.
 
 Neither revision is signed off, and release 1.0 has not been made. The
 latest whole sign-off is still that of the fourth full run (below). The
-flow has changed since, and the changes have been taken through trials, not
-yet through a full run:
+flow has changed since, and the changes have been taken through trials and
+part of a fifth full run, not yet through a whole one:
 
 - The predictor banks stand in four stream columns, each stream's two banks
   stacked with their pins facing east into a 17 um channel of its own
   (commit defb591). The clock tree stage restitches every scan chain in
   clock-tree order (3d5c34d).
-- The clock tree stage tunes each macro's tap into a window of lead over its
-  drivers, delays early port registers, and ``scripts/check_clock.tcl``
-  judges the window derived in the plan (84cca21). In the clock-window trial
-  on the stream-column placement the 13 macros lead by 97 to 142 ps at SS,
-  no read-data capture register trails its macro by more than 219 ps, and
-  hold at global routing is -10.5 ps (total -430 ps) against -46.5 ps
-  (-2,772 ps) without the tuning, with no overflow and setup at -3.2 ps. Banks
-  0 to 2 still lead by only 29 to 36 ps at FF (floor 45 ps). Run record
-  "Clock-window trial".
-- The clock-window trial's database was taken through detailed routing at
-  14 threads (152 minutes, peak 39.6 GB). The router left 21 markers,
-  against 183 after the fourth run's first detailed route, and none of them
-  in a bank channel, where 116 of the fourth run's sat in one 20 um square.
-  All 21 are on the clock trunk and two root nets of the tree, 18 of them
-  "Rect Only" on M4 and M5 at the trunk's double-width rule. Its ECOs, final
-  stage, DRC, LVS and sign-off were not run.
-- After detailed routing the chain is now the Vt swaps and a hold and slew
-  ECO that routes only the nets it touched and keeps every other wire
-  (fe5a5a3). Its first version met hold on the fourth run's database and
-  left every untouched net unchanged but left 10 router markers. The
-  current version, with routing windows and marker passes, has routed a
-  small design clean and has not run to its end on this design (run record
-  "Routed ECO that keeps every untouched wire").
+- The 13 macros hang on a clock branch of their own from the end of the
+  trunk, a chain of SLVT repeaters for each macro, trimmed by delay buffers
+  at each tap (8f3b1e1). On the flow's placement every macro leads its
+  drivers by 113.7 to 135.5 ps at SS and 62.4 to 83.1 ps at FF, inside the
+  window of the plan at both corners, where the taps of the clock-window
+  trial left banks 0 to 2 at 29 to 36 ps at FF. With the taps off the
+  register tree, clk skew fell from 105 to 61 ps at SS (47 ps at FF), and
+  the tree's hold repair added 1,408 buffers against 2,270. No clock net
+  carries a non-default rule any more: the doubled widths are not in ASAP7's
+  width tables, and all 21 router markers of the clock-window trial were on
+  those rules. The scan-enable net is rebuilt after the restitch as a tree
+  of at most 32 loads a leaf buffer. Run record "Macro branch and
+  scan-enable tree".
+- Global routing's repair keeps a 20% capacitance margin (69e7756, run
+  record "Capacitance margin") and a 20 ps hold margin, 45 ps in all at the
+  inputs (8b5a241, 0437183), derived in the plan.
+- The clock-window trial's routed database was taken through the post-route
+  chain and part of sign-off (run record "Clock-window trial", section
+  "After detailed routing"). The hold ECO's 1,209 buffers made one routing
+  window as large as the die, and its route was killed at 45.5 GB. Without
+  that ECO, sign-off's slack check gave setup -2.6 ps at SS on one endpoint,
+  hold met at SS, -4.6 ps at TT and -17.5 ps at FF (1,035 endpoints into
+  the lanes' snapshot registers), and 8 slew pins. The routed layout has no
+  LVS short and no open (the fourth run had 15 shorts). The same run found
+  that the Vt-swap stage lost the router's 174,994 patch rectangles to
+  extraction in its own session, which gave 33,322 V1 enclosure markers;
+  extraction now runs in a session of its own (87402a6).
+- The lanes need no guide into lane order along the score pins: a placement
+  with each lane held under its pins had 12.8% more wire and 82 dense
+  windows against 2, and no lane path is near its limit in either (run
+  record "Lane order along the score pins").
+- After detailed routing the chain is the Vt swaps and a hold and slew ECO
+  that routes only the nets it touched and keeps every other wire
+  (fe5a5a3). It met hold on the fourth run's database and kept every
+  untouched net. On a die-wide ECO it needs routing windows of bounded size
+  (above).
 - Every stage rebuilds when the content of its inputs changes, not their
   dates, and the thread count is pinned at 14 (681bcee). A fresh clone over
   a kept build folder runs no stage, which was shown through placement.
@@ -62,6 +75,17 @@ yet through a full run:
 - The flow's final timing equals sign-off's slack at SS, TT and FF in both
   modes on the fourth run's database (15d5a95, run record "Final timing
   against sign-off").
+
+The fifth full run started from an empty build folder at commit 60ca2dc,
+at 14 threads, and took the stages of later commits as they landed (run
+record "Fifth full run"). Synthesis to placement took 21.5 minutes (94,589
+cells at synthesis, 100,163 placed, setup +3.2 ps and hold +11.3 ps at SS)
+and the clock tree 15.2 minutes, with the macro window met at SS and FF,
+61 ps of clk skew at SS and 1,408 hold buffers. Global routing had to be
+started again as its margins were derived, and its hold repair looped on
+one input register (``ingest.port_last``, -8.8 ps) past 1,380 iterations,
+which neither ``-max_iterations`` nor ``-max_passes`` stopped, so global
+routing has no finished result. It has not been routed.
 
 The latest whole sign-off is that of the fourth full run (run record "Fourth
 full run: the timing ECO"), which ran the third run's flow and then the
@@ -122,34 +146,34 @@ outline (third full run).
 
 Open:
 
-- A full run of the current flow from an empty build folder, and so the
-  routed figures, sign-off and DRC and LVS of the stream-column floorplan
-  with the tuned clock tree. A full `make signoff` took about 8.5 hours at
-  the fourth run, with 99 minutes of ECO routing that the new ECO replaces.
-  The goal of 5.5 hours has not been measured.
+- A whole run of the current flow from an empty build folder, and so the
+  routed figures and the sign-off of the stream-column floorplan with the
+  macro branch. The fifth full run has reached the clock tree (below). A
+  full `make signoff` took about 8.5 hours at the fourth run. The goal of
+  5.5 hours has not been measured, and the detailed route alone took 152
+  minutes at 14 threads in the clock-window trial.
 - The misses of the fourth run's sign-off, with their figures, are in
   signoff/pending: hold at SS (-7.7 ps on 15 spine registers fed by bank 3's
   read data) and at FF, slew on 18 to 67 pins, port skew (71.7 ps), 136
   routing markers, 13 DRC markers and 15 LVS shorts. The routing, DRC and
   LVS misses sat in the facing-pair channels that the stream columns
-  replace. The read-data hold is what the macro window now bounds.
-- The FF floor of the macro window: banks 0 to 2 keep 29 to 36 ps of lead at
-  FF in the trial, because their taps hang on the root nets with long wires.
-  Moving taps on both corners did not settle. A branch of the macros' own,
-  from the trunk, trimmed at each macro, is the next step.
-- The rest of the clock structure: the tree is still the builder's from the
-  register centroid, with 464 to 569 ps of insertion and 105 ps of skew at
-  SS in the trial (goal 300 to 350 ps and under 50 ps), and the lanes'
-  snapshot gate still heads 2,976 registers. Port registers that come out
-  late are only reported. The 45 ps port window has not been run (the trial
-  ran 30 ps and added 304 delay buffers without settling).
-- The scan-enable net is not built as a tree with a fanout limit when the
-  chains are stitched. Repair after placement and global routing buffers it
-  with the test controls free, and the hold ECO splits it into groups.
-- The cap margin of global routing's repair (10%) has no derivation.
-- The hold ECO from a freshly routed database (about -26 ps and -17.5 ns of
-  hold TNS after the fourth run's route) is far larger than the 16 endpoints
-  it was tried on.
+  replace, and the clock-window trial's routed layout has no LVS short. The
+  rows stay until a whole sign-off of the current flow replaces them.
+- Hold at FF into the lanes' snapshot registers: -17.5 ps on 1,035
+  endpoints after the clock-window trial's route. The snapshot gate still
+  heads 2,976 registers, and its branch is balanced to the free registers'
+  median at SS only.
+- The register tree is still the builder's from the register centroid, with
+  442 to 503 ps of insertion and 61 ps of skew at SS (goal 300 to 350 ps and
+  under 50 ps). Port registers that come out late are only reported.
+- Global routing's hold repair loops on ``ingest.port_last`` (-8.8 ps,
+  behind the ``score_tlast`` input buffer's long wire) without end, adding
+  buffers elsewhere; no option tried bounds it (run record "Fifth full
+  run").
+- The routed hold ECO's windows are not bounded in size, so an ECO of a
+  thousand buffers spread over the die needs more memory than the machine
+  has. Global routing's 20 ps hold margin is meant to keep the ECO small;
+  neither has been run after a detailed route.
 - CI took 22.6 minutes (1,357 s) on the landing of commit 60ca2dc, against
   a goal of about 20. Its critical path is the flow to placement and then
   the scan shift.
@@ -158,7 +182,9 @@ Open:
   multiplexers between the two read bands (C1), the band under the
   back-pointer macros (C2), channel 3 with no bank to its east (C3), and
   the ports' registers of the restitched chains (C4), which the tree stage
-  now balances again after the restitch.
+  now balances again after the restitch. ``scripts/check_clock.tcl`` now
+  judges the scan ports' registers, whose patterns never matched before, and
+  chain 15's in the audio_clk group (4e8dbed).
 - One mutant of the sign-off draw survives: an inverted clock on a clock
   gate. Its registers then load at the falling edge of clk, and no port of
   the top-level testbench shows the difference in zero-delay simulation.
@@ -167,7 +193,6 @@ Open:
   changes only at a rising edge of clk, and both fail on a copy of the RTL
   with the gates' clock inverted, but sign-off's mutant figure does not
   count unit testbenches (29 of 30 remains).
-- The placer does not keep the 16 lanes in lane order along the score pins.
 - At 17 of the 64 log-add table entries, and at the table's top end, the two
   revisions give the same correction (for example T[63] and T[64] are both
   0), so no bench can tell them apart there.
@@ -201,8 +226,11 @@ not signed off: the ECO has not been routed.
 | equivalence | 6 of 6 items, nothing unproved, against the patched RTL's netlist | sign-off equiv on the same edited database (log only; the run with it was stopped by lack of memory) |
 | frozen | clock tree, pins, pin order, outline and ports unchanged (5 of 5) | same |
 
-The ECO's route, its GDS, the whole sign-off of revision B and its timing on
-routed wires have not been run. At 298 of 300 cells the ECO leaves almost no
+The ECO was routed once, on the clock-window trial's final database: its
+two passes left one short on M2 against a clock leaf net, which the passes
+do not route again, so the stage stopped there (doc/revision_b.rst). Its
+GDS, the whole sign-off of revision B and its timing on routed wires have
+not been run. At 298 of 300 cells the ECO leaves almost no
 room for repair after routing. The cycle-reference comparison belongs to
 revision A, and revision B's reference is its patched RTL.
 
