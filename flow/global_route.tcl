@@ -76,11 +76,17 @@ repair_timing -setup -verbose
 # hold repair plus that 15 ps shift.
 # The repair mends one endpoint a pass, worst first, and each pass takes
 # about 2 s here. After the clock tree some 10,000 endpoints lie below the
-# margin, most of them input and snapshot registers within a few ps of it,
+# margin, most of them input registers and the lanes' snapshot registers,
 # so the repair had not ended after 65 minutes in the fifth full run. It is
 # bounded at 3% of the instances in buffers (about 3,200), and what it leaves
-# is mended after routing.
-repair_timing -hold -hold_margin 20 -max_buffer_percent 3 -verbose
+# is mended after routing. The bound ends the repair with RSZ-0060, an error,
+# which is taken as the normal end here.
+if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 3 -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "hold repair stopped at its buffer bound: $message"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
 check_placement -verbose
