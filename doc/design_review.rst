@@ -213,7 +213,13 @@ is marked open.
        repair. Add ``scan_in[15]`` and ``scan_out[15]`` to the
        ``audio_clk`` port group of ``scripts/check_clock.tcl``.
      - ``scripts/check_clock.tcl`` at SS and FF after the clock tree, and
-       sign-off's port budgets in both modes
+       sign-off's port budgets in both modes. The cut of the walk was not
+       made. The tree stage keeps each chain's head where its port brings
+       it and balances the port registers again after the restitch, and
+       chain 15's ports are in the ``audio_clk`` group of the check. On the
+       fifth full run's tree the check passed at SS and FF, with the 287 clk
+       port registers within 14.6 ps of their mean at SS. Sign-off's port
+       budgets on that tree are not run yet
    * - C5
      - Neighbours share all of the tree but its last stage only within one
        leaf cluster (at most 24 flops). Where the walk passes from one
@@ -248,7 +254,9 @@ is marked open.
      - ``scripts/check_clock.tcl`` at SS and FF, and sign-off hold at SS on
        the spine registers. The check now holds the last capture register
        within 225 ps of the macro at SS (clock-window trial: at most
-       218.8 ps, read-data hold -4.4 ps at global routing)
+       218.8 ps, read-data hold -4.4 ps at global routing). On the fifth full
+       run's tree the last capture was at most 167.5 ps after its macro and
+       the leads were 115.8 to 135.5 ps at SS
    * - C7
      - The chains are restitched in the clock tree stage, after the chain
        check of the floorplan check in CI, which reads the placed design. A
@@ -258,4 +266,8 @@ is marked open.
      - Run the chain section of ``scripts/check_floorplan.tcl`` on the
        clock tree stage's database as well, and stop the stage when it
        fails.
-     - clock tree run and ``scripts/scan_shift.py`` on the routed netlist
+     - clock tree run and ``scripts/scan_shift.py`` on the routed netlist.
+       The flow does not run the chain check after the tree. Run by hand on
+       the fifth full run's clock tree database (commit 8f3b1e1),
+       ``scripts/check_floorplan.tcl`` passed with all 17,216 scan flops on
+       their 16 chains

@@ -63,7 +63,74 @@ same way on one scan input. Commit bc110ab capped the repair's passes
    1380 |  0 | 3007 |  0 | +0.7% |  -8.753 |  -8.753 | ingest.port_last$_DFF_P_/D
 
 Both starts were stopped after about 65 minutes, and the option was taken
-out again. Global routing has no finished result in this run. What bounds
-the hold repair, or a fix for the one endpoint ahead of it (its input
-buffer, a BUFx2, drives a wire that reaches the register with a 97 ps slew),
-is open.
+out again.
+
+What the hold repair was doing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read again, the log shows no loop on one endpoint. Its WNS column is the
+worst slack of the design and its TNS the sum of the negative slacks, while
+the repair goes on as long as any endpoint lies below the 20 ps margin. From
+iteration 650 ``ingest.port_last`` was the only endpoint with negative slack
+and the worst, and the repair went on mending endpoints between 0 and 20 ps,
+one a pass: from iteration 650 to 1,370 the buffer count rose from 2,006 to
+2,994 while the worst slack stayed at -8.753 ps. At its start the repair had
+found 10,234 endpoints below the margin. So the stage was slow rather than
+stuck, and ``port_last`` was the one endpoint that the repair could not
+mend.
+
+We saved the design just before the hold repair (global route, electrical
+and setup repair as in the stage, about 16 minutes at 8 threads) and tried three
+fixes for ``port_last`` on it, each in a session of 7 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - hold at SS before repair
+     - result
+   * - none
+     - -35.1 ps
+     - (the run above)
+   * - input buffer ``input500`` resized from BUFx2 to BUFx6f, inside the
+       incremental route
+     - -56.3 ps
+     - worse: the slow slew of the long wire had been adding delay. The repair
+       then stopped with EST-0104 (inconsistent parasitics state)
+   * - a BUFx2 beside the register, inserted inside the incremental route
+     - (not reached)
+     - ``insert_buffer`` crashed with signal 8
+   * - a BUFx2 beside the register, inserted before global routing, then
+       ``detailed_placement``
+     - -17.7 ps
+     - the repair passed ``port_last`` and reached a worst slack of +1.6 ps
+       at iteration 760 with 2,109 buffers, still mending lane snapshot and
+       ``lane_logprob`` registers below the margin; stopped there to start the
+       stage
+
+Commit 8a707e6 puts that buffer (``port_last_hold``) into the stage ahead
+of global routing and bounds the hold repair at 3% of the instances in
+buffers (``-max_buffer_percent 3``, about 3,200). What the bound leaves
+below the margin is left to the hold ECO after routing.
+
+Global routing with both fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing ran again from the clock tree's database at commit 8a707e6.
+The first start, at commit 8a707e6, routed with no overflow (1,204,156 um
+of wire) and read -180.3 ps of setup and -44.5 ps of hold before repair.
+The electrical repair added 665 buffers, and hold repair found 10,161
+endpoints below the margin. It passed ``port_last`` and ended at its bound
+with the worst slack at +9.3 ps::
+
+   1680 |  0 | 3305 |  0 | +0.7% |   9.267 |   0.000 | lane_parent_score[157]$_DFF_P_/SI
+   final |  0 | 3307 |  0 | +0.7% |   9.267 |   0.000 | lane_parent_score[157]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 3307 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+RSZ-0060 is an error, so the stage stopped there after 62 minutes without
+a result. Commit 83e37ed catches that one error and takes it as the
+repair's end. Any other error still stops the stage. Global routing was
+started again at that commit.
+

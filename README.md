@@ -174,9 +174,9 @@ Open:
   thousand buffers spread over the die needs more memory than the machine
   has. Global routing's 20 ps hold margin is meant to keep the ECO small;
   neither has been run after a detailed route.
-- CI took 22.6 minutes (1,357 s) on the landing of commit 60ca2dc, against
-  a goal of about 20. Its critical path is the flow to placement and then
-  the scan shift.
+- CI took 25.6 minutes (1,538 s) on the landing of commit a5a31f4 and 22.6
+  minutes (1,357 s) on that of 60ca2dc, against a goal of about 20. Its
+  critical path is the flow to placement and then the scan shift.
 - Revision B: see "Revision B" below.
 - Design-review rows C1 to C7 on the stream columns are open: the read
   multiplexers between the two read bands (C1), the band under the
@@ -273,9 +273,9 @@ tb/unit/ (`make unit`), and the flow through detailed placement at 14
 threads, followed by the SLVT, floorplan, constraint, placed-slack and
 revision B checks, a shift through every scan chain of the placed netlist,
 and `signoff run --early` on the placed database. It prints each step's
-time and fails if any step fails. On the landing of commit 60ca2dc it
-passed in 1,357 s (22.6 minutes), with the flow at 14 threads and 10 steps
-at a time. At commit fe5a5a3, niced beside a 14-thread detailed route with
+time and fails if any step fails. On the landing of commit a5a31f4 it
+passed in 1,538 s (25.6 minutes), and on that of 60ca2dc in 1,357 s, with
+the flow at 14 threads and 10 steps at a time. At commit fe5a5a3, niced beside a 14-thread detailed route with
 the flow at 4 threads and 3 steps at a time (`CI_JOBS=3`, `CI_THREADS=4`),
 it took 54 minutes 40 seconds, and step by step 56 minutes, of which the
 scan shift in Icarus took 10. The scan shift now runs in Verilator
