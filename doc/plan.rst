@@ -303,6 +303,14 @@ mend and routed a window as large as the die. Both errors come mostly from
 the clock tree's wires, so they are not added at the inputs: those keep
 45 ps in all, 25 ps in their minimum delay and the repair's 20 ps.
 
+The repair at global routing mends one endpoint a pass, and about 10,000
+endpoints start below its margin, most of them input registers and the
+lanes' snapshot registers. It is bounded at 3% of the instances in buffers
+(about 3,200), which it reached in the fifth full run with every endpoint at
++9.3 ps or more. Endpoints left between that and the margin are mended by
+the hold ECO after routing, where the routed extraction shows which of them
+need it.
+
 Global routing's repair aims slews 20% under the limit. In the fourth full
 run the routed slew of pins above 150 ps was at the median 1.01 times the
 global-route estimate and 1.25 times or more on 1.7% of them. Of the pins

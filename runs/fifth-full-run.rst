@@ -5,8 +5,7 @@ The fifth full run started from an empty build folder at commit 60ca2dc
 (frozen RTL ece8047) with ``make place`` at the pinned 14 threads, and took
 the clock tree and global routing stages of the commits named below, as
 they landed during the run. Every stage is stamped by content, so the
-stages that ran keep their results for the next session. It has not been
-routed.
+stages that ran keep their results for the next session.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +28,15 @@ routed.
        14.6 ps of their mean; 1,408 hold buffers, setup +9.3 ps and hold
        -0.9 ps after repair; 106,745 cells (SLVT 8.8%)
    * - global routing
-     - 88d543e, bc110ab
-     - stopped, 65 min each
+     - 88d543e, bc110ab, 8a707e6
+     - stopped after 65, 65 and 62 min
      - see below
+   * - global routing
+     - 83e37ed
+     - 58.1 min
+     - no overflow, 1,204,156 um of wire; 665 electrical repair buffers and
+       3,307 hold buffers; setup -5.9 ps (one endpoint) and hold +9.3 ps at
+       the stage's estimate
 
 The clock tree stage found the trunk's three nets, hung the 13 macros on
 their branch and rebuilt the scan-enable net::
@@ -133,4 +138,38 @@ RSZ-0060 is an error, so the stage stopped there after 62 minutes without
 a result. Commit 83e37ed catches that one error and takes it as the
 repair's end. Any other error still stops the stage. Global routing was
 started again at that commit.
+
+The start at commit 83e37ed ran the same way and ended its hold repair at
+the bound after 3,307 buffers, with the worst hold slack at +9.3 ps
+(``lane_parent_score[157]/SI``, the worst from iteration 1,160 on). It took
+58.1 minutes, of which about 40 were hold repair. After the repair's
+legalization (largest move 16.8 um, wire length up 1%) the stage read::
+
+   worst slack max -5.9     (ingest.frame_count[2][15]/D, SS)
+   worst slack min 9.3      (lane_parent_score[157]/SI)
+
+Setup had been +1.3 ps after its repair (``lanes.snap_gate/ENA``), before
+the hold buffers and their legalization. Detailed routing took setup 20 to 45 ps further up than global
+routing's estimate on the blocks of the sign-off tool's closing notes, so
+detailed routing was started on this database without a further repair.
+
+Channel use on the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/channel_usage.py`` on this stage's database and guides gives the
+share of vertical tracks used at the worst cut of each bank channel:
+
+.. code-block:: text
+
+   channel  x0..x1 (um)      layer  tracks  worst cut y (um)  nets  share
+         0    35.4..  52.4     all    1091                     658  60.3%
+         1    85.7.. 102.7     all    1091                     764  70.0%
+         2   135.9.. 152.9     all    1091                     833  76.4%
+         3   186.2.. 203.2     M3      472              81.0   446  94.5%
+         3   186.2.. 203.2     all    1091                     817  74.9%
+
+Channels 0 to 2 are worst at y 34 to 50 um, between the read bands of the
+two banks, as design-review row C1 expected. Channel 3, with no bank to its
+east, has the fullest single layer (M3 at 94.5% at y 81 um, above its banks),
+which is row C3's case.
 
