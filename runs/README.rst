@@ -135,7 +135,8 @@ otherwise.
        short and 19 DRC markers, all on the clock rules' shapes
      - clock-window-trial.rst
    * - fifth full run, from an empty build folder
-     - ece8047, flow of 60ca2dc to bc110ab
+     - ece8047, flow of 60ca2dc to 83e37ed
      - placement and clock tree with the macro branch; global routing's
-       hold repair loops on one input register
+       hold repair mends one endpoint a pass, so it is bounded, and the one
+       input register that it could not mend gets a buffer before routing
      - fifth-full-run.rst
