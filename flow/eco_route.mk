@@ -2,12 +2,14 @@
 
 # Interface of eco_route, used by the hold ECO below and by other ECOs:
 #
-#   $(eval $(call eco_route,STAGE,INPUT,EDIT_SCRIPT,SPEF))
+#   $(eval $(call eco_route,STAGE,INPUT,EDIT_SCRIPT,SPEF[,MARKERS]))
 #
 #   STAGE        output stage: $(OUT)/STAGE.odb, and the target STAGE-check
 #   INPUT        input stage, read from $(OUT)/INPUT.odb
 #   EDIT_SCRIPT  Tcl sourced by flow/eco_route.tcl once the input is timed
 #   SPEF         parasitics of the input's wires, or empty to extract them
+#   MARKERS      optional: a router's marker report on the input, whose
+#                signal nets are routed again as well
 #
 # The edit script finds block and dbu set, the SS and FF corners loaded with
 # the SPEF, and the func mode's SDC. It may add, remove, resize, move or
@@ -45,10 +47,10 @@ ECO_PASSES ?= 2
 ECO_ROUTE_ITERATIONS ?= 20
 
 define eco_route
-$$(eval $$(call stage,$(OUT)/$(1)_edited.odb,$(OUT)/$(2).odb $(FF_LIB_STAMP),$(3) $(4) flow/eco_route.tcl $$(SDC_FILES) $$(OPENROAD_INPUTS),ECO_FREE_NETS ECO_KEEP_CLOCK $$(OPENROAD_VARIABLES)))
+$$(eval $$(call stage,$(OUT)/$(1)_edited.odb,$(OUT)/$(2).odb $(FF_LIB_STAMP),$(3) $(4) $(5) flow/eco_route.tcl $$(SDC_FILES) $$(OPENROAD_INPUTS),ECO_FREE_NETS ECO_KEEP_CLOCK $$(OPENROAD_VARIABLES)))
 $(OUT)/$(1)_edited.odb:
 	$$(stage_begin)
-	ECO_INPUT=$(OUT)/$(2).odb ECO_EDITS=$(3) ECO_SPEF=$(4) ECO_OUTPUT=$(OUT)/$(1).odb ECO_FREE_NETS=$(ECO_FREE_NETS) \
+	ECO_INPUT=$(OUT)/$(2).odb ECO_EDITS=$(3) ECO_SPEF=$(4) ECO_MARKERS=$(5) ECO_OUTPUT=$(OUT)/$(1).odb ECO_FREE_NETS=$(ECO_FREE_NETS) \
 	  ECO_KEEP_CLOCK=$(ECO_KEEP_CLOCK) $$(RUN_OPENROAD) flow/eco_route.tcl -log $(OUT)/logs/$(1).log
 	$$(stage_end)
 
@@ -92,8 +94,9 @@ $(1)-check: $(OUT)/$(1).odb
 endef
 
 # Hold and slew repair on the swapped database, timed on the routed wires'
-# SPEF, which the swaps left as it was
+# SPEF, which the swaps left as it was. The nets of the detailed route's last
+# markers are routed again with the ECO's nets.
 .PHONY: eco-hold eco-hold-check
 eco-hold: $(OUT)/12_eco_hold.odb
 eco-hold-check: 12_eco_hold-check
-$(eval $(call eco_route,12_eco_hold,12_eco_vt,flow/eco_hold.tcl,$(OUT)/11_droute.spef))
+$(eval $(call eco_route,12_eco_hold,12_eco_vt,flow/eco_hold.tcl,$(OUT)/11_droute.spef,$(OUT)/reports/droute_drc.rpt))

@@ -168,6 +168,29 @@ if {[info exists ::env(ECO_FREE_NETS)] && $::env(ECO_FREE_NETS) ne ""} {
   }
   close $stream
 }
+# Signal nets of an earlier route's markers, such as the detailed route's
+# last ones, are routed again too
+if {[info exists ::env(ECO_MARKERS)] && $::env(ECO_MARKERS) ne ""} {
+  set stream [open $::env(ECO_MARKERS)]
+  set marker_nets 0
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {source name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco_route: net $name of the markers in $::env(ECO_MARKERS) is not in the design"
+      }
+      if {![$net isSpecial] && ![dict exists $touched $name]} {
+        dict set touched $name 1
+        incr marker_nets
+      }
+    }
+  }
+  close $stream
+  note "markers of $::env(ECO_MARKERS): $marker_nets more nets to route again"
+}
 set clock_nets {}
 dict for {name unused} $touched {
   set net [$block findNet $name]
