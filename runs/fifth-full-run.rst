@@ -37,6 +37,28 @@ stages that ran keep their results for the next session.
      - no overflow, 1,204,156 um of wire; 665 electrical repair buffers and
        3,307 hold buffers; setup -5.9 ps (one endpoint) and hold +9.3 ps at
        the stage's estimate
+   * - detailed routing
+     - 83e37ed
+     - 60.9 min, peak 19.0 GB
+     - 2 markers left after the 8th pass
+   * - extraction
+     - 83e37ed
+     - 1.7 min
+     - 108,611 nets
+   * - Vt swaps
+     - 83e37ed
+     - 4.4 min
+     - setup -17.5 ps and hold +2.3 ps on the routed extraction (SS and FF);
+       4 cells made faster for slew, none slower for hold
+   * - hold and setup ECO
+     - 7a9f171
+     - 18.3 min
+     - 7 cells added or resized, 21 nets routed again in 2 windows; pass 1
+       left 1 marker, pass 2 none
+   * - final stage and GDS
+     - 7a9f171
+     - 2.7 min
+     - final.odb, final.def, final.v, final.spef and final.gds
 
 The clock tree stage found the trunk's three nets, hung the 13 macros on
 their branch and rebuilt the scan-enable net::
@@ -172,4 +194,34 @@ Channels 0 to 2 are worst at y 34 to 50 um, between the read bands of the
 two banks, as design-review row C1 expected. Channel 3, with no bank to its
 east, has the fullest single layer (M3 at 94.5% at y 81 um, above its banks),
 which is row C3's case.
+
+Detailed routing and after
+--------------------------
+
+Detailed routing took 60.9 minutes at 14 threads with a peak of 19.0 GB,
+against 152 minutes and about 40 GB on the clock-window trial's database,
+whose clock nets still carried the doubled rules. The router's count by
+pass was::
+
+   0th 42396   1st 7051   2nd 5250   3rd 230   4th 51
+   5th 23      6th 22     7th 22     8th (stubborn tiles) 2
+
+The 2 markers left are M6 spacing between a VSS strap and the signal nets
+``net2837`` and ``net1997`` at x 186.13 um, the west edge of bank channel 3.
+None is in a channel between banks.
+
+On the routed extraction, read at SS and FF in the Vt-swap stage, hold met
+at +2.3 ps and setup missed by 17.5 ps. The 20 ps hold margin of global
+routing covered what detailed routing took from hold, so the swaps had no
+hold miss to mend, and they do not touch setup. The hold ECO found no hold
+violation either. Its repairs resized ``ingest.in_frame`` and one gate and
+added five repeaters (``wire9609`` to ``wire9613``), 7 cells in all, which
+its estimate put at +6.8 ps of setup. It routed the 21 touched nets again, one of them the
+clock leaf net of the resized register, in two windows, and every other
+wire was kept. Pass 1 left one marker and pass 2 cleared it.
+
+The detailed route's two markers were not among the ECO's nets, so they are
+still in the final database. Commit 4df8b8b makes the hold ECO route the
+nets of the detailed route's last markers again as well. That change came
+after the run, so the database described here does not have it.
 
