@@ -8,11 +8,12 @@ path as a partial transcript. The target is ASAP7 at 800 MHz (SS, 0.63 V,
 100 C) with 13 SRAM macros in an L-shaped outline beside the NPU, hardened
 flat as one level, `beam_search_decoder`.
 
-![Routed design of the fourth full run](doc/images/routed-fourth-run.png)
+![Routed design of the fifth full run](doc/images/routed-fifth-run.png)
 
-The picture is the routed design of the fourth full run: the predictor-state
-macros in the south-west, the back-pointer macros against the north edge, and
-the lanes, merge and records macro in the east part under the notch.
+The picture is the final database of the fifth full run: the predictor-state
+banks in four stream columns in the south-west, the back-pointer macros
+against the north edge, and the lanes, merge and records macro in the east
+part under the notch.
 
 ## Status
 
@@ -81,11 +82,14 @@ at 14 threads, and took the stages of later commits as they landed (run
 record "Fifth full run"). Synthesis to placement took 21.5 minutes (94,589
 cells at synthesis, 100,163 placed, setup +3.2 ps and hold +11.3 ps at SS)
 and the clock tree 15.2 minutes, with the macro window met at SS and FF,
-61 ps of clk skew at SS and 1,408 hold buffers. Global routing had to be
-started again as its margins were derived, and its hold repair looped on
-one input register (``ingest.port_last``, -8.8 ps) past 1,380 iterations,
-which neither ``-max_iterations`` nor ``-max_passes`` stopped, so global
-routing has no finished result. It has not been routed.
+61 ps of clk skew at SS and 1,408 hold buffers. Global routing's hold
+repair mends one endpoint a pass, and about 10,000 start below its 20 ps
+margin. It is now bounded at 3% of the instances in buffers, and the one
+register that it could not mend (``ingest.port_last``, behind the
+``score_tlast`` input buffer's long wire) gets a buffer beside it before
+routing (83e37ed). Global routing then took 58.1 minutes with no overflow,
+3,307 hold buffers and every endpoint at +9.3 ps of hold or more, and setup
+at -5.9 ps on one endpoint, at the stage's estimate. DROUTE_RESULT
 
 The latest whole sign-off is that of the fourth full run (run record "Fourth
 full run: the timing ECO"), which ran the third run's flow and then the
@@ -166,10 +170,6 @@ Open:
 - The register tree is still the builder's from the register centroid, with
   442 to 503 ps of insertion and 61 ps of skew at SS (goal 300 to 350 ps and
   under 50 ps). Port registers that come out late are only reported.
-- Global routing's hold repair loops on ``ingest.port_last`` (-8.8 ps,
-  behind the ``score_tlast`` input buffer's long wire) without end, adding
-  buffers elsewhere; no option tried bounds it (run record "Fifth full
-  run").
 - The routed hold ECO's windows are not bounded in size, so an ECO of a
   thousand buffers spread over the die needs more memory than the machine
   has. Global routing's 20 ps hold margin is meant to keep the ECO small;
