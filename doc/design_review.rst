@@ -7,7 +7,8 @@ second set of cases (S1 to S5) was found later by reading the plan and the
 requirements. A third set (C1 to C7) was found by reading the requirements
 and the plan as changed for the stream-column floorplan and the scan order
 after the clock tree. Their fixes are not made yet, and each is open until a
-run named in its last column shows it. Each row gives the failing case, its severity, the fix that went
+run named in its last column shows it. The last column gives what the fifth
+full run has shown so far. Each row gives the failing case, its severity, the fix that went
 into the specification and the test or run that is meant to cover it. A test
 named here passes on the RTL of the commit that the README names, unless it
 is marked open.
@@ -160,7 +161,10 @@ is marked open.
        allow R180 under MY within a column.
      - ``scripts/channel_usage.py`` on the next full run's global routes,
        worst cut per channel, and the detailed route's markers in the
-       channels
+       channels. The fix was not made. On the fifth full run's global routes
+       the worst cut of channels 0 to 2 lies at y 34 to 50 um and uses 60.3
+       to 76.4% of the vertical tracks, and its detailed route left no
+       marker in a channel between banks
    * - C2
      - The band between the bank tops (96.0 um) and the back-pointer macros
        (129.6 um) is 33.5 um high and also holds the traceback. Under the
@@ -194,7 +198,11 @@ is marked open.
        this edge.
      - floorplan check in CI (keep-outs), ``scripts/channel_usage.py``
        comparing channel 3 with channels 0 to 2, and detailed route markers
-       in channel 3
+       in channel 3. The fix was not made. On the fifth full run's global
+       routes channel 3 uses 74.9% of its vertical tracks at its worst cut,
+       about as much as channel 2, but its M3 is the fullest single layer of
+       any channel (94.5% at y 81 um). Its detailed route left 2 M6 spacing
+       markers against a VSS strap at the channel's west edge (x 186.13 um)
    * - C4
      - The restitch makes the first flop of the depth-first walk the
        ``scan_in`` register and the last one the ``scan_out`` register,
