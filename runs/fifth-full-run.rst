@@ -225,3 +225,65 @@ still in the final database. Commit 4df8b8b makes the hold ECO route the
 nets of the detailed route's last markers again as well. That change came
 after the run, so the database described here does not have it.
 
+Final timing and part of sign-off
+---------------------------------
+
+The flow's final timing (one session for each mode and corner, 24 minutes
+in all) and ``signoff run --only parasitics,slack,clocks,electrical,lvs``
+(``-j 14``, configuration and pending list of commit 7a9f171) ran on the
+final database. They gave the same worst slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - SS
+     - +12.8 ps (``merge.pointer[0][0]/D``)
+     - +3.4 ps
+   * - func
+     - TT
+     - +249.9 ps
+     - +14.3 ps
+   * - func
+     - FF
+     - +357.0 ps
+     - +2.3 ps
+   * - shift
+     - SS
+     - +44.0 ps
+     - +3.4 ps
+   * - shift
+     - TT
+     - +321.8 ps
+     - +14.3 ps
+   * - shift
+     - FF
+     - +491.2 ps
+     - +2.3 ps
+
+Sign-off's lines::
+
+   FAIL  lvs          7 of 8 items passed, 1059 s
+           fail pending/shorts: nothing fails under the pending row beam_search_decoder:lvs:shorts: remove the row
+   FAIL  electrical   13 of 14 items passed, 1500 s
+           fail pending/slew/*: nothing fails under the pending row beam_search_decoder:electrical:slew/*: remove the row
+   PASS  parasitics   3 of 3 items passed, 1511 s
+   FAIL  slack        45 of 46 items passed, 1514 s
+           fail pending/hold/*: nothing fails under the pending row beam_search_decoder:slack:hold/*: remove the row
+
+So slack, electrical and lvs met every item of their own, and their rows
+left from the fourth run were taken out of signoff/pending. Against the
+fourth run, hold went from -7.7 ps at SS and -13.5 ps at FF to +3.4 and
++2.3 ps, setup at SS from +4.7 to +12.8 ps, slew from 67 pins over the limit
+to none, and LVS from 15 shorts to none.
+
+Not run or not finished on this database: the clocks check was still
+running when the session's work was landed, and routing, drc, power, ir,
+the function and structure checks, and the project's final checks were not
+run. The detailed route's 2 markers are in it, so routing and probably drc
+would fail on them.
+

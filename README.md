@@ -18,13 +18,14 @@ part under the notch.
 ## Status
 
 The RTL is frozen at commit ece8047, and so is the outline that it gave
-(below). It has been taken four times from synthesis to a GDS, and four
+(below). It has been taken five times from synthesis to a GDS, and four
 times through a whole `signoff run` in both modes. It is not signed off.
 
 Neither revision is signed off, and release 1.0 has not been made. The
 latest whole sign-off is still that of the fourth full run (below). The
-flow has changed since, and the changes have been taken through trials and
-part of a fifth full run, not yet through a whole one:
+fifth full run, with the flow as it stands, reached a final database and
+GDS and has been through part of `signoff run` only (below). Its changes
+are:
 
 - The predictor banks stand in four stream columns, each stream's two banks
   stacked with their pins facing east into a 17 um channel of its own
@@ -89,7 +90,45 @@ register that it could not mend (``ingest.port_last``, behind the
 ``score_tlast`` input buffer's long wire) gets a buffer beside it before
 routing (83e37ed). Global routing then took 58.1 minutes with no overflow,
 3,307 hold buffers and every endpoint at +9.3 ps of hold or more, and setup
-at -5.9 ps on one endpoint, at the stage's estimate. DROUTE_RESULT
+at -5.9 ps on one endpoint, at the stage's estimate. Detailed routing took
+61 minutes at a peak of 19.0 GB and left 2 markers (M6 spacing against a
+VSS strap at the west edge of bank channel 3, none between banks). On the
+routed extraction hold met at +2.3 ps and setup missed by 17.5 ps. The
+Vt swaps had nothing to mend, and the ECO after them resized or added 7
+cells and routed 21 nets again in 18 minutes, keeping every other wire.
+The final stage and GDS took 3 minutes. Counted stage by stage, the run
+from an empty build folder to the GDS took 3.0 hours at 14 threads, and
+the flow's final timing another 24 minutes. A whole `signoff run` took
+148 minutes in the fourth run, so `make signoff` from an empty build folder
+would take about 5.9 hours against the goal of 5.5. That has not been run
+in one piece.
+
+The flow's own final timing of that database (flow/final_timing.tcl, one
+session for each mode and corner, which equalled sign-off's slack on the
+fourth run's database) meets setup and hold at every mode and corner:
+
+| mode | corner | setup | hold |
+|---|---|---|---|
+| func | SS | +12.8 ps | +3.4 ps |
+| func | TT | +249.9 ps | +14.3 ps |
+| func | FF | +357.0 ps | +2.3 ps |
+| shift | SS | +44.0 ps | +3.4 ps |
+| shift | TT | +321.8 ps | +14.3 ps |
+| shift | FF | +491.2 ps | +2.3 ps |
+
+`signoff run --only parasitics,slack,clocks,electrical,lvs` on that
+database (at commit 7a9f171's flow, with signoff/pending of that commit)
+gave the same slack, to the tenth of a ps, at every mode and corner: slack
+passed every one of its items, and so did electrical (no slew,
+capacitance or fanout miss) and lvs (no short, no open). Each of the three
+failed only on its row of signoff/pending, under which nothing failed any
+more, so those rows (hold, slew and LVS shorts) were taken out. The clocks
+check had not ended when these figures were written, and routing, drc,
+power, ir and the rest of the checks were not run on this database.
+
+The detailed route's 2 markers are still in that database. Commit 4df8b8b
+makes the hold ECO route their nets again, so the next `make` redoes the
+ECO and the final stage.
 
 The latest whole sign-off is that of the fourth full run (run record "Fourth
 full run: the timing ECO"), which ran the third run's flow and then the
@@ -150,41 +189,39 @@ outline (third full run).
 
 Open:
 
-- A whole run of the current flow from an empty build folder, and so the
-  routed figures and the sign-off of the stream-column floorplan with the
-  macro branch. The fifth full run has reached the clock tree (below). A
-  full `make signoff` took about 8.5 hours at the fourth run. The goal of
-  5.5 hours has not been measured, and the detailed route alone took 152
-  minutes at 14 threads in the clock-window trial.
-- The misses of the fourth run's sign-off, with their figures, are in
-  signoff/pending: hold at SS (-7.7 ps on 15 spine registers fed by bank 3's
-  read data) and at FF, slew on 18 to 67 pins, port skew (71.7 ps), 136
-  routing markers, 13 DRC markers and 15 LVS shorts. The routing, DRC and
-  LVS misses sat in the facing-pair channels that the stream columns
-  replace, and the clock-window trial's routed layout has no LVS short. The
-  rows stay until a whole sign-off of the current flow replaces them.
-- Hold at FF into the lanes' snapshot registers: -17.5 ps on 1,035
-  endpoints after the clock-window trial's route. The snapshot gate still
-  heads 2,976 registers, and its branch is balanced to the free registers'
-  median at SS only.
+- A whole `signoff run` of the fifth full run's final database, and so
+  the sign-off of the stream-column floorplan with the macro branch. Only
+  the checks above have run on it. The detailed route's 2 markers are still
+  in it (routing, and probably drc), and the next `make` redoes its ECO
+  with their nets (4df8b8b). `make signoff` from an empty build folder has
+  not been run in one piece (goal 5.5 hours, about 5.9 estimated).
+- signoff/pending still holds the fourth run's rows for port skew (71.7
+  ps), routing (136 markers) and DRC (13 markers), with their figures. They
+  stay until a whole sign-off of the current flow replaces them.
+- Hold at FF into the lanes' snapshot registers met at +2.3 ps in the
+  fifth run, but global routing spent most of its 3,307 hold buffers on
+  them and on the input registers. The snapshot gate still heads 2,976
+  registers, and its branch is balanced to the free registers' median at
+  SS only.
 - The register tree is still the builder's from the register centroid, with
   442 to 503 ps of insertion and 61 ps of skew at SS (goal 300 to 350 ps and
   under 50 ps). Port registers that come out late are only reported.
-- The routed hold ECO's windows are not bounded in size, so an ECO of a
-  thousand buffers spread over the die needs more memory than the machine
-  has. Global routing's 20 ps hold margin is meant to keep the ECO small;
-  neither has been run after a detailed route.
+- The routed ECO's windows are not bounded in size, so an ECO of a thousand
+  buffers spread over the die needs more memory than the machine has. In
+  the fifth run global routing's 20 ps hold margin left the ECO 7 cells.
+- Global routing's hold repair stops at a bound of 3% of the instances in
+  buffers, which it reached in the fifth run with every endpoint at +9.3 ps
+  or more. Its 40 minutes are most of the stage.
 - CI took 25.6 minutes (1,538 s) on the landing of commit a5a31f4 and 22.6
   minutes (1,357 s) on that of 60ca2dc, against a goal of about 20. Its
   critical path is the flow to placement and then the scan shift.
 - Revision B: see "Revision B" below.
-- Design-review rows C1 to C7 on the stream columns are open: the read
-  multiplexers between the two read bands (C1), the band under the
-  back-pointer macros (C2), channel 3 with no bank to its east (C3), and
-  the ports' registers of the restitched chains (C4), which the tree stage
-  now balances again after the restitch. ``scripts/check_clock.tcl`` now
-  judges the scan ports' registers, whose patterns never matched before, and
-  chain 15's in the audio_clk group (4e8dbed).
+- Design-review rows C1 to C7 on the stream columns: their fixes are not
+  made. On the fifth run's global routes the worst cut of each bank channel
+  uses 60 to 76% of its vertical tracks (rows C1 and C3; channel 3's M3 at
+  94.5%), and its detailed route left no marker between banks. Rows C4, C6
+  and C7 carry the fifth run's tree figures and a chain check run by hand
+  on its clock tree database (doc/design_review.rst).
 - One mutant of the sign-off draw survives: an inverted clock on a clock
   gate. Its registers then load at the falling edge of clk, and no port of
   the top-level testbench shows the difference in zero-delay simulation.
