@@ -23,9 +23,9 @@ times through a whole `signoff run` in both modes. It is not signed off.
 
 Neither revision is signed off, and release 1.0 has not been made. The
 latest whole sign-off is still that of the fourth full run (below). The
-fifth full run, with the flow as it stands, reached a final database and
-GDS and has been through part of `signoff run` only (below). Its changes
-are:
+fifth full run, with the flow of commit 7a9f171, reached a final database
+and GDS and has been through part of `signoff run` only (below). The
+changes since the fourth run are:
 
 - The predictor banks stand in four stream columns, each stream's two banks
   stacked with their pins facing east into a 17 um channel of its own
@@ -312,8 +312,8 @@ revision B checks, a shift through every scan chain of the placed netlist,
 and `signoff run --early` on the placed database. It prints each step's
 time and fails if any step fails. On the landing of commit a5a31f4 it
 passed in 1,538 s (25.6 minutes), and on that of 60ca2dc in 1,357 s, with
-the flow at 14 threads and 10 steps at a time. At commit fe5a5a3, niced beside a 14-thread detailed route with
-the flow at 4 threads and 3 steps at a time (`CI_JOBS=3`, `CI_THREADS=4`),
+the flow at 14 threads and 10 steps at a time. At commit fe5a5a3, niced
+beside a 14-thread detailed route with the flow at 4 threads and 3 steps at a time (`CI_JOBS=3`, `CI_THREADS=4`),
 it took 54 minutes 40 seconds, and step by step 56 minutes, of which the
 scan shift in Icarus took 10. The scan shift now runs in Verilator
 (4.2 minutes on the placed netlist).
