@@ -135,8 +135,11 @@ otherwise.
        short and 19 DRC markers, all on the clock rules' shapes
      - clock-window-trial.rst
    * - fifth full run, from an empty build folder
-     - ece8047, flow of 60ca2dc to 83e37ed
+     - ece8047, flow of 60ca2dc to 7a9f171
      - placement and clock tree with the macro branch; global routing's
        hold repair mends one endpoint a pass, so it is bounded, and the one
-       input register that it could not mend gets a buffer before routing
+       input register that it could not mend gets a buffer before routing;
+       routed to GDS in 3.0 hours, and sign-off's slack, electrical and lvs
+       met (setup +12.8 ps, hold +2.3 ps at worst); the hold ECO also
+       routes the detailed route's marker nets
      - fifth-full-run.rst
