@@ -281,8 +281,19 @@ fourth run, hold went from -7.7 ps at SS and -13.5 ps at FF to +3.4 and
 +2.3 ps, setup at SS from +4.7 to +12.8 ps, slew from 67 pins over the limit
 to none, and LVS from 15 shorts to none.
 
-Not run or not finished on this database: the clocks check was still
-running when the session's work was landed, and routing, drc, power, ir,
+The clocks check ended later (3,287 s)::
+
+   FAIL  clocks       14 of 17 items passed, 3287 s
+           fail slew/func/TT: 68.475 ps (at most 60), gather.spine_data[0][8]$_DFFE_PP_/CLK; 10 of 17247 pins over
+           fail slew/shift/TT: 68.475 ps (at most 60), gather.spine_data[0][8]$_DFFE_PP_/CLK; 10 of 17247 pins over
+           fail pending/port_skew/*: nothing fails under the pending row beam_search_decoder:clocks:port_skew/*: remove the row
+
+Port skew passed, so its row went as well. The clock slew at TT is new: in
+the fourth run the clocks check failed only on port skew. It is listed in
+signoff/pending with its figure. The leaf nets behind those 10 pins have
+not been read, so its cause is open.
+
+Not run on this database: routing, drc, power, ir,
 the function and structure checks, and the project's final checks were not
 run. The detailed route's 2 markers are in it, so routing and probably drc
 would fail on them.

@@ -123,8 +123,11 @@ passed every one of its items, and so did electrical (no slew,
 capacitance or fanout miss) and lvs (no short, no open). Each of the three
 failed only on its row of signoff/pending, under which nothing failed any
 more, so those rows (hold, slew and LVS shorts) were taken out. The clocks
-check had not ended when these figures were written, and routing, drc,
-power, ir and the rest of the checks were not run on this database.
+check passed port skew, whose row went too, but found 10 of 17,247 clock
+sink pins over the 60 ps clock slew limit at TT in both modes (worst
+68.5 ps at ``gather.spine_data[0][8]/CLK``), which is now a pending row.
+Routing, drc, power, ir and the rest of the checks were not run on this
+database.
 
 The detailed route's 2 markers are still in that database. Commit 4df8b8b
 makes the hold ECO route their nets again, so the next `make` redoes the
@@ -195,9 +198,11 @@ Open:
   in it (routing, and probably drc), and the next `make` redoes its ECO
   with their nets (4df8b8b). `make signoff` from an empty build folder has
   not been run in one piece (goal 5.5 hours, about 5.9 estimated).
-- signoff/pending still holds the fourth run's rows for port skew (71.7
-  ps), routing (136 markers) and DRC (13 markers), with their figures. They
-  stay until a whole sign-off of the current flow replaces them.
+- signoff/pending still holds the fourth run's rows for routing (136
+  markers) and DRC (13 markers), with their figures, until a whole
+  sign-off of the current flow replaces them, and the fifth run's clock
+  slew at TT (10 sink pins at up to 68.5 ps against 60), whose leaf nets
+  have not been read yet.
 - Hold at FF into the lanes' snapshot registers met at +2.3 ps in the
   fifth run, but global routing spent most of its 3,307 hold buffers on
   them and on the input registers. The snapshot gate still heads 2,976
