@@ -275,6 +275,17 @@ its own clock pin, once after the gate delays and again after the scan chains ar
 reordered, since a reordered chain ends on another flop. A register that is
 late by more than 45 ps is only reported.
 
+Sign-off limits the slew at every clock sink to 60 ps at TT. The tree
+stage's estimate keeps the leaves well inside it, but in the fifth full run
+the routed wires of two leaf nets in the gather took five sinks each to 65 to
+68 ps at TT. Both leaves spread over 12 um with 16 to 23 fF of wire, the two
+widest of the 727, and one is fed with a 92 ps slew. The hold ECO after
+routing loads SS and FF only. There those sinks read 1.16 to 1.24 times their
+TT slew, so the ECO takes a sink over 68 ps at SS as over the limit and
+gives the slow sinks of each leaf a buffer of their own at their centre.
+They then lag their leaf by one buffer, which the ECO's hold and setup repair
+that follows sees.
+
 Scan chains are stitched by location after global placement, along a
 serpentine of bands. That pairs flops on distant branches of the tree, and
 the hold check of each such pair carries the 5% derate on both unshared

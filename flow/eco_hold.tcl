@@ -1,5 +1,56 @@
 # Edits of the hold ECO, sourced by flow/eco_route.tcl: slew repair with the test controls free, setup and hold repair, then delay cells on the hold endpoints left
 
+# Clock sinks. Sign-off limits the clock slew at the sinks to 60 ps at TT,
+# which this session does not load. At SS the fifth full run's slowest sinks
+# read 1.16 to 1.24 times their TT slew, so a sink over 68 ps at SS is taken
+# as over the limit. The slow sinks of a leaf net get a buffer of their own
+# at their centre, driven from that leaf, so that the leaf's long wire ends at
+# one input instead of several.
+set clock_sink_slew_ss 68.0
+set clock_buffer [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+set slow_sinks [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+        set leaf 0
+      }
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    if {[get_property $pin slew_max] > $clock_sink_slew_ss} {
+      dict lappend slow_sinks [$net getName] $pin
+    }
+  }
+}
+dict for {net_name pins} $slow_sinks {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set count [llength $pins]
+  set worst [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+  insert_buffer -buffer_cell $clock_buffer -load_pins $pins -buffer_name eco_clock_ -net_name eco_clock_net_ \
+    -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
+  set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+  $new_net setSigType CLOCK
+  puts "eco_hold: $net_name: $count sinks up to [format %.1f $worst] ps at SS moved to [$new_net getName], now [format %.1f [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]] ps"
+}
+puts "eco_hold: [dict size $slow_sinks] clock leaf nets split"
+
 # Slew. The func mode holds scan_en at 0, so the earlier repairs never saw the
 # scan enable's repeater nets, which sign-off judges in both modes.
 unset_case_analysis [get_ports {scan_mode scan_en}]
