@@ -40,8 +40,8 @@
 # every kept wire as a special wire, routes the pass's nets there and splices
 # their wires into the pass's input. The first pass routes the touched nets.
 # A later pass starts from the one before and routes again every signal net
-# within 0.05 um of its markers, clock nets excepted. The stage fails if the
-# last pass leaves markers.
+# and clock leaf net within 0.05 um of its markers, but no upper net of the
+# clock tree. The stage fails if the last pass leaves markers.
 ECO_WINDOW_MARGIN ?= 10
 ECO_PASSES ?= 2
 ECO_ROUTE_ITERATIONS ?= 20

@@ -19,8 +19,9 @@ not there is anything to route, and the pass on stubborn tiles grew by about
 2 GB for each tenth of the die, so small dies keep it affordable.
 
 The nets to route are the touched nets, or with the markers of an earlier
-pass, the signal nets with a wire within the radius of a marker, clock nets
-excepted. Every other net, touched before or not, is held.
+pass, the signal nets and clock leaf nets with a wire within the radius of a
+marker. The clock tree's upper nets are held, as is every other net, touched
+before or not.
 """
 import argparse
 import re
@@ -313,6 +314,19 @@ def write_scratch(path, routes, window, held_path, routes_path, grid_size, dbu, 
             f"{removed_cells} cells left out, {held} nets held ({boxes} boxes), {len(routes)} nets to route")
 
 
+def leaf_clock(net):
+    # A leaf's wire may go again: its buffer, places and sinks stay, and a new
+    # cell's pin under its old wire can leave a short that no signal route mends
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        for other in iterm.getInst().getITerms():
+            other_net = other.getNet()
+            if other.isOutputSignal() and other_net is not None and other_net.getSigType() == "CLOCK":
+                return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("edited")
@@ -344,7 +358,7 @@ def main():
             if net.isSpecial() or net.getWire() is None:
                 continue
             if any(near(shape_box(shape), markers, radius) for shape in held_shapes(net.getWire())):
-                if net.getSigType() == "CLOCK":
+                if net.getSigType() == "CLOCK" and not leaf_clock(net):
                     clocks_held.append(net.getName())
                 else:
                     routes.add(net.getName())
