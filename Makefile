@@ -262,12 +262,14 @@ include flow/unit.mk
 # Supply feed points and the static drop at placement
 include flow/power.mk
 
-# Sign-off: the design rebuilt to GDS, the sign-off command in both modes, then
-# the project's own checks on the final netlist and layout. make -k runs them all.
+# Sign-off: each revision rebuilt to GDS, the sign-off command in both modes,
+# then the project's own checks on its final netlist and layout. Revision B is
+# the routed ECO on revision A's final database (flow/revb.mk). make -k runs
+# them all.
 .PHONY: signoff signoff-run final-checks final-slvt final-floorplan final-clock final-revb final-scan compare-reference
 SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_ARGS ?= -j $(THREADS)
-signoff: signoff-run final-checks
+signoff: signoff-run final-checks signoff-revb final-checks-revb
 signoff-run: $(OUT)/final.odb $(OUT)/final.gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) | tee $(OUT)/reports/signoff.txt; exit $${PIPESTATUS[0]}
 final-checks: final-slvt final-floorplan final-clock final-revb final-scan eco-hold-check xcheck compare-reference

@@ -127,12 +127,6 @@ handoff-check-$(1): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/check/$(1
 endef
 $(foreach revision,A B,$(eval $(call handoff_revision,$(revision))))
 
-# Revision B's database and GDS come from make eco-revb. Its netlist and SPEF
-# have no rule: their absence is reported, and fails only where revision B
-# was asked for.
-$(addprefix $(HANDOFF_SOURCE_B)/,final.v final.spef):
-	@echo "FAIL: revision B has no $@; run its ECO first, or leave B out of HANDOFF_REVISIONS"; exit 1
-
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 	@$(if $(filter B,$(HANDOFF_REVISIONS)),,echo "NOTE: revision B has no database at $(HANDOFF_SOURCE_B)/final.odb, so only revision A was handed off")
 

@@ -86,6 +86,8 @@ $(OUT)/14_revb_edited.odb: eco/revb/lane_map.py
 $(REVB_LAYOUT)/final.odb: $(OUT)/14_revb.odb eco/revb/views.tcl
 	mkdir -p $(REVB_LAYOUT)
 	REVB_INPUT=$< REVB_LAYOUT=$(REVB_LAYOUT) $(RUN_OPENROAD) eco/revb/views.tcl -log $(REVB_LAYOUT)/views.log
+$(REVB_LAYOUT)/final.v $(REVB_LAYOUT)/final.spef $(REVB_LAYOUT)/final.def: $(REVB_LAYOUT)/final.odb
+	test -s $@
 $(REVB_LAYOUT)/final.gds: $(REVB_LAYOUT)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(REVB_LAYOUT)/final.def $@ --tech $(PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(GDS_LEFS) --cell-gds $(CELL_GDS) --black-box 'fakeram*' > $(REVB_LAYOUT)/gds.log 2>&1; \
@@ -98,4 +100,26 @@ eco-revb-signoff: $(REVB_LAYOUT)/final.odb $(REVB_LAYOUT)/final.gds $(REVB)/synt
 	  | tee $(REVB)/eco_signoff.txt; echo $${PIPESTATUS[0]} > $(REVB)/eco_signoff.status
 	$(PYTHON) scripts/check_eco_size.py $(REVB)/eco_signoff/report.json
 	exit $$(cat $(REVB)/eco_signoff.status)
+
+# The whole sign-off of revision B, the ECO's size from its frozen figures,
+# and the project's checks on its final netlist and layout. The cycle-reference
+# comparison and the headroom check are revision A's alone.
+.PHONY: signoff-revb final-checks-revb final-slvt-revb final-floorplan-revb final-clock-revb final-scan-revb
+SIGNOFF_DIR_REVB ?= $(BUILD)/signoff-revb
+signoff-revb: $(REVB_LAYOUT)/final.odb $(REVB_LAYOUT)/final.gds $(REVB)/synth.v
+	signoff run signoff/$(DESIGN)_revb.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR_REVB) | tee $(REVB)/signoff.txt; \
+	  status=$${PIPESTATUS[0]}; $(PYTHON) scripts/check_eco_size.py $(SIGNOFF_DIR_REVB)/report.json || status=1; exit $$status
+final-checks-revb: final-slvt-revb final-floorplan-revb final-clock-revb final-scan-revb 14_revb-check
+final-slvt-revb: $(REVB_LAYOUT)/final.v
+	$(PYTHON) scripts/check_slvt.py $<
+final-floorplan-revb: $(REVB_LAYOUT)/final.odb
+	$(CHECK_ENV) START_DB=$(OUT)/6_grid.odb CHECK_DB=$< $(RUN_CHECK) scripts/check_floorplan.tcl
+final-clock-revb: $(REVB_LAYOUT)/final.odb $(REVB_LAYOUT)/final.spef
+	for corner in SS FF; do \
+	  $(CHECK_ENV) CHECK_DB=$(REVB_LAYOUT)/final.odb CHECK_SPEF=$(REVB_LAYOUT)/final.spef CHECK_CORNER=$$corner \
+	    $(RUN_CHECK) scripts/check_clock.tcl > $(REVB)/final_clock_$$corner.txt || status=1; \
+	  cat $(REVB)/final_clock_$$corner.txt; \
+	done; exit $${status:-0}
+final-scan-revb: $(REVB_LAYOUT)/final.v
+	$(PYTHON) scripts/scan_shift.py $< --work $(BUILD)/scan_shift_revb
 endif

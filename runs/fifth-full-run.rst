@@ -298,3 +298,32 @@ the function and structure checks, and the project's final checks were not
 run. The detailed route's 2 markers are in it, so routing and probably drc
 would fail on them.
 
+
+The ECO again
+-------------
+
+The hold ECO was then run again from the Vt-swap database at commit
+0026d18, with two changes. It routes the nets of the detailed route's two
+markers again (4df8b8b), and it splits clock leaf nets whose sinks are too
+slow (9658efe). The two leaves behind the 10 slow sinks,
+``clknet_leaf_551_clk_regs`` and ``clknet_leaf_560_clk_regs``, feed 24
+spine registers each over 12 um, the widest spread of the 727 leaves, with
+23 and 16 fF of wire. At TT their far five sinks read 65 to 68.5 ps, while
+the next slowest sink of the design was under 55 ps. At SS the same sinks
+read 79 to 81 ps, 1.16 to 1.24 times their TT slew, and nothing else was
+over 67.4 ps. The ECO session loads SS and FF only, so it takes a sink over
+68 ps at SS as over the TT limit, and gives the slow sinks of a leaf a
+BUFx4f of their own at their centre::
+
+   eco_hold: clknet_leaf_551_clk_regs: 5 sinks up to 81.4 ps at SS moved to eco_clock_net_9592, now 16.3 ps
+   eco_hold: clknet_leaf_560_clk_regs: 5 sinks up to 88.3 ps at SS moved to eco_clock_net_9593, now 15.6 ps
+
+The "now" figures are estimates without the new nets' wires. The setup
+repair then resized two cells (setup -17.5 to +6.8 ps at the estimate), and
+hold repair added one buffer in front of a spine register whose clock now
+comes one buffer later (``gather.spine_data[1][19]``, -2.4 to +0.7 ps). The edits came to 10 cells
+(2 clock buffers, 1 hold buffer, 5 repeaters and 2 resized cells) and 29
+touched nets, 5 of them clock nets. Pass 1 routed the 29 nets in one window
+with no marker, so no second pass ran. The edit session took 8.5 minutes,
+the route 4.8, and the final stage with its GDS 3.6, 17 minutes in all at 14
+threads.
