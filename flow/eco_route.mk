@@ -59,7 +59,7 @@ $(OUT)/$(1).odb:
 	$$(stage_begin)
 	rm -f $(OUT)/$(1)_pass* $(OUT)/$(1).rerouted
 	input=$(OUT)/$(1)_edited.odb; markers=; \
-	for pass in $$$$(seq 1 $(ECO_PASSES)); do \
+	for pass in $$$$(seq 1 $$(ECO_PASSES)); do \
 	  root=$(OUT)/$(1)_pass$$$$pass; \
 	  $$(OPENROAD) -python -exit flow/eco_route_hold.py $$$$input $(OUT)/$(1).touched $$$$root \
 	    --margin $(ECO_WINDOW_MARGIN) $$$$markers > $(OUT)/logs/$(1)_pass$$$${pass}_held.log 2>&1 \
@@ -79,7 +79,7 @@ $(OUT)/$(1).odb:
 	done; \
 	sort -u -o $(OUT)/$(1).rerouted $(OUT)/$(1).rerouted; \
 	cp $$$${root}_drc.rpt $(OUT)/$(1)_drc.rpt; \
-	if [ $$$$count -gt 0 ]; then echo "$(1): $$$$count markers left after $(ECO_PASSES) passes, see $(OUT)/$(1)_drc.rpt"; exit 1; fi; \
+	if [ $$$$count -gt 0 ]; then echo "$(1): $$$$count markers left after $$(ECO_PASSES) passes, see $(OUT)/$(1)_drc.rpt"; exit 1; fi; \
 	cp $$$$input $$@
 	$$(stage_end)
 

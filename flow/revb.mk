@@ -81,6 +81,11 @@ eco-revb eco-revb-signoff:
 else
 eco-revb: $(REVB_LAYOUT)/final.odb $(REVB_LAYOUT)/final.gds
 $(eval $(call eco_route,14_revb,final,eco/revb/eco.tcl,$(OUT)/final.spef))
+
+# On the fifth full run's database two passes left 4 markers between two
+# neighbouring nets of the lanes, so this ECO may take up to four. The
+# variable is private, so that revision A's stages keep their own.
+$(OUT)/14_revb.odb $(OUT)/14_revb.odb.inputs: private ECO_PASSES := 4
 $(OUT)/14_revb_edited.odb: eco/revb/lane_map.py
 
 $(REVB_LAYOUT)/final.odb: $(OUT)/14_revb.odb eco/revb/views.tcl
