@@ -278,8 +278,9 @@ late by more than 45 ps is only reported.
 Sign-off limits the slew at every clock sink to 60 ps at TT. The tree
 stage's estimate keeps the leaves well inside it, but in the fifth full run
 the routed wires of two leaf nets in the gather took five sinks each to 65 to
-68 ps at TT. Both leaves spread over 12 um with 16 to 23 fF of wire, the two
-widest of the 727, and one is fed with a 92 ps slew. The hold ECO after
+68 ps at TT. Their farthest sinks lie 47 and 50 um from the leaf buffer, the
+two longest reaches of the 727 leaves, with 16 to 23 fF of wire, and one
+leaf buffer is fed with a 92 ps slew. The hold ECO after
 routing loads SS and FF only. There those sinks read 1.16 to 1.24 times their
 TT slew, so the ECO takes a sink over 68 ps at SS as over the limit and
 gives the slow sinks of each leaf a buffer of their own at their centre.

@@ -60,3 +60,37 @@ it never routes a clock net again. So the stage stopped after its two
 passes (86 minutes in all, most of it in the first pass's route), and its
 GDS and sign-off were not made.
 
+A later pass now routes again the clock leaf nets near its markers as well,
+and the ECO may take up to four passes (0026d18, 49c38df). With that, the
+ECO was run on the fifth full run's final database (flow 0026d18), with
+14 threads on 13 cores beside revision A's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - edit and mapping
+     - 11 min
+     - 298 cells added (16 to 26 a lane), none removed, resized or moved;
+       685 nets touched, none of them a clock net; estimated worst slack
+       unchanged (setup +2.1 ps, hold +2.3 ps)
+   * - pass 1
+     - 28 min
+     - 684 of 685 nets routed in one window of 10,289 um2, 60 markers
+   * - pass 2
+     - 10 min
+     - the 159 nets near them routed again, 4 markers left, all between
+       ``_008938_`` and ``_008939_`` on M2 at (229.41, 92.97) um; two upper
+       clock nets near markers held
+   * - pass 3
+     - 3 min
+     - 3 nets routed again in a window of 709 um2, no marker
+
+A first start with two passes stopped on those 4 markers, and the same
+passes were then run again with the limit of four. 782 nets were routed in
+all, and every other wire of revision A was kept.
+The views (database, DEF, netlist and parasitics) and the GDS are written
+by ``make eco-revb`` into build/beam_search_decoder_revb.
+

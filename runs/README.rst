@@ -143,3 +143,11 @@ otherwise.
        met (setup +12.8 ps, hold +2.3 ps at worst); the hold ECO also
        routes the detailed route's marker nets
      - fifth-full-run.rst
+   * - fifth full run: the hold ECO again, and the whole sign-off
+     - ece8047, flow of 0026d18
+     - clock sinks over the TT slew limit get their own leaf buffer; whole
+       sign-off in 85 minutes at -j 8: slack (setup +2.1 ps, hold +2.3 ps),
+       clocks, electrical, lvs, power and ir met; routing (5 M3
+       corner-spacing markers) and drc (2 M3.S.6) open, all at nets that
+       the ECO routed again next to kept wires; every project check passed
+     - fifth-full-run.rst

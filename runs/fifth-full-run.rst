@@ -307,8 +307,8 @@ The hold ECO was then run again from the Vt-swap database at commit
 markers again (4df8b8b), and it splits clock leaf nets whose sinks are too
 slow (9658efe). The two leaves behind the 10 slow sinks,
 ``clknet_leaf_551_clk_regs`` and ``clknet_leaf_560_clk_regs``, feed 24
-spine registers each over 12 um, the widest spread of the 727 leaves, with
-23 and 16 fF of wire. At TT their far five sinks read 65 to 68.5 ps, while
+spine registers each, with the farthest 50 and 47 um from the leaf buffer,
+the two longest reaches of the 727 leaves, and 23 and 16 fF of wire. At TT their far five sinks read 65 to 68.5 ps, while
 the next slowest sink of the design was under 55 ps. At SS the same sinks
 read 79 to 81 ps, 1.16 to 1.24 times their TT slew, and nothing else was
 over 67.4 ps. The ECO session loads SS and FF only, so it takes a sink over
@@ -327,3 +327,113 @@ touched nets, 5 of them clock nets. Pass 1 routed the 29 nets in one window
 with no marker, so no second pass ran. The edit session took 8.5 minutes,
 the route 4.8, and the final stage with its GDS 3.6, 17 minutes in all at 14
 threads.
+
+Whole sign-off
+--------------
+
+``make signoff-run final-checks`` then ran on that final database with
+``SIGNOFF_ARGS="-j 8 --record"`` on 8 cores, beside revision B's ECO on the
+others (configuration and pending list of commit 0026d18). The whole
+``signoff run`` took 85 minutes (5,093 s), the routing check being the
+last to end, against 148 minutes at ``-j 14`` in the fourth run, whose
+routing check had 136 markers to report. Its verdict::
+
+   SIGNOFF FAIL beam_search_decoder (not signed off): 25 passed; failed: routing, clocks; open: drc;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Two of the failures are rows of signoff/pending under which nothing fails
+any more (routing shorts, and the clock slew at TT, which the split leaves
+mended). Both rows were removed (bcef65b). What is left::
+
+   FAIL  routing      4 of 6 items passed, 5093 s
+           fail rules/Corner_Spacing/M3: 5 in .../signoff/routing/violations.txt
+   OPEN  drc          3 of 4 items passed, 2496 s
+           fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+           at (202.67, 69.84) in beam_search_decoder, (195.97, 95.64) in beam_search_decoder
+
+The five corner-spacing markers are::
+
+   _005042_ and clknet_leaf_533_clk_regs at 149.031 81.439 um
+   _074208_ and net1831 at 195.975 95.641 um
+   bank_write_data[44] and net9598 at 202.671 69.835 um
+   clknet_leaf_533_clk_regs and scan_enable_net_142 at 149.319 69.492 um
+   merge.stream[1] and scan_enable_net_150 at 149.643 83.802 um
+
+In each pair one net is among the 29 that the hold ECO routed again
+(``clknet_leaf_533_clk_regs``, ``net1831``, ``net9598``,
+``scan_enable_net_150``), and the other is a kept wire. The ECO's windows
+hold kept wires as special wires, and the router's own check in the window
+found nothing, so it does not judge corner spacing against them. The drc
+check's two markers lie at two of the same spots. The deck ran on 154 of
+the 770 windows, so others may hold more. These rows stay pending with
+their figures. The fix (a marker pass that frees both nets of each pair, so
+that the router sees the rule) is not made.
+
+Every other check passed or did not apply. The slack and clock figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - SS
+     - +2.1 ps (``ingest.in_frame`` to ``ingest.frame_count[2][15]``)
+     - +4.1 ps
+   * - func
+     - TT
+     - +251.8 ps
+     - +14.3 ps
+   * - func
+     - FF
+     - +356.9 ps
+     - +2.3 ps
+   * - shift
+     - SS
+     - +44.0 ps
+     - +4.1 ps
+   * - shift
+     - TT
+     - +321.8 ps
+     - +14.3 ps
+   * - shift
+     - FF
+     - +491.2 ps
+     - +2.3 ps
+
+Setup at SS fell from +12.8 ps before the ECO ran again to +2.1 ps. The
+worst path is the one whose -17.5 ps on the routed extraction the ECO's
+setup repair mended by resizing ``ingest.in_frame``. The clock check found no
+sink over 60 ps at TT, port registers within 23.2 ps of their mean (limit
+62.5 ps), and clk arriving at 433.4 ps on average at SS. Power is 76.3 mW at
+TT over the bench workload, and the static drop 0.82% on VDD and 1.62% on
+VSS (limit 2%).
+
+The project's final checks on the same database all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - SLVT share (scripts/check_slvt.py)
+     - 8.4% of 113,517 cells (limit 25%)
+   * - utilization and floorplan (scripts/check_floorplan.tcl)
+     - 51.99% at the start over the L-shaped core, 54.33% placed; keep-outs,
+       pins, macro orientation, layers and chains as planned
+   * - routed clock tree (scripts/check_clock.tcl)
+     - clk insertion 441.9 to 535.0 ps at SS with the SDC's late derate
+       (skew 93.1 ps); macro leads
+       119.8 to 149.9 ps at SS with the last capture at most 220.1 ps after
+       the macro, and 70.8 to 86.9 ps at FF; window met at both corners
+   * - revision B headroom (scripts/check_revb.tcl)
+     - stage C4 setup slack 224.0 ps (at least 150); lanes' worst density
+       57.5% (at most 65%)
+   * - scan shift (scripts/scan_shift.py)
+     - all 16 chains shift, 17,216 flops
+   * - hold ECO's wires (scripts/compare_wires.py)
+     - every untouched net unchanged
+   * - four-state reset check (scripts/xcheck.py)
+     - no control output unknown

@@ -26,7 +26,9 @@ foreach inst [$block getInsts] {
 }
 close $stream
 
-# Mapping, proved lane by lane before any edit is made
-exec python3 [file dirname [info script]]/lane_map.py $revb_dump --liberty $build_dir/lib --lef {*}$cell_lefs \
+# Mapping, proved lane by lane before any edit is made. The new cells are
+# SLVT: in RVT the rounded index's carry chain left stage C4 up to 31 ps short
+# of setup at SS once routed on the fifth full run's database.
+exec python3 [file dirname [info script]]/lane_map.py $revb_dump --vt SL --liberty $build_dir/lib --lef {*}$cell_lefs \
   --tcl ${eco_root}_revb_edits.tcl --report ${eco_root}_revb_map.txt >@ stdout 2>@ stderr
 source ${eco_root}_revb_edits.tcl
