@@ -11,11 +11,12 @@ what the chip needs to place, connect, time and power the block. What the
 ports do is in the interface specification.
 
 The block is not signed off yet (see "Open items"). Unless a passage names
-another run, every figure here comes from the fourth full run's final
-database, the one after its threshold-voltage swaps, and the figures of the
-views and their check come from the hand-off run of that database (run
-record "Hand-off views of the fourth full run's database"). The clock
-figures in particular will change with the next layout.
+another run, every figure here is revision A's and comes from the fifth full
+run's final database (run record "Fifth full run"), built from the RTL frozen
+at ece8047 with its hold ECO run again at commit 0026d18. The figures of the
+views and their check come from the hand-off run of that database, and the
+slack, power and drop from sign-off's run on it. Revision B's figures are
+given in "Revision A or B".
 
 Hand-off views
 --------------
@@ -60,19 +61,56 @@ kit's Liberty.
      - the revision's RTL and header; ``rtl/files.txt`` gives the order
 
 The kit's extraction rules hold one process corner, so the three SPEF files
-are the same extraction under each corner's name. That extraction equals
-sign-off's SS, TT and FF parasitics apart from the date (run record "Final
-timing against sign-off").
+are the same extraction under each corner's name. For the fifth full run's
+database each of them equals sign-off's parasitics of the same corner line
+for line apart from the date.
 
 The SDC files are the block's own constraints written out by
 ``write_sdc``, with each port budget's reference register named. The
 reference is the register whose clock arrival is nearest the mean at SS, TT
 and FF together, where sign-off takes the nearest at each corner alone.
 That difference moved setup slack by 1.2 ps at TT and 2.5 ps at FF (run
-record "Final timing against sign-off"). Read back on the final database,
-the func SDC gave sign-off's slack at SS (setup +4.7 ps, hold -7.7 ps) and
-setup 2.5 ps better at FF (+368.1 against +365.6 ps, hold -4.8 ps equal),
-and the shift SDC gave sign-off's slack at SS (+56.6 and -7.7 ps).
+record "Final timing against sign-off"). Read back on the fourth full run's
+final database, the func SDC gave sign-off's slack at SS (setup +4.7 ps,
+hold -7.7 ps) and setup 2.5 ps better at FF (+368.1 against +365.6 ps,
+hold -4.8 ps equal), and the shift SDC gave sign-off's slack at SS (+56.6
+and -7.7 ps). The SDC files of the fifth full run's database have not been
+read back.
+
+Sign-off's timing of the fifth full run's final database gives these worst
+slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - hold (ps)
+   * - func
+     - SS
+     - +2.1 (``ingest.frame_count[2][15]``)
+     - +4.1 (``gather.spine_data[1][23]``)
+   * - func
+     - TT
+     - +251.8
+     - +14.3
+   * - func
+     - FF
+     - +356.9
+     - +2.3 (``lanes.snap_entry[1323]``)
+   * - shift
+     - SS
+     - +44.0
+     - +4.1
+   * - shift
+     - TT
+     - +321.8
+     - +14.3
+   * - shift
+     - FF
+     - +491.2
+     - +2.3
 
 Outline and pins
 ----------------
@@ -169,25 +207,25 @@ budgets count them.
      - ``audio_clk`` at the registers, mean (ps)
      - ``audio_clk`` in the Liberty: min, max (ps)
    * - SS
-     - 413.6, 485.3, 558.7
-     - 259.9, 577.2
-     - 74.0
-     - 52.5, 63.5
+     - 411.1, 433.4, 502.4
+     - 246.6, 511.8
+     - 88.6
+     - 61.0, 74.5
    * - TT
-     - 323.2, 378.0, 444.5
-     - 200.9, 463.2
-     - 56.2
-     - 41.6, 50.8
+     - 319.6, 335.2, 392.3
+     - 199.1, 404.3
+     - 67.7
+     - 49.7, 61.3
    * - FF
-     - 272.0, 316.9, 379.6
-     - 169.0, 397.6
-     - 46.1
-     - 35.4, 43.7
+     - 266.6, 279.7, 329.6
+     - 170.4, 342.1
+     - 55.6
+     - 42.9, 53.3
 
 The ``clk`` figures are over its 17,205 registers and the ``audio_clk``
 figures over its 42. For example, at SS an NPU register whose clock arrives
-485.3 ps after the edge at the block's ``clk`` pin sees the budgets below
-exactly. The Liberty minimum of ``clk`` lies 150 ps below the earliest
+433.4 ps after the edge at the block's ``clk`` pin sees the budgets below
+exactly. The Liberty minimum of ``clk`` lies 165 ps below the earliest
 register at SS. It is probably set by a clock pin that is not a register's
 (a macro, which leads by design, or a clock gate), but which pin sets it was
 not looked up.
@@ -300,9 +338,9 @@ Scan and test controls
 ``scan_mode`` and ``scan_en`` are both 0 in functional mode and both 1 in
 shift mode, where both clocks run at 10 ns. Each of the 16 chains runs from
 ``scan_in[i]`` to ``scan_out[i]`` within one clock, so there is no lockup
-latch. The scan flop (SDFHx1_ASAP7_75t_L) passes on its inverted output, so
-the data is inverted at every stage and a pattern tool must take each
-chain's polarity from the netlist.
+latch. The scan flops (SDFH cells, most of them SDFHx1_ASAP7_75t_L) pass on
+their inverted output, so the data is inverted at every stage and a pattern
+tool must take each chain's polarity from the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -320,9 +358,13 @@ chain's polarity from the netlist.
      - ``audio_clk``
      - 29
 
-These lengths are those of the final netlist, which ``scripts/scan_shift.py``
-traced and shifted through every chain in the hand-off run (17,216 flops,
-all chains pass). The capture cycle and the patterns are not part of the
+The fifth full run restitched the chains in clock-tree order. Its hand-off
+netlist, followed from each ``scan_out[i]`` back through the flops' scan
+inputs to ``scan_in[i]``, has the lengths above (17,216 flops), the same as
+the fourth full run's. ``scripts/scan_shift.py`` traced and shifted every
+chain of the fourth full run's final netlist in the hand-off run of that
+database (all chains pass), but the shift has not been run on the fifth full
+run's netlist. The capture cycle and the patterns are not part of the
 hand-off.
 
 Power
@@ -338,34 +380,45 @@ pitch off the ``VDD`` grid in both axes, and the supply fed at points every
 the L-shaped outline that gives 25 ``VDD`` pads and 18 ``VSS`` pads. Another
 bump pattern needs the drop to be judged again.
 
-Of the 2% static drop allowed on each rail, the block uses 0.72% on ``VDD``
-and 1.61% on ``VSS``, which leaves the chip 1.28% and 0.39% from its supply
+Of the 2% static drop allowed on each rail, the block uses 0.82% on ``VDD``
+and 1.62% on ``VSS``, which leaves the chip 1.18% and 0.38% from its supply
 down to the block's M9. ``VSS`` takes more because fewer of its pads fit on
-the outline. These figures come from the fourth full run's sign-off of the
-ECO's routed result, before the threshold-voltage swaps. The sign-off run of
-the swapped database passed its power and grid checks, but its drop figures
-were not recorded. The block drew 75.7 mW at TT over the bench workload in
-the same sign-off run as the drop.
+the outline. The block draws 76.3 mW at TT over the bench workload. These
+figures come from sign-off's run on the fifth full run's final database,
+whose power and drop checks passed.
 
 Revision A or B
 ---------------
 
-The two revisions differ only in the log-add correction index: revision A
-takes ``d >> 7`` and revision B ``(d + 64) >> 7`` (interface specification,
+Both revisions ship, and the chip takes one of them. They differ only in
+the log-add correction index of the 16 lanes: revision A takes ``d >> 7``
+and revision B rounds with ``(d + 64) >> 7`` (interface specification,
 "Number formats"). Which one goes on the chip is the system's choice of
-rounding rule. Each revision has its own folder of views, and the chip must
-take every view from the same folder. ``make handoff`` writes revision A,
-and revision B as soon as its final database exists in
-``build/beam_search_decoder_revb``. ``make handoff HANDOFF_REVISIONS="A B"``
-fails while it is missing. Revision A's reference RTL is the repository's
-``rtl`` folder as frozen, and revision B's is the patched copy that ``make
-revb-src`` writes into ``build/revb/src/rtl``.
+rounding rule.
 
-Revision B's database is to come from an ECO on revision A's routed
-database, so its outline and pins are meant to equal revision A's, while its
-netlist, parasitics and timing models are its own. No database of revision
-B exists yet, so none of its views has been written, checked or compared
-with revision A's.
+Revision B is made as a functional ECO on revision A's final routed
+database, with the clock tree, the macros, the pins and their order, the
+outline and the ports frozen, and its sign-off holds it to that. The two
+revisions therefore have the same pins, outline and clocks, so one
+floorplan and the port budgets above serve either of them. The netlist,
+parasitics and timing models of each are its own, and the chip must take
+every view from one revision's folder, ``build/handoff/A`` or
+``build/handoff/B``. ``make handoff`` writes revision A, and revision B as
+soon as its final database exists in ``build/beam_search_decoder_revb``.
+``make handoff HANDOFF_REVISIONS="A B"`` fails while it is missing.
+Revision A's reference RTL is the repository's ``rtl`` folder as frozen,
+and revision B's is the patched copy that ``make revb-src`` writes into
+``build/revb/src/rtl``.
+
+Revision B's ECO (flow of commit 3738a11, doc/revision_b.rst) added 298
+cells and removed, resized and moved none, and kept every wire outside the
+932 nets that it routed again. Its sign-off judged the frozen parts equal to
+revision A's. The clock tree's figures on its final database are within
+1.2 ps of revision A's (macro leads 118.6 to 148.7 ps at SS and 70.6 to
+86.1 ps at FF), and its scan chains are revision A's. Its sign-off found
+what keeps it from being signed off: 17 LVS shorts and 47 drc markers at
+wires of the ECO, and setup 3.6 ps short at SS on
+``ingest.in_frame`` to ``ingest.frame_count[2][15]``. @@B_HANDOFF_TEXT@@
 
 Estimates
 ---------
@@ -373,13 +426,14 @@ Estimates
 The fakeram macros have a single typical timing view, used at every corner
 with a 10% derate in place of slow and fast views. Every figure that goes
 through a macro arc is therefore an estimate: the block's internal slack on
-macro paths, among them the 15 read paths that miss hold at SS, and the
-macros' clock lead. The port timing does not go through a macro arc, since
-every port has a register directly behind it, but the clock tree's delays
-include the macros' clock pin loads. The static drop and the power rest on
-an estimate of the macros' power (1.6 mW for each predictor and
-back-pointer macro, 0.6 mW for the records macro), and the Liberty minimum
-insertion may be a macro's clock pin. The GDS has no macro layout.
+macro paths, among them the worst hold paths at SS (bank 3's reads into the
+gather, +4.1 to +10.2 ps), and the macros' clock lead. The port timing does
+not go through a macro arc, since every port has a register directly behind
+it, but the clock tree's delays include the macros' clock pin loads. The
+static drop and the power rest on an estimate of the macros' power (1.6 mW
+for each predictor and back-pointer macro, 0.6 mW for the records macro),
+and the Liberty minimum insertion may be a macro's clock pin. The GDS has no
+macro layout.
 
 Checking the views
 ------------------
@@ -404,8 +458,9 @@ cover the outline on every metal layer.
 
 The tolerance is 10 ps on every figure. It is the hold margin that the
 block's own timing repair keeps, so a model error within it cannot use more
-than that margin. In the hand-off run the check passed at all three corners,
-with 1,710 figures a corner (5,130 in all) within the tolerance:
+than that margin. In the hand-off run of the fifth full run's database the
+check passed at all three corners, with 1,710 figures a corner (5,130 in
+all) within the tolerance:
 
 .. list-table::
    :header-rows: 1
@@ -416,20 +471,20 @@ with 1,710 figures a corner (5,130 in all) within the tolerance:
      - clock-to-output, late
      - clock-to-output, early
    * - SS
-     - 7.4 ps optimistic to 0.4 ps pessimistic
-     - 2.8 ps optimistic to 8.3 ps pessimistic
-     - 7.0 ps optimistic to 5.7 ps pessimistic
-     - 1.7 ps optimistic to 5.0 ps pessimistic
+     - 7.0 to 0.2 ps optimistic
+     - 2.0 ps optimistic to 6.1 ps pessimistic
+     - 6.0 ps optimistic to 3.4 ps pessimistic
+     - 0.1 ps optimistic to 4.4 ps pessimistic
    * - TT
-     - 6.3 to 0.5 ps optimistic
-     - 0.7 ps optimistic to 7.6 ps pessimistic
-     - 3.7 ps optimistic to 5.7 ps pessimistic
-     - 2.4 ps optimistic to 2.7 ps pessimistic
+     - 6.5 to 1.4 ps optimistic
+     - 0.8 to 6.6 ps pessimistic
+     - 2.1 ps optimistic to 5.1 ps pessimistic
+     - 2.0 ps optimistic to 1.5 ps pessimistic
    * - FF
-     - 5.0 to 0.8 ps optimistic
-     - 0.3 to 6.9 ps pessimistic
-     - 1.9 ps optimistic to 5.1 ps pessimistic
-     - 2.6 ps optimistic to 1.4 ps pessimistic
+     - 5.3 to 0.7 ps optimistic
+     - 1.8 to 5.6 ps pessimistic
+     - 0.4 ps optimistic to 4.6 ps pessimistic
+     - 2.2 to 0.04 ps optimistic
 
 A difference is optimistic where the top allows a later latest input or an
 earlier earliest input, or sees an earlier late or a later early
@@ -443,37 +498,44 @@ views, each with a manifest written for it, and passes only if each fails for
 its own reason: the SS models with the setup arc of ``score_tdata[17]``
 30 ps later, the SS models without its hold arc, the SS models offered as
 the FF views, an abstract obstructed over its bounding box, and a folder
-without the TT early model. They gave 1, 1, 1,623, 87 and 2 failures.
+without the TT early model. On the views of the fourth full run's database
+they gave 1, 1, 1,623, 87 and 2 failures. It has not been run on the fifth
+full run's views.
 
 Open items
 ----------
 
-- The block is not signed off. In the sign-off run of the swapped
-  database, which had not ended when its figures were taken, hold misses by
-  7.7 ps at SS on 15 macro read paths into the gather and by 4.8 ps at FF on
-  one endpoint (``ingest.stream[1]``), and slew misses on 18 pins at SS, 20
-  at TT and 26 at FF. The fourth full run's sign-off also leaves 13 DRC
-  markers, 15 LVS shorts, 136 routing markers and one ``clk`` port register
-  71.7 ps from the mean arrival. The sign-off's pending list gives each
-  with its figures.
-- The next layout (stream-column floorplan, scan restitched after the
-  tree) has been taken only to global routing. Its clock tree, and so the
-  insertion delay, the models and the SPEF, will differ from these.
-- Revision B has no database, so its views are neither written nor checked.
+- The block is not signed off. Sign-off's run on the fifth full run's final
+  database failed its routing and clocks checks and left drc open. The
+  routing check found 5 markers of M3 corner spacing, at (149.03, 81.44),
+  (149.32, 69.49), (149.64, 83.80), (195.98, 95.64) and (202.67, 69.84) um,
+  the first three against a clock leaf or a scan-enable net. The drc check
+  found 2 markers of rule M3.S.6 (M3 corner-to-corner spacing, 20 nm) at
+  the last two of these spots. The deck ran on 154 of the die's 770
+  windows, so the other windows were not checked. Both failing checks also
+  named a pending row whose miss is now met (routing shorts, and clock
+  slew at TT), and those rows were removed. Every other check passed or
+  did not apply, among them slack, electrical, LVS, power, drop, sdc and
+  corners.
+- Revision B is not signed off either: its sign-off found 17 LVS shorts,
+  setup 3.6 ps short at SS on one endpoint and 47 drc markers (see
+  "Revision A or B").
 - The models hold func mode only. Shift-mode timing at the scan ports and
   the resets' own bound are not modelled.
-- The check's figures differ by up to 8.3 ps, and the inputs' setup figures
-  are optimistic by up to 7.4 ps at SS. At each corner the inputs' setup and
-  hold figures move together by about 5 to 7 ps, as if the top clocked the
-  block's registers that much later. We take that to be the chip's driver
-  seeing the ``clk`` pin's capacitance lumped (14.2 fF at SS), where inside
-  the block it drives a resistive trunk, but that was not shown. Until it
-  is, the chip should keep the 10 ps tolerance as margin at the block's
-  ports.
+- The check's figures differ by up to 7.0 ps, and the inputs' setup figures
+  are optimistic by up to 7.0 ps at SS. At each corner the setup and hold
+  figures of the ``clk`` inputs move together, by about 4 to 5 ps on
+  average, as if the top clocked the block's registers that much later. We
+  take that to be the chip's driver seeing the ``clk`` pin's capacitance
+  lumped (16.0 fF at SS), where inside the block it drives a resistive
+  trunk, but that was not shown. Until it is, the chip should keep the
+  10 ps tolerance as margin at the block's ports.
 - The SDC files name reference registers chosen at the three corners
-  together (see "Hand-off views"). They were read back at SS in both modes
-  and at FF in func mode only.
+  together (see "Hand-off views"). They were read back on the fourth full
+  run's database only, at SS in both modes and at FF in func mode.
+- The scan chains of the fifth full run's netlist have not been shifted
+  (see "Scan and test controls").
 - The macros' views are typical only (see "Estimates"), and the GDS holds
   no macro layout.
-- The drop figures are from the run before the swaps, with an assumed bump
-  pattern, which the chip's bump plan must confirm.
+- The drop figures rest on an assumed bump pattern, which the chip's bump
+  plan must confirm.

@@ -94,3 +94,54 @@ all, and every other wire of revision A was kept.
 The views (database, DEF, netlist and parasitics) and the GDS are written
 by ``make eco-revb`` into build/beam_search_decoder_revb.
 
+A whole ``signoff run`` of that layout (``-j 10``) was stopped after about 40
+minutes, once two of its checks had failed:
+
+* lvs found 57 shorts, among them ``_040320_`` to ``revb_lane9_carry2`` and
+  ``_002127_`` to ``clknet_leaf_333_clk_regs``. A search of the spliced
+  database (flow/eco_overlaps.py) found 42 places on M2 where a wire of a
+  rerouted net lies over a wire of a kept one, most of them via
+  enclosures on kept M2 wires (``_002147_``'s VIA23 on ``_002125_`` at
+  (220.28, 100.04) um, for example). The scratch design had the kept wire,
+  written as a special wire, and the router reported neither a short nor
+  any other marker there. It reported 32 other shorts in the first pass,
+  which the later passes mended, so it judges shorts against special wires
+  only in part.
+* slack failed setup at SS by 31.0 ps on 9 endpoints, all in stage C4 of
+  the lanes (worst ``lanes.lane[6].lane_unit.c4_distance[2]`` to
+  ``s5_key[8]``). The new RVT cells on that path took 281 ps from the
+  distance flop's clock to the index (OR5x1 138 ps, OR2x2 71 ps, XNOR2x1
+  72 ps), where the edit's estimate had shown no loss of slack.
+
+Its frozen (5 of 5), equiv, bench, coverage and mutants checks had passed.
+So the mapping now places SLVT cells (3738a11), and a stage after the
+routed ECO (``14_revb_clean`` in flow/revb.mk) searches the spliced
+database for overlaps and routes both nets of each again, with the nets of
+the router's last markers, until none is left.
+
+The ECO was then run again from the start with both changes, on the same
+base and with 14 threads on 13 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - edit and mapping
+     - 15 min
+     - 298 SLVT cells added, none removed, resized or moved; 685 nets
+       touched, none of them a clock net
+   * - passes 1 to 3
+     - 38, 12 and 4 min
+     - 685, 167 and 6 nets routed, leaving 49, 6 and 0 router markers
+   * - overlap search
+     - 2 min
+     - 42 overlaps of the 792 rerouted nets with other nets, all on M2
+   * - clean passes 1 and 2
+     - 12 and 6 min
+     - 222 nets routed again (1 marker left), then 4 (none); no overlap
+       left among the 932 rerouted nets
+
+The whole ECO took 92 minutes, and its views and GDS 7 more.
+
