@@ -418,7 +418,9 @@ revision A's. The clock tree's figures on its final database are within
 86.1 ps at FF), and its scan chains are revision A's. Its sign-off found
 what keeps it from being signed off: 17 LVS shorts and 47 drc markers at
 wires of the ECO, and setup 3.6 ps short at SS on
-``ingest.in_frame`` to ``ingest.frame_count[2][15]``. @@B_HANDOFF_TEXT@@
+``ingest.in_frame`` to ``ingest.frame_count[2][15]``. Its views, written by ``make handoff`` into ``build/handoff/B``, passed
+the hand-off check: 5,130 figures within 10 ps of the block's at SS, TT and
+FF, the largest 7.0 ps apart, as for revision A.
 
 Estimates
 ---------

@@ -151,3 +151,12 @@ otherwise.
        corner-spacing markers) and drc (2 M3.S.6) open, all at nets that
        the ECO routed again next to kept wires; every project check passed
      - fifth-full-run.rst
+   * - revision B's ECO on the fifth full run's final database, and its
+       whole sign-off
+     - ece8047 patched by eco/revb, flow of 49c38df, then of 3738a11
+     - RVT cells left stage C4 31 ps short and the router left 42 wires
+       over kept ones (57 LVS shorts), so the new cells are SLVT and an
+       overlap search drives further passes; then 298 cells, 932 nets,
+       frozen and equiv met, C4 met, but 17 LVS shorts, setup -3.6 ps on
+       one ingest path and 47 drc markers
+     - ../doc/revision_b.rst
