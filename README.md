@@ -19,9 +19,10 @@ macro in the east part under the notch.
 
 ## Status
 
-Neither revision is signed off. Release 1.0 (doc/release.rst) hands over
-the final database of each revision below, the best routed database that
-each has, with the open items listed there and below.
+Neither revision is signed off. Release 1.0 is commit 7dca81e (tag
+`release-1.0`, notes in doc/release.rst). It hands over the final database
+of each revision below, the best routed database that each has, with the
+open items listed there and below.
 
 ### Revision A
 
