@@ -39,11 +39,20 @@
 # Routing runs in passes. Each pass writes scratch DEFs of its windows with
 # every kept wire as a special wire, routes the pass's nets there and splices
 # their wires into the pass's input. The first pass routes the touched nets.
-# A later pass starts from the one before and routes again every signal net
-# and clock leaf net within 0.05 um of its markers, but no upper net of the
-# clock tree. The stage fails if the last pass leaves markers.
+# The spliced database is then checked as one design (flow/eco_route_check.tcl),
+# and the markers that the input did not have join the router's own. A later
+# pass starts from the one before and routes again the nets within 0.05 um of
+# each marker: those that the ECO routed, or where it routed none of them,
+# every signal net and clock leaf net there, but no upper net of the clock
+# tree. The spots of every earlier marker are blocked in its windows, so that
+# the nets keep clear of kept wires where the router misjudged them. The stage
+# fails if the last pass leaves markers.
+#
+# Files of the check: STAGE_base_check.rpt holds the input's markers,
+# STAGE_passN_check.rpt the new markers of pass N (its .all file every marker),
+# and STAGE_passN_markers.rpt those and the router's, which the next pass reads.
 ECO_WINDOW_MARGIN ?= 10
-ECO_PASSES ?= 2
+ECO_PASSES ?= 4
 ECO_ROUTE_ITERATIONS ?= 20
 
 define eco_route
@@ -54,11 +63,14 @@ $(OUT)/$(1)_edited.odb:
 	  ECO_KEEP_CLOCK=$(ECO_KEEP_CLOCK) $$(RUN_OPENROAD) flow/eco_route.tcl -log $(OUT)/logs/$(1).log
 	$$(stage_end)
 
-$$(eval $$(call stage,$(OUT)/$(1).odb,$(OUT)/$(1)_edited.odb,flow/eco_route_hold.py flow/eco_route_detail.tcl flow/eco_route_splice.py $$(OPENROAD_INPUTS),ECO_PASSES ECO_WINDOW_MARGIN ECO_ROUTE_ITERATIONS $$(OPENROAD_VARIABLES)))
+$$(eval $$(call stage,$(OUT)/$(1).odb,$(OUT)/$(1)_edited.odb,flow/eco_route_hold.py flow/eco_route_detail.tcl flow/eco_route_splice.py flow/eco_route_check.tcl $$(OPENROAD_INPUTS),ECO_PASSES ECO_WINDOW_MARGIN ECO_ROUTE_ITERATIONS $$(OPENROAD_VARIABLES)))
 $(OUT)/$(1).odb:
 	$$(stage_begin)
-	rm -f $(OUT)/$(1)_pass* $(OUT)/$(1).rerouted
-	input=$(OUT)/$(1)_edited.odb; markers=; \
+	rm -f $(OUT)/$(1)_pass* $(OUT)/$(1).rerouted $(OUT)/$(1)_base_check.rpt*
+	ECO_CHECK_DB=$(OUT)/$(2).odb ECO_CHECK_OUT=$(OUT)/$(1)_base_check.rpt \
+	  $$(RUN_OPENROAD) flow/eco_route_check.tcl -log $(OUT)/logs/$(1)_base_check.log > /dev/null
+	grep '^eco_route_check' $(OUT)/logs/$(1)_base_check.log
+	input=$(OUT)/$(1)_edited.odb; markers=; touch $(OUT)/$(1).rerouted; \
 	for pass in $$$$(seq 1 $$(ECO_PASSES)); do \
 	  root=$(OUT)/$(1)_pass$$$$pass; \
 	  $$(OPENROAD) -python -exit flow/eco_route_hold.py $$$$input $(OUT)/$(1).touched $$$$root \
@@ -73,12 +85,17 @@ $(OUT)/$(1).odb:
 	  $$(OPENROAD) -python -exit flow/eco_route_splice.py $$$$input $$$$root.odb $$$$root \
 	    > $(OUT)/logs/$(1)_pass$$$${pass}_splice.log 2>&1 || { tail -3 $(OUT)/logs/$(1)_pass$$$${pass}_splice.log; exit 1; }; \
 	  tail -1 $(OUT)/logs/$(1)_pass$$$${pass}_splice.log; \
-	  count=$$$$(grep -c '^violation type' $$$${root}_drc.rpt); \
-	  input=$$$$root.odb; markers="--markers $$$${root}_drc.rpt"; \
+	  ECO_CHECK_DB=$$$$root.odb ECO_CHECK_BASE=$(OUT)/$(1)_base_check.rpt ECO_CHECK_OUT=$$$${root}_check.rpt \
+	    $$(RUN_OPENROAD) flow/eco_route_check.tcl -log $(OUT)/logs/$(1)_pass$$$${pass}_check.log > /dev/null || exit 1; \
+	  grep '^eco_route_check' $(OUT)/logs/$(1)_pass$$$${pass}_check.log; \
+	  cat $$$${root}_drc.rpt $$$${root}_check.rpt > $$$${root}_markers.rpt; \
+	  count=$$$$(grep -c '^violation type' $$$${root}_markers.rpt); \
+	  input=$$$$root.odb; blocked="$$$$blocked $$$${root}_markers.rpt"; \
+	  markers="--markers $$$${root}_markers.rpt --rerouted $(OUT)/$(1).rerouted --blockages $$$$blocked"; \
 	  if [ $$$$count -eq 0 ]; then break; fi; \
 	done; \
 	sort -u -o $(OUT)/$(1).rerouted $(OUT)/$(1).rerouted; \
-	cp $$$${root}_drc.rpt $(OUT)/$(1)_drc.rpt; \
+	cp $$$${root}_markers.rpt $(OUT)/$(1)_drc.rpt; \
 	if [ $$$$count -gt 0 ]; then echo "$(1): $$$$count markers left after $$(ECO_PASSES) passes, see $(OUT)/$(1)_drc.rpt"; exit 1; fi; \
 	cp $$$$input $$@
 	$$(stage_end)

@@ -72,15 +72,17 @@ def held_shapes(wire):
     return shapes
 
 
-def read_markers(path, dbu):
+def read_markers(path, dbu, layers=False):
     markers = []
     with open(path) as handle:
         for line in handle:
             if "bbox =" in line:
                 numbers = re.findall(r"-?[0-9]+\.[0-9]+", line.split("=", 1)[1])
-                if len(numbers) < 4:
+                layer = re.search(r"on Layer (\S+)", line)
+                if len(numbers) < 4 or (layers and layer is None):
                     raise SystemExit(f"FAIL: unparsed marker line in {path}: {line.strip()}")
-                markers.append(tuple(int(round(float(value) * dbu)) for value in numbers[:4]))
+                box = tuple(int(round(float(value) * dbu)) for value in numbers[:4])
+                markers.append((box, layer.group(1)) if layers else box)
     return markers
 
 
@@ -98,6 +100,7 @@ def shape_box(shape):
 
 
 TILE_UM = 1.08
+MARKER_GROW_UM = 0.005
 RING_UM = 3.24
 GAP_TILES = 2
 
@@ -213,7 +216,7 @@ def clusters(grid, windows):
     return [group for group in groups if group]
 
 
-def write_scratch(path, routes, window, held_path, routes_path, grid_size, dbu, wire_boxes):
+def write_scratch(path, routes, window, held_path, routes_path, grid_size, dbu, wire_boxes, blockages=()):
     db, block = read_block(path)
     tech = db.getTech()
     grid = Grid(block.getDieArea(), grid_size)
@@ -300,18 +303,32 @@ def write_scratch(path, routes, window, held_path, routes_path, grid_size, dbu, 
             odb.dbBTerm.destroy(bterm)
 
     # Routing blockages outside the window
-    blockages = grid.outside(window, clip)
+    outside = grid.outside(window, clip)
     for layer_name in BLOCKED_LAYERS:
         layer = tech.findLayer(layer_name)
-        for box in blockages:
+        for box in outside:
             odb.dbObstruction.create(block, layer, *box)
+
+    # Earlier markers against kept wires become small blockages, so that the
+    # nets routed again keep clear of the spots that the router misjudged
+    grow = int(round(MARKER_GROW_UM * dbu))
+    spots = 0
+    for (x1, y1, x2, y2), layer_name in blockages:
+        box = (x1 - grow, y1 - grow, x2 + grow, y2 + grow)
+        layer = tech.findLayer(layer_name)
+        if layer is None:
+            raise SystemExit(f"FAIL: marker layer {layer_name} is not in the technology")
+        if inside(box):
+            odb.dbObstruction.create(block, layer, *box)
+            spots += 1
 
     odb.write_def(block, held_path)
     with open(routes_path, "w") as handle:
         handle.write("".join(name + "\n" for name in sorted(routes)))
     area = len(window) * TILE_UM * TILE_UM
     return (f"window {area:.0f} um2, die {(clip[2] - clip[0]) / dbu:.1f} x {(clip[3] - clip[1]) / dbu:.1f} um, "
-            f"{removed_cells} cells left out, {held} nets held ({boxes} boxes), {len(routes)} nets to route")
+            f"{removed_cells} cells left out, {held} nets held ({boxes} boxes), {spots} marker spots blocked, "
+            f"{len(routes)} nets to route")
 
 
 def leaf_clock(net):
@@ -335,6 +352,10 @@ def main():
     parser.add_argument("--markers", help="router markers of an earlier pass on EDITED.odb")
     parser.add_argument("--radius", type=float, default=0.05,
                         help="um around a marker within which signal nets are routed again")
+    parser.add_argument("--rerouted", help="nets that the ECO has routed so far: of the nets near a marker, "
+                        "only these are routed again where there are any")
+    parser.add_argument("--blockages", nargs="*", default=[],
+                        help="marker reports whose boxes are blocked for the nets routed in this pass")
     parser.add_argument("--margin", type=float, default=10.0,
                         help="um around each routed net's pins where the router may lay wires")
     args = parser.parse_args()
@@ -353,11 +374,26 @@ def main():
     if args.markers:
         markers = read_markers(args.markers, dbu)
         radius = int(round(args.radius * dbu))
-        routes = set()
+        rerouted = set()
+        if args.rerouted:
+            with open(args.rerouted) as handle:
+                rerouted = {line.strip() for line in handle if line.strip()}
+        # Nets near each marker. Where one of them was routed by the ECO, the
+        # kept ones stay: the marker's spot is blocked for the ECO's net instead.
+        near_marker = [set() for _ in markers]
         for net in block.getNets():
             if net.isSpecial() or net.getWire() is None:
                 continue
-            if any(near(shape_box(shape), markers, radius) for shape in held_shapes(net.getWire())):
+            boxes = [shape_box(shape) for shape in held_shapes(net.getWire())]
+            extent = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                      max(box[2] for box in boxes), max(box[3] for box in boxes))
+            for index, marker in enumerate(markers):
+                if near(extent, [marker], radius) and any(near(box, [marker], radius) for box in boxes):
+                    near_marker[index].add(net)
+        routes = set()
+        for nets in near_marker:
+            own = {net for net in nets if net.getName() in rerouted}
+            for net in own or nets:
                 if net.getSigType() == "CLOCK" and not leaf_clock(net):
                     clocks_held.append(net.getName())
                 else:
@@ -366,6 +402,9 @@ def main():
             raise SystemExit(f"FAIL: no signal net near the {len(markers)} markers of {args.markers}")
     else:
         routes = set(touched)
+    blockages = []
+    for path in args.blockages:
+        blockages += read_markers(path, dbu, layers=True)
 
     # Windows and the scratch designs that share them
     grid_size = int(round(TILE_UM * dbu))
@@ -397,7 +436,7 @@ def main():
         # Nets without pins go with the first scratch design, which destroys their old wires
         extra = sorted(routes - set(windows)) if index == 1 else []
         summary = write_scratch(args.edited, set(group) | set(extra), window, root + ".def", root + ".routes",
-                                grid_size, dbu, wire_boxes)
+                                grid_size, dbu, wire_boxes, blockages)
         print(f"eco_route_hold: {root}: {summary}")
         roots.append(root)
     with open(args.root + ".clusters", "w") as handle:

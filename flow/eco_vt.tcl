@@ -189,8 +189,74 @@ for {set round 1} {$round <= 6} {incr round} {
   set hold_before $hold_now
 }
 
+# Setup margin in the func mode: the cells of each register-to-register path
+# under the margin, from the endpoint back to its launching register, go to a
+# faster Vt one step at a time while hold stays where it was. On the fifth run
+# the hold ECO's clock sink buffers took an ingest path from +12.8 to +2.1 ps,
+# and revision B's rerouted wires took 5.7 ps more, so 20 ps is held here for
+# both. Port paths are left out, since with two corners loaded their budgets
+# are not the ones that sign-off, a corner at a time, gives them.
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
-note "after: setup [time_ps [worst max]] ps, hold [time_ps [worst min]] ps, $slew_swaps faster and $hold_swaps slower cells"
+set setup_margin 20e-12
+set setup_swaps 0
+set hold_floor [worst min]
+note "func: setup [time_ps [worst max]] ps, hold [time_ps [worst min]] ps"
+for {set round 1} {$round <= 4} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set candidates {}
+  foreach path_end $ends {
+    set pins [[$path_end path] pins]
+    if {[string first / [get_full_name [lindex $pins 0]]] < 0 || [string first / [get_full_name [$path_end pin]]] < 0} {
+      continue
+    }
+    set cells {}
+    foreach pin [lreverse [lrange $pins 1 end]] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [master_of $cell]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} $master]} {
+        break
+      }
+      lappend cells [get_full_name $cell]
+    }
+    lappend candidates [list [get_full_name [$path_end pin]] $cells]
+  }
+  set ends [llength $candidates]
+  set swapped 0
+  foreach candidate $candidates {
+    lassign $candidate endpoint_name cells
+    set endpoint [get_pins $endpoint_name]
+    foreach cell_name $cells {
+      set slack [get_property $endpoint slack_max]
+      if {$slack >= $setup_margin} {
+        break
+      }
+      set cell [get_cells $cell_name]
+      lassign [vt_of [master_of $cell]] base tag
+      if {$tag eq "" || $tag eq "SL"} {
+        continue
+      }
+      swap_to $cell [dict get $faster $tag]
+      if {[worst min] < $hold_floor || [get_property $endpoint slack_max] <= $slack} {
+        swap_to $cell $tag
+      } else {
+        incr swapped
+      }
+    }
+  }
+  incr setup_swaps $swapped
+  note "setup round $round: $ends register paths under [time_ps $setup_margin] ps, $swapped cells faster, setup [time_ps [worst max]] ps"
+  if {$swapped == 0} {
+    break
+  }
+}
+
+note "after: setup [time_ps [worst max]] ps, hold [time_ps [worst min]] ps, $slew_swaps faster for slew, $hold_swaps slower and $setup_swaps faster for setup"
 report_tns -min -digits 1 >> $reports/eco_vt.txt
 close $log
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_vt_electrical.txt

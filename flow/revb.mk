@@ -92,10 +92,10 @@ $(OUT)/14_revb_edited.odb: eco/revb/lane_map.py
 # scratch designs hold as special wires. On the fifth run's database the ECO
 # left 42 wires over kept ones, which sign-off's LVS found. So the routed ECO
 # is searched for overlaps (flow/eco_overlaps.py), and each pass here routes
-# both nets of each overlap, and the nets of the last pass's markers, again
-# as ordinary nets, until none is left.
+# both nets of each overlap, and the nets of the last pass's markers and new
+# check markers, again as ordinary nets, until none is left.
 ECO_CLEAN_PASSES ?= 3
-$(eval $(call stage,$(OUT)/14_revb_clean.odb,$(OUT)/14_revb.odb,flow/eco_overlaps.py flow/eco_route_hold.py flow/eco_route_detail.tcl flow/eco_route_splice.py $(OPENROAD_INPUTS),ECO_CLEAN_PASSES ECO_WINDOW_MARGIN ECO_ROUTE_ITERATIONS $(OPENROAD_VARIABLES)))
+$(eval $(call stage,$(OUT)/14_revb_clean.odb,$(OUT)/14_revb.odb,flow/eco_overlaps.py flow/eco_route_hold.py flow/eco_route_detail.tcl flow/eco_route_splice.py flow/eco_route_check.tcl $(OPENROAD_INPUTS),ECO_CLEAN_PASSES ECO_WINDOW_MARGIN ECO_ROUTE_ITERATIONS $(OPENROAD_VARIABLES)))
 $(OUT)/14_revb_clean.odb:
 	$(stage_begin)
 	rm -f $(OUT)/14_revb_clean_pass*
@@ -110,8 +110,10 @@ $(OUT)/14_revb_clean.odb:
 	  cat $${root}_overlaps.rpt $$previous > $${root}_markers.rpt; \
 	  count=$$(grep -c '^violation type' $${root}_markers.rpt); \
 	  if [ $$count -eq 0 ] || [ $$pass = last ]; then break; fi; \
+	  blocked="$$blocked $${root}_markers.rpt"; \
 	  $(OPENROAD) -python -exit flow/eco_route_hold.py $$input $(OUT)/14_revb.touched $$root \
-	    --margin $(ECO_WINDOW_MARGIN) --markers $${root}_markers.rpt > $(OUT)/logs/14_revb_clean_pass$${pass}_held.log 2>&1 \
+	    --margin $(ECO_WINDOW_MARGIN) --markers $${root}_markers.rpt --rerouted $(OUT)/14_revb_clean.rerouted \
+	    --blockages $$blocked > $(OUT)/logs/14_revb_clean_pass$${pass}_held.log 2>&1 \
 	    || { tail -3 $(OUT)/logs/14_revb_clean_pass$${pass}_held.log; exit 1; }; \
 	  grep '^eco_route_hold' $(OUT)/logs/14_revb_clean_pass$${pass}_held.log; \
 	  cat $$root.routes >> $(OUT)/14_revb_clean.rerouted; \
@@ -123,7 +125,10 @@ $(OUT)/14_revb_clean.odb:
 	  $(OPENROAD) -python -exit flow/eco_route_splice.py $$input $$root.odb $$root \
 	    > $(OUT)/logs/14_revb_clean_pass$${pass}_splice.log 2>&1 || { tail -3 $(OUT)/logs/14_revb_clean_pass$${pass}_splice.log; exit 1; }; \
 	  tail -1 $(OUT)/logs/14_revb_clean_pass$${pass}_splice.log; \
-	  input=$$root.odb; previous=$${root}_drc.rpt; \
+	  ECO_CHECK_DB=$$root.odb ECO_CHECK_BASE=$(OUT)/14_revb_base_check.rpt ECO_CHECK_OUT=$${root}_check.rpt \
+	    $(RUN_OPENROAD) flow/eco_route_check.tcl -log $(OUT)/logs/14_revb_clean_pass$${pass}_check.log > /dev/null || exit 1; \
+	  grep '^eco_route_check' $(OUT)/logs/14_revb_clean_pass$${pass}_check.log; \
+	  input=$$root.odb; previous="$${root}_drc.rpt $${root}_check.rpt"; \
 	done; \
 	if [ $$count -gt 0 ]; then echo "14_revb_clean: $$count overlaps and markers left, see $${root}_markers.rpt"; exit 1; fi; \
 	cp $$input $@
