@@ -29,7 +29,7 @@
 #   STAGE_passN.odb, .routes, _drc.rpt   routing pass N: its output, the nets
 #                    it routed and its markers
 #   STAGE_passN_cK.def, .routes, _drc.rpt, _routed.odb   its scratch designs
-#   STAGE_drc.rpt    markers of the last pass
+#   STAGE_drc.rpt    new markers of the last pass's check
 #
 # Environment: ECO_FREE_NETS names a file of nets to route again as well.
 # ECO_KEEP_CLOCK = 1 stops the edit session if a clock net would be touched.
@@ -40,17 +40,20 @@
 # every kept wire as a special wire, routes the pass's nets there and splices
 # their wires into the pass's input. The first pass routes the touched nets.
 # The spliced database is then checked as one design (flow/eco_route_check.tcl),
-# and the markers that the input did not have join the router's own. A later
-# pass starts from the one before and routes again the nets within 0.05 um of
-# each marker: those that the ECO routed, or where it routed none of them,
-# every signal net and clock leaf net there, but no upper net of the clock
-# tree. The spots of every earlier marker are blocked in its windows, so that
-# the nets keep clear of kept wires where the router misjudged them. The stage
-# fails if the last pass leaves markers.
+# and the markers that the input did not have are the pass's markers. The
+# router's own markers in the scratch designs are not counted, since the check
+# sees every real one and the rest lie against the scratch designs' blockages.
+# A later pass starts from the one before and routes again the nets within
+# 0.05 um of each marker: those that the ECO routed, or where it routed none of
+# them or the marker was already there a pass before, every signal net and
+# clock leaf net there, but no upper net of the clock tree. The spots of every
+# earlier marker are blocked in its windows, so that the nets keep clear of
+# kept wires where the router misjudged them. The stage fails if the last pass
+# leaves markers.
 #
 # Files of the check: STAGE_base_check.rpt holds the input's markers,
 # STAGE_passN_check.rpt the new markers of pass N (its .all file every marker),
-# and STAGE_passN_markers.rpt those and the router's, which the next pass reads.
+# and STAGE_passN_markers.rpt the copy that later passes read.
 ECO_WINDOW_MARGIN ?= 10
 ECO_PASSES ?= 4
 ECO_ROUTE_ITERATIONS ?= 20
@@ -88,7 +91,7 @@ $(OUT)/$(1).odb:
 	  ECO_CHECK_DB=$$$$root.odb ECO_CHECK_BASE=$(OUT)/$(1)_base_check.rpt ECO_CHECK_OUT=$$$${root}_check.rpt \
 	    $$(RUN_OPENROAD) flow/eco_route_check.tcl -log $(OUT)/logs/$(1)_pass$$$${pass}_check.log > /dev/null || exit 1; \
 	  grep '^eco_route_check' $(OUT)/logs/$(1)_pass$$$${pass}_check.log; \
-	  cat $$$${root}_drc.rpt $$$${root}_check.rpt > $$$${root}_markers.rpt; \
+	  cp $$$${root}_check.rpt $$$${root}_markers.rpt; \
 	  count=$$$$(grep -c '^violation type' $$$${root}_markers.rpt); \
 	  input=$$$$root.odb; blocked="$$$$blocked $$$${root}_markers.rpt"; \
 	  markers="--markers $$$${root}_markers.rpt --rerouted $(OUT)/$(1).rerouted --blockages $$$$blocked"; \

@@ -86,6 +86,12 @@ def read_markers(path, dbu, layers=False):
     return markers
 
 
+def marker_keys(path):
+    with open(path) as handle:
+        lines = [line.strip() for line in handle]
+    return [tuple(lines[index:index + 3]) for index, line in enumerate(lines) if line.startswith("violation type")]
+
+
 def near(box, markers, radius):
     x1, y1, x2, y2 = box
     return any(x1 <= mx2 + radius and x2 >= mx1 - radius and y1 <= my2 + radius and y2 >= my1 - radius
@@ -380,6 +386,15 @@ def main():
                 rerouted = {line.strip() for line in handle if line.strip()}
         # Nets near each marker. Where one of them was routed by the ECO, the
         # kept ones stay: the marker's spot is blocked for the ECO's net instead.
+        # A marker that an earlier pass had already left unmoved frees every
+        # net near it, since a pin can pin the ECO's wire to its spot.
+        keys = marker_keys(args.markers)
+        if len(keys) != len(markers):
+            raise SystemExit(f"FAIL: {args.markers}: {len(markers)} boxes for {len(keys)} markers")
+        earlier = set()
+        for path in args.blockages:
+            if path != args.markers:
+                earlier.update(marker_keys(path))
         near_marker = [set() for _ in markers]
         for net in block.getNets():
             if net.isSpecial() or net.getWire() is None:
@@ -391,8 +406,12 @@ def main():
                 if near(extent, [marker], radius) and any(near(box, [marker], radius) for box in boxes):
                     near_marker[index].add(net)
         routes = set()
-        for nets in near_marker:
+        stuck = 0
+        for key, nets in zip(keys, near_marker):
             own = {net for net in nets if net.getName() in rerouted}
+            if key in earlier:
+                own = set()
+                stuck += 1
             for net in own or nets:
                 if net.getSigType() == "CLOCK" and not leaf_clock(net):
                     clocks_held.append(net.getName())
@@ -400,6 +419,7 @@ def main():
                     routes.add(net.getName())
         if not routes:
             raise SystemExit(f"FAIL: no signal net near the {len(markers)} markers of {args.markers}")
+        print(f"eco_route_hold: {len(markers)} markers, {stuck} of them left unmoved by the pass before")
     else:
         routes = set(touched)
     blockages = []

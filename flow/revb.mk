@@ -128,7 +128,7 @@ $(OUT)/14_revb_clean.odb:
 	  ECO_CHECK_DB=$$root.odb ECO_CHECK_BASE=$(OUT)/14_revb_base_check.rpt ECO_CHECK_OUT=$${root}_check.rpt \
 	    $(RUN_OPENROAD) flow/eco_route_check.tcl -log $(OUT)/logs/14_revb_clean_pass$${pass}_check.log > /dev/null || exit 1; \
 	  grep '^eco_route_check' $(OUT)/logs/14_revb_clean_pass$${pass}_check.log; \
-	  input=$$root.odb; previous="$${root}_drc.rpt $${root}_check.rpt"; \
+	  input=$$root.odb; previous=$${root}_check.rpt; \
 	done; \
 	if [ $$count -gt 0 ]; then echo "14_revb_clean: $$count overlaps and markers left, see $${root}_markers.rpt"; exit 1; fi; \
 	cp $$input $@
