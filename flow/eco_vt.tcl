@@ -196,8 +196,9 @@ for {set round 1} {$round <= 6} {incr round} {
 # and revision B's rerouted wires took 5.7 ps more, so 20 ps is held here for
 # both. Port paths are left out, since with two corners loaded their budgets
 # are not the ones that sign-off, a corner at a time, gives them.
+# The path search and the pins' slack are in the SDC's unit (ps).
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
-set setup_margin 20e-12
+set setup_margin 20.0
 set setup_swaps 0
 set hold_floor [worst min]
 note "func: setup [time_ps [worst max]] ps, hold [time_ps [worst min]] ps"
@@ -250,7 +251,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   incr setup_swaps $swapped
-  note "setup round $round: $ends register paths under [time_ps $setup_margin] ps, $swapped cells faster, setup [time_ps [worst max]] ps"
+  note "setup round $round: $ends register paths under $setup_margin ps, $swapped cells faster, setup [time_ps [worst max]] ps"
   if {$swapped == 0} {
     break
   }
