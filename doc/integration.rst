@@ -10,13 +10,16 @@ directly, and every other port enters from the west edge. This page gives
 what the chip needs to place, connect, time and power the block. What the
 ports do is in the interface specification.
 
-The block is not signed off yet (see "Open items"). Unless a passage names
-another run, every figure here is revision A's and comes from the fifth full
-run's final database (run record "Fifth full run"), built from the RTL frozen
-at ece8047 with its hold ECO run again at commit 0026d18. The figures of the
-views and their check come from the hand-off run of that database, and the
-slack, power and drop from sign-off's run on it. Revision B's figures are
-given in "Revision A or B".
+Unless a passage names another run, every figure here is revision A's and
+comes from the fifth full run's database with its Vt swaps and hold ECO run
+again by the flow of commit 5d092e4 (run record "Routed ECO: markers against
+kept wires"), built from the RTL frozen at ece8047. Revision A is signed
+off: ``signoff run --release`` of that database ended SIGNOFF PASS. The
+slack, power and drop figures come from sign-off's whole run of the same
+database. The views and their check come from the hand-off run of the previous
+final database of the fifth full run (hold ECO of commit 0026d18), and have
+not been written again from this one. Revision B's figures are given in
+"Revision A or B".
 
 Hand-off views
 --------------
@@ -77,8 +80,7 @@ hold -4.8 ps equal), and the shift SDC gave sign-off's slack at SS (+56.6
 and -7.7 ps). The SDC files of the fifth full run's database have not been
 read back.
 
-Sign-off's timing of the fifth full run's final database gives these worst
-slacks:
+Sign-off's timing of the final database gives these worst slacks:
 
 .. list-table::
    :header-rows: 1
@@ -89,28 +91,28 @@ slacks:
      - hold (ps)
    * - func
      - SS
-     - +2.1 (``ingest.frame_count[2][15]``)
-     - +4.1 (``gather.spine_data[1][23]``)
+     - +6.5 (``ingest.frame_count[2][15]``)
+     - +17.8 (``gather.spine_data[1][19]``)
    * - func
      - TT
-     - +251.8
-     - +14.3
+     - +251.5
+     - +11.8
    * - func
      - FF
-     - +356.9
-     - +2.3 (``lanes.snap_entry[1323]``)
+     - +357.0
+     - +2.4 (``lanes.snap_entry[1323]``)
    * - shift
      - SS
      - +44.0
-     - +4.1
+     - +17.8
    * - shift
      - TT
      - +321.8
-     - +14.3
+     - +11.8
    * - shift
      - FF
      - +491.2
-     - +2.3
+     - +2.4
 
 Outline and pins
 ----------------
@@ -363,9 +365,9 @@ netlist, followed from each ``scan_out[i]`` back through the flops' scan
 inputs to ``scan_in[i]``, has the lengths above (17,216 flops), the same as
 the fourth full run's. ``scripts/scan_shift.py`` traced and shifted every
 chain of the fourth full run's final netlist in the hand-off run of that
-database (all chains pass), but the shift has not been run on the fifth full
-run's netlist. The capture cycle and the patterns are not part of the
-hand-off.
+database (all chains pass), and every chain of revision A's final netlist
+shifts too (``make final-scan``). The capture cycle and the patterns are
+not part of the hand-off.
 
 Power
 -----
@@ -384,8 +386,8 @@ Of the 2% static drop allowed on each rail, the block uses 0.82% on ``VDD``
 and 1.62% on ``VSS``, which leaves the chip 1.18% and 0.38% from its supply
 down to the block's M9. ``VSS`` takes more because fewer of its pads fit on
 the outline. The block draws 76.3 mW at TT over the bench workload. These
-figures come from sign-off's run on the fifth full run's final database,
-whose power and drop checks passed.
+figures come from sign-off's run on the final database, whose power and drop
+checks passed.
 
 Revision A or B
 ---------------
@@ -507,21 +509,9 @@ full run's views.
 Open items
 ----------
 
-- The block is not signed off. Sign-off's run on the fifth full run's final
-  database failed its routing and clocks checks and left drc open. The
-  routing check found 5 markers of M3 corner spacing, at (149.03, 81.44),
-  (149.32, 69.49), (149.64, 83.80), (195.98, 95.64) and (202.67, 69.84) um,
-  the first three against a clock leaf or a scan-enable net. The drc check
-  found 2 markers of rule M3.S.6 (M3 corner-to-corner spacing, 20 nm) at
-  the last two of these spots. The deck ran on 154 of the die's 770
-  windows, so the other windows were not checked. Both failing checks also
-  named a pending row whose miss is now met (routing shorts, and clock
-  slew at TT), and those rows were removed. Every other check passed or
-  did not apply, among them slack, electrical, LVS, power, drop, sdc and
-  corners.
-- Revision B is not signed off either: its sign-off found 17 LVS shorts,
-  setup 3.6 ps short at SS on one endpoint and 47 drc markers (see
-  "Revision A or B").
+- Revision A's drc deck ran on 154 of the die's 770 windows and found no
+  marker there. The other windows were not checked.
+- Revision B is not signed off (see "Revision A or B").
 - The models hold func mode only. Shift-mode timing at the scan ports and
   the resets' own bound are not modelled.
 - The check's figures differ by up to 7.0 ps, and the inputs' setup figures
@@ -535,8 +525,6 @@ Open items
 - The SDC files name reference registers chosen at the three corners
   together (see "Hand-off views"). They were read back on the fourth full
   run's database only, at SS in both modes and at FF in func mode.
-- The scan chains of the fifth full run's netlist have not been shifted
-  (see "Scan and test controls").
 - The macros' views are typical only (see "Estimates"), and the GDS holds
   no macro layout.
 - The drop figures rest on an assumed bump pattern, which the chip's bump
