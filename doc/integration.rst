@@ -412,9 +412,11 @@ Revision A's reference RTL is the repository's ``rtl`` folder as frozen,
 and revision B's is the patched copy that ``make revb-src`` writes into
 ``build/revb/src/rtl``.
 
-Revision B's ECO (flow of commit 3738a11, doc/revision_b.rst) added 298
-cells and removed, resized and moved none, and kept every wire outside the
-932 nets that it routed again. Its sign-off judged the frozen parts equal to
+Revision B's ECO (flow of commit 3738a11, doc/revision_b.rst) on revision
+A's previous final database added 298 cells and removed, resized and moved
+none, and kept every wire outside the 932 nets that it routed again. Its
+ECO on revision A's signed-off database has not ended, so the figures in
+this section belong to the previous database. Its sign-off judged the frozen parts equal to
 revision A's. The clock tree's figures on its final database are within
 1.2 ps of revision A's (macro leads 118.6 to 148.7 ps at SS and 70.6 to
 86.1 ps at FF), and its scan chains are revision A's. Its sign-off found

@@ -145,3 +145,19 @@ base and with 14 threads on 13 cores:
 
 The whole ECO took 92 minutes, and its views and GDS 7 more.
 
+
+The ECO on revision A's signed-off database
+-------------------------------------------
+
+Revision A's final database was made again with the flow of commit
+5d092e4, whose routed ECO checks the spliced database over the whole die
+and blocks the spots of its markers (run record "Routed ECO: markers
+against kept wires"). Revision B's ECO on it made the same edit, 298 SLVT
+cells and 685 touched nets. The whole-die check found 230 markers after
+its first pass where the scratch router had reported 52, and later passes
+took that to 205 and 208. Of those, 94 stayed exactly where they were,
+each at a new pin of the ECO next to a kept wire, so the flow of commit
+b4dafdf frees every net near a marker that a pass left unmoved. Its
+third pass left 150 markers, with fewer shorts and more corner-spacing
+markers at the kept nets that it freed. That ECO has not ended, so revision B has no final database on revision A's new one
+and its sign-off figures above still belong to the previous database.

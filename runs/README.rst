@@ -160,3 +160,13 @@ otherwise.
        frozen and equiv met, C4 met, but 17 LVS shorts, setup -3.6 ps on
        one ingest path and 47 drc markers
      - ../doc/revision_b.rst
+   * - routed ECO with a whole-die check and blocked marker spots; revision
+       A's Vt swaps and hold ECO again, whole sign-off; revision B's ECO
+     - ece8047, flow of 5d092e4 (revision A) and b4dafdf (revision B)
+     - the check finds exactly sign-off's 5 markers; freeing kept nets
+       diverges (2 to 90 markers), blocking the ECO's own spots clears
+       revision A in one more pass; revision A passes every sign-off check
+       (setup +6.5 ps, hold +2.4 ps) with its two stale pending rows
+       removed; revision B's ECO on it does
+       not converge in three passes (230, 208, 150 new markers)
+     - eco-markers.rst

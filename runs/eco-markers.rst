@@ -117,8 +117,7 @@ stage's worst setup went from -17.5 to -5.1 ps. That worst path is
 ``ingest.port_valid`` to ``return_unit.port_valid``, which no cell swap
 could mend and which sign-off times with positive slack. Why the stage's
 session, with SS and FF loaded together, reads it 5 ps short has not been
-read. The commit after this record's gives the margin in ps. It has not
-been run.
+read. Commit 3687be1 gives the margin in ps, and has not been run.
 
 .. code-block:: text
 
@@ -226,3 +225,59 @@ utilization 51.99%, floorplan as planned, routed clock tree (macro leads
 518.1 ps at SS with 81.3 ps of skew), revision B headroom (stage C4 229.0 ps),
 scan shift of all 16 chains (17,216 flops), the wire comparison, the
 four-state reset check and the cycle reference.
+
+Revision B
+----------
+
+Revision B's ECO ran on revision A's new final database with 14 threads on
+8 cores, beside revision A's sign-off. The edit was the same as before (298
+SLVT cells, 685 nets touched, none of them a clock net). Its first pass
+routed 684 of the 685 nets in one scratch design of 10,289 um2 in 40
+minutes, and the router reported 52 markers there. The whole-die check
+found 230 new ones:
+
+.. code-block:: text
+
+   eco_route_check: 753 markers on the die, 523 in the input, 230 new
+   109 Short, 81 Corner Spacing, 31 Lef58EolKeepOut, 6 Metal Spacing, 3 Lef58SpacingEndOfLine
+
+Two starts of the later passes followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - pass 2
+     - after it
+   * - flow of 5d092e4: ECO nets near a marker routed again, the router's
+       and the check's markers blocked
+     - 285 nets, 282 spots blocked; the router reported 157 markers, 96 of
+       them against the blockages
+     - 205 new markers, 94 of them exactly as after pass 1 (stopped there)
+   * - flow of b4dafdf: only the check's markers count and are blocked
+     - 285 nets; the router reported 114 markers
+     - 208 new markers, 94 of them exactly as after pass 1
+
+Each of the 94 that stayed lies at an ECO net's new pin next to a kept wire,
+for example ``_008964_`` (an ECO net) against the clock leaf
+``clknet_leaf_328_clk_regs``, which sign-off had also found on the ECO
+of 3738a11. Blocking the spot cannot move a pin, so the flow of b4dafdf
+frees every net near a marker that a pass left unmoved. Its third pass
+routed 548 nets in a scratch design of 24,969 um2 (292 x 185 um), with 438
+spots blocked and 14 upper clock nets near markers held, in 22 minutes,
+and left 150 new markers, only 4 of them unmoved:
+
+.. code-block:: text
+
+   eco_route_hold: 208 markers, 94 of them left unmoved by the pass before
+   eco_route_check: 673 markers on the die, 523 in the input, 150 new
+   105 Corner Spacing, 29 Short, 13 Lef58EolKeepOut, 3 Metal Spacing
+
+Shorts fell from 108 to 29, but corner-spacing markers rose from 57 to 105,
+at the kept nets that the pass freed and routed next to other kept wires,
+as in revision A's first try. The ECO has not converged in three passes.
+
+The make run was stopped by mistake after the second pass's route, and
+the second pass's splice and check and the third pass were run by hand
+with the recipe's own commands. The ECO has no final database on revision
+A's new one, and revision B was not signed off again.

@@ -10,77 +10,81 @@ flat as one level, `beam_search_decoder`. Two revisions ship. Revision B
 rounds the lanes' log-add table index to nearest instead of truncating it,
 and is built as a functional ECO on revision A's routed database.
 
-![Routed design of the fifth full run](doc/images/routed-fifth-run.png)
+![Routed design of revision A](doc/images/routed-final-5d092e4.png)
 
-The picture is revision A's final database from the fifth full run: the
-predictor-state banks in four stream columns in the south-west, the
-back-pointer macros against the north edge, and the lanes, merge and records
-macro in the east part under the notch.
+The picture is revision A's final database (fifth full run, ECO of the flow
+of commit 5d092e4): the predictor-state banks in four stream columns in the
+south-west, the back-pointer macros against the north edge, and the lanes,
+merge and records macro in the east part under the notch.
 
 ## Status
 
-Neither revision is signed off. Release 1.0 is commit 7dca81e (tag
-`release-1.0`, notes in doc/release.rst). It hands over the final database
-of each revision below, the best routed database that each has, with the
-open items listed there and below.
+Revision A is signed off: `signoff run --release` of its final database
+ended SIGNOFF PASS, and every project check passed on it. Revision B is not
+signed off. Release 1.0 is commit 7dca81e (tag `release-1.0`, notes in
+doc/release.rst), made from the previous final databases of both
+revisions, neither of which was signed off. No release has been made from
+revision A's signed-off database yet.
 
 ### Revision A
 
 Revision A is the RTL frozen at commit ece8047, taken from an empty build
 folder through the fifth full run. Its final database comes from the flow of
-commit 0026d18, which ran the hold ECO after detailed routing again with
-the detailed route's marker nets and a split of two slow clock leaves. The
-whole `signoff run` of that database ended SIGNOFF FAIL with 25 checks
-passed. The clocks check and one routing item failed only on rows of
-signoff/pending under which nothing failed any more, and those rows were
-removed (bcef65b). What remains open, under its pending row:
+commit 5d092e4, which ran the Vt swaps and the hold ECO after detailed
+routing again. The ECO's passes now end with the router's rule checker over
+the whole die, and the spots of its markers are blocked for the next pass
+(run record "Routed ECO: markers against kept wires"). The ECO added 7
+cells, resized one and routed 22 nets again, 2 of them in a second pass,
+and left no new marker. Every other wire is as the detailed route left it.
 
-- routing: 5 corner-spacing markers on M3, each between a net that the hold
-  ECO routed again and a kept wire;
-- drc: 2 markers of M3.S.6 (M3 corner-to-corner spacing) at two of the
-  same spots, on the 154 of 770 windows that the deck ran on.
-
-Every other check passed or did not apply, among them slack, clocks,
-electrical, lvs, power and ir, and so did every project check on the final
-database. The ECO's routing windows hold the kept wires as special wires,
-and the router judges no corner spacing against them. That is the cause of
-both open items, and its fix is not made.
+The whole `signoff run -j 6 --record` of that database took 83 minutes
+beside revision B's ECO. Its verdict was SIGNOFF FAIL with 26 checks
+passed, because the routing and drc checks each named a pending row under
+which nothing failed any more (5 corner-spacing markers and 2 M3.S.6
+markers of the previous database). Both rows are removed. The routing check
+found no marker, no short and no open, the drc deck no marker on its 154
+of 770 windows, and slack, clocks, electrical, lvs, rtl, equiv, power and
+ir passed.
 
 | mode | corner | setup | hold |
 |---|---|---|---|
-| func | SS | +2.1 ps | +4.1 ps |
-| func | TT | +251.8 ps | +14.3 ps |
-| func | FF | +356.9 ps | +2.3 ps |
-| shift | SS | +44.0 ps | +4.1 ps |
-| shift | TT | +321.8 ps | +14.3 ps |
-| shift | FF | +491.2 ps | +2.3 ps |
+| func | SS | +6.5 ps | +17.8 ps |
+| func | TT | +251.5 ps | +11.8 ps |
+| func | FF | +357.0 ps | +2.4 ps |
+| shift | SS | +44.0 ps | +17.8 ps |
+| shift | TT | +321.8 ps | +11.8 ps |
+| shift | FF | +491.2 ps | +2.4 ps |
 
-The `signoff run --release` of the same database, which fails on any open
-item, ended SIGNOFF FAIL with 26 checks passed and routing, drc and rtl
-failed. Its rtl check found 1,215 of 17,887 registers whose next state
-differs from the RTL, and 265 RTL registers without a partner, where the
-whole run above proved 18,150 of 18,192 registers and passed its 64 random
-runs on the same database. The cause of that difference has not been read.
+After the rows were removed, `signoff run --release -j 5` of the same
+database, which fails on any open item, ended **SIGNOFF PASS** with 29
+checks passed, in 87 minutes on 7 cores. Its rtl check proved the netlist
+against the RTL (7 of 7 items) where the `--release` run of the previous
+database had found 1,215 registers differing; that failure did not come
+back, and its cause was not read. The project's checks on the final
+database (`make final-checks`) passed: SLVT share, utilization and
+floorplan, routed clock tree, revision B headroom, scan shift of all 16
+chains, the hold ECO's wire comparison, the four-state reset check and the
+cycle reference.
 
 ### Revision B
 
-Revision B's ECO ran on that final database with the flow of commit
-3738a11: 298 SLVT cells added in the 16 lanes and nothing removed, resized
-or moved, with 932 nets routed again and every other wire kept
-(doc/revision_b.rst). Its whole `signoff run` ended SIGNOFF FAIL.
-Routing, lvs and slack failed, and drc was open under its row. It failed on:
+Revision B is not signed off. Its last whole `signoff run` is of its ECO
+with the flow of commit 3738a11 on revision A's previous final database
+(fifth full run, hold ECO of 0026d18): 298 SLVT cells added in the 16
+lanes and nothing removed, resized or moved, with 932 nets routed again and
+every other wire kept (doc/revision_b.rst). That run ended SIGNOFF FAIL.
+Routing, lvs and slack failed, and drc was open under its row:
 
 - routing: 18 shorts, 138 corner-spacing markers, 15 end-of-line
   keep-out markers and 1 spacing marker, at wires of the nets that the ECO
   routed again;
 - lvs: 17 shorts between wires of rerouted nets and kept wires or pins
   (for example ``_009156_`` to ``_039992_``, and ``_002194_`` to the
-  unconnected pin ``revb_lane4_bit6_gate/CON``). The ECO's own overlap
-  search had cleared 42 others, and does not see these;
+  unconnected pin ``revb_lane4_bit6_gate/CON``);
 - slack: setup -3.6 ps at SS in func mode on one endpoint,
-  ``ingest.in_frame`` to ``ingest.frame_count[2][15]``, the path that meets
-  by +2.1 ps in revision A. The lanes' stage C4 meets, since the new cells
-  are SLVT;
+  ``ingest.in_frame`` to ``ingest.frame_count[2][15]``, the path that met
+  by +2.1 ps in that revision A database and meets by +6.5 ps in the new
+  one. The lanes' stage C4 meets, since the new cells are SLVT;
 - drc: 8 markers of M2.S.6 and 39 of M3.S.6 (corner-to-corner spacing) on
   the 154 of 770 windows that the deck ran on.
 
@@ -100,28 +104,41 @@ with lvs and slack failing it could only fail.
 | shift | TT | +328.0 ps | +13.5 ps |
 | shift | FF | +495.7 ps | +2.5 ps |
 
+The ECO on revision A's new final database has not converged. The
+whole-die check after its first pass found 230 new markers (109 shorts and
+81 corner-spacing markers among them) where the scratch router had
+reported 52. Blocking the spots of the ECO's own nets took that to 205 and
+then 208 in two starts of the second pass, with 94 markers left exactly
+where they were: a new pin there holds the ECO's wire next to a kept wire.
+A third pass that freed every net near those 94 (548 nets) left 150 new
+markers. Shorts fell from 108 to 29, and corner-spacing markers rose from
+57 to 105 at the kept nets that it freed. The run record "Routed ECO:
+markers against kept wires" gives the passes.
+
 ### Targets and results
 
 Figures are from the whole `signoff run` of each revision unless the run
-column names another source. Revision A's come from the fifth full run's
-final database (flow of commit 0026d18, run record "Fifth full run"), and
-revision B's from its ECO on that database (flow of commit 3738a11, doc/revision_b.rst).
+column names another source. Revision A's come from its final database of
+the flow of commit 5d092e4 (run record "Routed ECO: markers against kept
+wires"). Revision B's come from its ECO of flow 3738a11 on revision A's
+previous final database (fifth full run, hold ECO of commit 0026d18;
+doc/revision_b.rst), since its ECO on the new one has not been signed off.
 
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
-| core clock | 800 MHz at SS, setup and hold met in both modes | met: setup +2.1 ps, hold +2.3 ps at worst | missed: setup -3.6 ps at SS on one endpoint; hold +2.5 ps at worst | `signoff` slack |
+| core clock | 800 MHz at SS, setup and hold met in both modes | met: setup +6.5 ps, hold +2.4 ps at worst | missed: setup -3.6 ps at SS on one endpoint; hold +2.5 ps at worst | `signoff` slack |
 | score port acceptance | 100% | 100% | 100% | `signoff` bench, `workload` |
 | turnaround | at most 30 cycles | 16 cycles | 16 cycles | `signoff` bench, `workload` |
 | SLVT share | at most 25% of cells | 8.4% | 8.6% | scripts/check_slvt.py on the final netlist |
 | starting utilization over the L-shaped core | 52% | 51.99% (54.33% placed) | same floorplan | scripts/check_floorplan.tcl |
-| size | about 52,000 placed instances | 94,589 cells at synthesis and 105,552 placed, at BEAM 6 (about twice the estimate) | 298 cells more | `signoff` size |
-| routing | no marker | 5 corner-spacing markers on M3 (open) | 18 shorts, 138 corner-spacing, 15 end-of-line and 1 spacing marker | `signoff` routing |
-| layout rules | no DRC marker | 2 M3.S.6 markers on 154 of 770 windows (open) | 8 M2.S.6 and 39 M3.S.6 markers (open) | `signoff` drc |
+| size | about 52,000 placed instances | 94,589 cells at synthesis and 105,551 placed, at BEAM 6 (about twice the estimate) | 298 cells more | `signoff` size |
+| routing | no marker | none | 18 shorts, 138 corner-spacing, 15 end-of-line and 1 spacing marker | `signoff` routing |
+| layout rules | no DRC marker | none on the 154 of 770 windows that the deck ran on | 8 M2.S.6 and 39 M3.S.6 markers (open) | `signoff` drc |
 | connectivity | no short, no open | none | 17 shorts | `signoff` lvs |
-| clock slew | at most 60 ps at every clock sink at TT | met | met | `signoff` clocks |
-| port registers' clock skew | within 62.5 ps of their clock's mean | 23.2 ps | 23.6 ps | `signoff` clocks |
-| macros' clock window | lead of 92 to 150 ps over the drivers at SS and at least 45 ps at FF; last read-data capture at most 225 ps after the macro at SS (plan, "Clock tree") | 119.8 to 149.9 ps at SS, last capture 220.1 ps; 70.8 to 86.9 ps at FF | 118.6 to 148.7 ps at SS, last capture 219.8 ps; 70.6 to 86.1 ps at FF | scripts/check_clock.tcl on the routed clock tree |
-| revision B headroom | stage C4 setup slack at least 150 ps after routing | 224.0 ps; lanes' worst density 57.5% | (the ECO itself) | scripts/check_revb.tcl |
+| clock slew | at most 60 ps at every clock sink at TT | met: 39.6 ps at worst | met | `signoff` clocks |
+| port registers' clock skew | within 62.5 ps of their clock's mean | 27.0 ps | 23.6 ps | `signoff` clocks |
+| macros' clock window | lead of 92 to 150 ps over the drivers at SS and at least 45 ps at FF; last read-data capture at most 225 ps after the macro at SS (plan, "Clock tree") | 111.1 to 141.2 ps at SS, last capture 203.2 ps; 69.4 to 85.5 ps at FF | 118.6 to 148.7 ps at SS, last capture 219.8 ps; 70.6 to 86.1 ps at FF | scripts/check_clock.tcl on the routed clock tree |
+| revision B headroom | stage C4 setup slack at least 150 ps after routing | 229.0 ps; lanes' worst density 57.5% | (the ECO itself) | scripts/check_revb.tcl |
 | ECO size | at most 300 instances added, resized or moved | | 298 added, 0 resized, 0 moved | `signoff` frozen, scripts/check_eco_size.py |
 | coverage | 90% of lines and branches | 99.9% of lines, 98.5% of branches | 99.9% of lines, 98.5% of branches, on the patched RTL | `signoff` coverage |
 | mutants | at least 85% of those drawn, 70% in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20, on the patched RTL | `signoff` mutants |
@@ -129,40 +146,43 @@ revision B's from its ECO on that database (flow of commit 3738a11, doc/revision
 | control outputs after reset | never unknown | none unknown | none unknown, on the patched RTL | scripts/xcheck.py (Icarus) |
 | static IR drop | at most 2% per rail | 0.82% on VDD, 1.62% on VSS | 0.82% on VDD, 1.62% on VSS | `signoff` ir |
 | power | none given | 76.3 mW at TT over the workload | 76.3 mW at TT over the workload | `signoff` power |
-| hand-off views | the top's port timing within 10 ps of the block's | 5,130 figures, at most 7.0 ps apart | 5,130 figures, at most 7.0 ps apart | `make handoff-check` |
+| hand-off views | the top's port timing within 10 ps of the block's | 5,130 figures, at most 7.0 ps apart, on the views of the previous final database (not written again) | 5,130 figures, at most 7.0 ps apart | `make handoff-check` |
 
 ## Open items
 
-- Routed ECO: the router does not judge corner spacing, and not every
-  short, against the kept wires that the ECO's windows hold as special
-  wires. Revision A's hold ECO left the 5 corner-spacing markers of its
-  routing check and the 2 of its drc check that way, and revision B's ECO
-  its 17 LVS shorts, 172 routing markers and 47 drc markers. flow/eco_overlaps.py finds overlaps of
-  wires and connected pins only. It must also take unconnected pins, and
-  the marker passes must free both nets of each corner-spacing pair.
-- Revision B misses setup by 3.6 ps at SS on ``ingest.in_frame`` to
-  ``ingest.frame_count[2][15]``, outside the lanes, where revision A meets
-  by 2.1 ps. Which rerouted wire slowed it has not been read.
-- The `--release` run of revision A failed its rtl check on the same
-  database on which the whole run passed it (see "Revision A"). Not read.
+- Revision B is not signed off on revision A's new final database. Its ECO
+  there ran with the flow of commit b4dafdf and has not converged: 230, 208
+  and 150 new markers after its first three passes. Its last whole sign-off is of its ECO
+  on the previous database (see "Revision B"), and its pending rows hold
+  those figures.
+- Revision A's database was made by the flow of commit 5d092e4. Commits
+  b4dafdf (marker passes) and 3687be1 (the Vt swaps' setup margin in ps)
+  change the scripts of its Vt swap and hold ECO stages, which have not
+  been run again since, so make redoes them from the routed database.
+- The Vt swaps' setup step read a worst setup slack of -5.1 ps on
+  ``ingest.port_valid`` to ``return_unit.port_valid`` in its session with
+  SS and FF loaded, where sign-off meets it. Why they differ has not been
+  read.
 - The drc check's deck ran on 154 of the 770 windows of each layout, so
   the other windows are unchecked. `--seed` draws others.
 - `make signoff` from an empty build folder has not been run in one piece.
-  By its stages it takes about 4.9 hours for revision A (goal 5.5) and
+  By its stages it takes about 5.2 hours for revision A (goal 5.5) and
   about 8 hours with revision B.
 - The register tree is the builder's from the register centroid, with clk
-  arriving 411 to 502 ps after the port at SS and 91 ps of skew on the
-  routed database (goal 300 to 350 ps and under 50 ps). The snapshot gate
-  still heads 2,976 registers.
+  arriving 436.8 to 518.1 ps after the port at SS and 81.3 ps of skew on
+  the routed database (goal 300 to 350 ps and under 50 ps). The snapshot
+  gate still heads 2,976 registers.
 - The routed ECO's windows are not bounded in size. Branch eco-tiles
   (b2f4a5f) is not merged.
-- CI took 25.2 minutes on the last landing, against a goal of about 20.
 - Design-review rows C1 to C7 on the stream columns: their fixes are not
   made (doc/design_review.rst).
 - flow/eco_overlaps.py repeats the wire-shape reader of
   flow/eco_route_hold.py, and flow/cts.tcl repeats a walk of the tree's
-  sinks. Both are left so that the stamps of revision A's stages stay
-  valid.
+  sinks, and the setup step of flow/eco_vt.tcl repeats the shape of its
+  hold step. The whole-die check may make flow/eco_overlaps.py unneeded,
+  which has not been tried.
+- The hand-off views of revision A were not written again from its new
+  final database, and release 1.0 still holds the previous databases.
 - One mutant of the sign-off draw survives: an inverted clock on a clock
   gate. Its registers then load at the falling edge of clk, and no port of
   the top-level testbench shows the difference in zero-delay simulation.
@@ -207,15 +227,19 @@ reference), then makes revision B's ECO and runs the same for it.
 build/handoff, and `make handoff-check` times a small top on them
 (doc/integration.rst).
 
-Revision A's stages took 3.0 hours at 14 threads from an empty build
-folder to its GDS in the fifth full run, counted stage by stage (21.5
-minutes to placement, 15.2 for the clock tree, 58.1 for global routing,
-60.9 for detailed routing, 1.7 for extraction, 4.4 for the Vt swaps, 13.3
-for the hold ECO and 3.6 for the final stage and GDS). Its whole
-`signoff run` took 85 minutes with `-j 8` and its project checks 30, so
-revision A alone comes to about 4.9 hours, against a goal of 5.5.
-Revision B adds its ECO (92 minutes), views and GDS (7), whole `signoff run` (82 minutes with `-j 13`) and project checks (22), about 3.4 hours, so `make signoff` comes to about 8 hours. Neither revision has been through
-`make signoff` from an empty build folder in one piece.
+Revision A's stages took 2.6 hours at 14 threads from an empty build
+folder to the routed extraction in the fifth full run (21.5 minutes to
+placement, 15.2 for the clock tree, 58.1 for global routing, 60.9 for
+detailed routing and 1.7 for extraction). With the flow of commit 5d092e4
+the Vt swaps took 12 minutes, the hold ECO 19 (its whole-die checks
+included) and the final stage and GDS 3, which makes 3.2 hours to GDS. Its
+whole `signoff run` took 83 minutes with `-j 6` and its project checks 37,
+both on 7 cores beside revision B's ECO, so revision A alone comes to
+about 5.2 hours, against a goal of 5.5. Revision B adds its ECO, views and
+GDS (99 minutes on the previous database), whole `signoff run` (82 minutes
+with `-j 13`) and project checks (22), about 3.4 hours, so `make signoff`
+comes to about 8.6 hours. Neither revision has been through `make signoff`
+from an empty build folder in one piece.
 
 Stages rebuild when the content of their inputs changes: each result has a
 stamp of its files' sums, the make variables and tool versions it follows
@@ -267,10 +291,10 @@ tb/unit/ (`make unit`), and the flow through detailed placement at 14
 threads, followed by the SLVT, floorplan, constraint, placed-slack and
 revision B checks, a shift through every scan chain of the placed netlist,
 and `signoff run --early` on the placed database. It prints each step's
-time and fails if any step fails. On the landing of commit 0f58ecf it
-passed in 1,511 s (25.2 minutes), against a goal of about 20. Its
-critical path is the flow to placement (about 21 minutes) and then the scan
-shift.
+time and fails if any step fails. On the landing of commit 97dad42 it
+passed in 1,025 s (17.1 minutes), within the goal of about 20, where the
+landing before took 1,511 s. Its critical path is the flow to placement
+and then the scan shift.
 
 Each unit testbench is built by Verilator with only the RTL that it
 instantiates, and it passes when its log in build/unit/ holds its own pass
