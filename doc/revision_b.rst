@@ -159,5 +159,5 @@ took that to 205 and 208. Of those, 94 stayed exactly where they were,
 each at a new pin of the ECO next to a kept wire, so the flow of commit
 b4dafdf frees every net near a marker that a pass left unmoved. Its
 third pass left 150 markers, with fewer shorts and more corner-spacing
-markers at the kept nets that it freed. That ECO has not ended, so revision B has no final database on revision A's new one
+markers at the kept nets that it freed, and a fourth 99. That ECO has not ended, so revision B has no final database on revision A's new one
 and its sign-off figures above still belong to the previous database.

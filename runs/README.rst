@@ -168,5 +168,5 @@ otherwise.
        revision A in one more pass; revision A passes every sign-off check
        (setup +6.5 ps, hold +2.4 ps) with its two stale pending rows
        removed; revision B's ECO on it does
-       not converge in three passes (230, 208, 150 new markers)
+       not converge in four passes (230, 208, 150, 99 new markers)
      - eco-markers.rst

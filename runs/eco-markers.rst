@@ -275,9 +275,13 @@ and left 150 new markers, only 4 of them unmoved:
 
 Shorts fell from 108 to 29, but corner-spacing markers rose from 57 to 105,
 at the kept nets that the pass freed and routed next to other kept wires,
-as in revision A's first try. The ECO has not converged in three passes.
+as in revision A's first try. A fourth pass, run by hand in the same way,
+routed 165 nets with 588 spots blocked in 23 minutes and left 99 new
+markers (47 corner spacing, 26 shorts, 16 end-of-line keep-out, 6 metal
+spacing, 4 end-of-line spacing), 4 of them unmoved. The ECO has not
+converged in four passes, though each pass leaves fewer markers.
 
 The make run was stopped by mistake after the second pass's route, and
-the second pass's splice and check and the third pass were run by hand
-with the recipe's own commands. The ECO has no final database on revision
+the second pass's splice and check and the third and fourth passes were
+run by hand with the recipe's own commands. The ECO has no final database on revision
 A's new one, and revision B was not signed off again.

@@ -112,7 +112,9 @@ then 208 in two starts of the second pass, with 94 markers left exactly
 where they were: a new pin there holds the ECO's wire next to a kept wire.
 A third pass that freed every net near those 94 (548 nets) left 150 new
 markers. Shorts fell from 108 to 29, and corner-spacing markers rose from
-57 to 105 at the kept nets that it freed. The run record "Routed ECO:
+57 to 105 at the kept nets that it freed. A fourth pass (165 nets, by hand
+like the third) left 99, among them 26 shorts and 47 corner-spacing
+markers, so the passes converge, but slowly. The run record "Routed ECO:
 markers against kept wires" gives the passes.
 
 ### Targets and results
@@ -151,8 +153,8 @@ doc/revision_b.rst), since its ECO on the new one has not been signed off.
 ## Open items
 
 - Revision B is not signed off on revision A's new final database. Its ECO
-  there ran with the flow of commit b4dafdf and has not converged: 230, 208
-  and 150 new markers after its first three passes. Its last whole sign-off is of its ECO
+  there ran with the flow of commit b4dafdf and has not converged: 230, 208,
+  150 and 99 new markers after its first four passes. Its last whole sign-off is of its ECO
   on the previous database (see "Revision B"), and its pending rows hold
   those figures.
 - Revision A's database was made by the flow of commit 5d092e4. Commits
