@@ -12,7 +12,7 @@ CI_SIGNOFF_CORES := 4
 CI_FLOW := $(MAKE) --no-print-directory BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) CHECK_THREADS=$(CI_CHECK_THREADS)
 
 FLOW_CHECKS := ci-scan ci-early ci-floorplan ci-sdc-func ci-sdc-shift ci-revb ci-slvt ci-timing
-STEPS := ci-cases ci-signoff ci-xcheck ci-unit ci-place $(FLOW_CHECKS)
+STEPS := ci-cases ci-signoff ci-xcheck ci-unit ci-probe ci-place $(FLOW_CHECKS)
 .PHONY: ci ci-steps $(STEPS)
 ci: $(STEPS)
 ci-steps:
@@ -44,6 +44,11 @@ ci-xcheck:
 ci-unit:
 	@$(begin)
 	$(MAKE) --no-print-directory unit BUILD=$(CI_BUILD)
+	@$(pass)
+
+ci-probe:
+	@$(begin)
+	$(MAKE) --no-print-directory reset-probe BUILD=$(CI_BUILD)
 	@$(pass)
 
 # The flow through detailed placement, once. Its checks follow side by side.

@@ -68,7 +68,8 @@
       "+test=duplicates +verilator+quiet",
       "+test=ties +verilator+quiet",
       "+test=traceback +verilator+quiet",
-      "+test=bad_returns +verilator+quiet"
+      "+test=bad_returns +verilator+quiet",
+      "+test=corner_cases +verilator+quiet"
     ]
   },
   "spec": "doc/interface.rst",

@@ -96,9 +96,10 @@ set_false_path -hold -from [get_clocks audio_clk] -to [get_cells *u_read_pointer
 # synchronizer, two audio periods later, so one core period is ample.
 set_max_delay -ignore_clock_latency 1250 -from [get_cells *transcript.words*] -to [get_clocks audio_clk]
 set_false_path -hold -from [get_cells *transcript.words*] -to [get_clocks audio_clk]
-# Each side's synchronized reset is copied into the other domain through a
-# reset synchronizer, whose asynchronous inputs get the same bound.
+# The core reset is copied into the audio domain through a reset synchronizer,
+# and the audio reset into the core domain through a two-flop synchronizer.
+# Their asynchronous inputs get the same bound.
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_cells *u_core_reset_audio.stages*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells *u_core_reset_audio.stages*]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks audio_clk] -to [get_cells *u_audio_reset_core.stages*]
-set_false_path -hold -from [get_clocks audio_clk] -to [get_cells *u_audio_reset_core.stages*]
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks audio_clk] -to [get_cells *u_audio_reset_sync.meta*]
+set_false_path -hold -from [get_clocks audio_clk] -to [get_cells *u_audio_reset_sync.meta*]

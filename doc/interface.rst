@@ -182,7 +182,10 @@ length is A's length plus 1, and the hash of B's prefix without its last label
 equals A's hash. ``l`` is B's last label. A hypothesis is the B of at most one
 link, and may be the A of several. If several survivors could be B's A (two
 unmerged copies of one prefix, or a hash collision), the one with the lowest
-index is taken.
+index is taken. Two or more links can share one (A, ``l``) only after a hash
+collision between prefixes of one stream. (A, ``l``) is then log-added into
+the blank candidate of the highest-index B among them, and the blank candidate
+of every other such B stands on its own.
 
 **Order.** All candidates of a frame are ranked by score, higher first. Equal
 scores are ranked by lane, lower first, and then by beat, earlier first. A
@@ -210,11 +213,13 @@ time, in the order in which the merges finish.
 **Return.** The NPU returns ``8n'`` beats with ``tdest = s`` in the same order
 and with ``tlast`` on the last, and the returned words become the states of
 the new hypotheses. The first beat's ``tdest`` names the stream of the whole
-return, and the later beats' ``tdest`` is not read. Returns come back in gather order. When the return ends,
-the stream is ready for its next frame. The NPU must leave at least three
-cycles between the edge that transfers the return's last beat and the first
-beat of the stream's next frame, and a frame that starts earlier is dropped
-with error word 1.
+return, and the later beats' ``tdest`` is not read. Returns come back in
+gather order. When the return ends, the stream is ready for its next frame.
+The NPU must leave at least three cycles between the edge that transfers the
+return's last beat and the first beat of the stream's next frame (that first
+beat may be transferred on the third rising edge after it), after an initial
+return as after a frame return. A frame that starts earlier is dropped with
+error word 1.
 
 **Latency and rate.** The turnaround of a frame, from the rising edge that
 transfers its last beat to the first rising edge at which ``state_out_tvalid``
@@ -247,8 +252,21 @@ command at the head acts when its stream allows it:
 * A start acts in idle. In init or ready it first acts as an end, and then
   waits for idle. In busy or flush it waits.
 
+A stream in init counts as busy for its commands from the acceptance of the
+first beat of its initial return until that return is complete or has failed.
+A start that meets an initial return therefore acts as an end on the
+utterance that this return serves, and the stream then waits in init for a
+new initial return.
+
+A frame sees a command of its stream if the frame's first beat is transferred
+in the cycle after the command's beat or later. A return sees it from the
+second cycle after, and an initial return whose first beat is transferred
+earlier is accepted ahead of the command. The hold of a return that cannot be
+accepted (see Errors) counts the command already from the cycle of the
+command's beat.
+
 A third command for a stream whose queue is full is dropped with error word 5.
-An unknown code is dropped with error word 6.
+An unknown code is dropped with error word 6, even when the queue is full.
 
 **End of utterance.** In flush the traceback sends the labels of every frame
 not sent yet, along the best path from hypothesis 0 of the last frame, and
@@ -265,18 +283,24 @@ Errors
 * A frame whose length is not ``1 + 64n`` is dropped whole with error word 2
   when its ``tlast`` arrives, or at beat ``1 + 64n`` if that beat has no
   ``tlast``; the beats up to its ``tlast`` are then dropped too. The stream
-  keeps its beam and returns to ready.
+  keeps its beam and returns to ready, so its next frame may start in the
+  cycle after that ``tlast``. A frame dropped under this rule or the one
+  above is not counted in the frame numbers, the pruning or the traceback's
+  steps.
 * A return is accepted for a stream in init, and for the stream at the head
   of the gather order once its gather has sent its last beat. A return that
-  cannot be accepted is held, with ``state_in_tready`` low, while its stream
-  has a command queued, so an initial return can be sent together with its
-  start. Otherwise it is a bad return: its beats up to ``tlast`` are dropped,
+  cannot be accepted is held while its stream has a command queued. The port
+  then takes at most its first two beats and holds ``state_in_tready`` low.
+  An initial return can therefore be sent together with its start, unless a
+  frame return of the stream is still to be sent, which must go first.
+  Otherwise it is a bad return: its beats up to ``tlast`` are dropped,
   error word 3 is sent, and a stream that is not idle ends its utterance as on
   an end command.
 * A return of the wrong length is a bad return with error word 4: at its
   ``tlast`` if it is short, or at beat ``8n'`` (8 in init) without ``tlast``,
   in which case the beats up to ``tlast`` are dropped. The stream ends its
-  utterance as on an end command.
+  utterance as on an end command, and its flush includes the frame whose
+  return failed.
 
 Transcript
 ----------
@@ -288,8 +312,8 @@ kept for every stream. If the transcript is blocked so long that a merge would
 overwrite the back-pointers of a frame not yet sent, the oldest 32 frames not
 yet sent are dropped and an overrun word is sent first. One overrun word is
 sent for every 32 frames dropped. A group of 32 frames counts as sent once its
-walk has handed every label to the transcript FIFO, and an overrun that falls
-while the stream's walk is running cancels that walk.
+walk has read the group's back-pointers, and its labels then go out whole. An
+overrun that falls while the walk is still reading cancels that walk.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +338,7 @@ A label word is sent for every frame on the path that appended a label, and
 none for a blank. For one stream, label, overrun and end words leave in frame
 order. The order of error words against other words, and of words of
 different streams, is free. Error words wait in a queue of four, and an error
-that finds it full is lost.
+that finds it full is lost. The transcript FIFO holds 8 words.
 
 Resets
 ------
@@ -324,11 +348,15 @@ Each is asserted asynchronously and released after two edges of its own
 clock. ``score_tready``, ``state_in_tready``, ``state_out_tvalid`` and
 ``transcript_valid`` fall as soon as their reset is asserted, so no transfer
 completes on an edge at or after the reset, and they rise only once the logic
-behind them is out of reset.
+behind them is out of reset. After ``rst_n`` rises, ``score_tready`` is first
+high at the third rising edge of ``clk`` and ``state_in_tready`` at the
+fourth.
 
 * A core reset returns every stream to idle, empties every command queue,
-  gather and return, and clears the transcript FIFO, whose audio side is
-  reset through a synchronized copy. Words in the FIFO are lost. The audio
+  gather and return and the error queue, and clears the transcript FIFO,
+  whose audio side is reset at once through a reset synchronizer of
+  ``audio_clk``. ``transcript_valid`` falls with ``rst_n`` too, so no word is
+  taken at or after the reset, and the words in the FIFO are lost. The audio
   domain keeps running.
 * An audio reset clears the transcript FIFO, whose core side is reset through
   a synchronized copy, so the words in it are lost. The core domain keeps

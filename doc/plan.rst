@@ -126,7 +126,12 @@ Clocks, resets and modes
 The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
 (both 1). There are 16 scan chains, 15 on ``clk`` and one on ``audio_clk``.
 The only crossings are the transcript FIFO's Gray pointers, its words and the
-reset copies.
+reset copies. Each reset pin enters its own reset synchronizer, which clears
+that clock's logic at once and releases it on its clock. The FIFO's copy of
+each side's synchronized reset in the other clock goes through a plain
+two-flop synchronizer of that clock, because it reaches logic that the other
+reset does not clear (``word_ready`` into the traceback, and the read side's
+clear). So a reset copy changes only on an edge of the clock that reads it.
 
 Floorplan
 ---------

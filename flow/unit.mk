@@ -59,3 +59,24 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	else result=PASS; fi; \
 	echo "unit $*: $$result ($$seconds s, log $(UNIT_DIR)/$*.log)"; \
 	[ "$$result" = PASS ]
+
+# The bench's reset crossing probe reads nets inside the design, which
+# sign-off's bench does not allow, so it is built here on the RTL alone. The
+# reset tests then must pass with it, and each must print that it ran.
+PROBE_DIR := $(BUILD)/reset_probe
+PROBE_TESTS := reset_core reset_audio
+.PHONY: reset-probe
+reset-probe:
+	@rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)
+	@ln -sfn $(CURDIR)/tests $(PROBE_DIR)/tests
+	timeout $(UNIT_TIMEOUT) $(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+BSD_TB_PROBES \
+	  -I$(UNIT_RTL) $(addprefix $(UNIT_RTL)/,$(notdir $(RTL_FILES))) tb/bsd_tb.sv models/*.v tb/unit/traceback_ram.v \
+	  --top-module bsd_tb -Mdir $(PROBE_DIR)/obj -o probe_sim > $(PROBE_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(PROBE_DIR)/build.log; echo "reset-probe: FAIL build"; exit 1; }
+	@status=0; for test in $(PROBE_TESTS); do \
+	  (cd $(PROBE_DIR) && timeout $(UNIT_TIMEOUT) obj/probe_sim +test=$$test +verilator+quiet > $$test.log 2>&1); \
+	  if grep -q "FAIL\|not built" $(PROBE_DIR)/$$test.log || ! grep -qx "BENCH PASS" $(PROBE_DIR)/$$test.log \
+	      || ! grep -q "reset crossing probe" $(PROBE_DIR)/$$test.log; then \
+	    echo "reset-probe $$test: FAIL"; grep -m 3 "FAIL\|probe" $(PROBE_DIR)/$$test.log; status=1; \
+	  else echo "reset-probe $$test: PASS ($$(grep -m 1 'reset crossing probe' $(PROBE_DIR)/$$test.log))"; fi; \
+	done; exit $$status

@@ -132,7 +132,7 @@ class Model:
         self.links = links
         self.pruning = pruning
         self.stats = {"links": 0, "ties": 0, "cut_ties": 0, "lane_ties": 0, "beat_ties": 0, "overruns": 0,
-                      "errors_lost": 0, "masked": 0, "widest_mask": 0, "walks_cut": 0}
+                      "errors_lost": 0, "masked": 0, "widest_mask": 0, "walks_cut": 0, "shared_links": 0}
         self.reset()
 
     def reset(self):
@@ -391,11 +391,16 @@ class Model:
                 beat = 1 + 64 * h + label // LANES
                 lane = label % LANES
                 table[("label", h, label)] = [sat(base + beats[beat][lane]), lane, beat, h, False, label]
+        # Of several links on one (A, l), only the highest B takes (A, l), and the blank of a lower B stays its own.
+        used = {}
         for b in range(n):
             link = old[b].link
             if link is None or not self.links or not active[b] or not active[link[0]]:
                 continue
-            a, label = link
+            if link in used:
+                self.stats["shared_links"] += 1
+            used[link] = b
+        for (a, label), b in used.items():
             joined = table.pop(("label", a, label))
             blank = table.pop(("blank", b))
             table[("blank", b)] = [log_add(joined[0], blank[0], self.revision), joined[1], joined[2], b, True]

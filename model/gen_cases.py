@@ -53,7 +53,7 @@ def xorshift(x):
     return x
 
 
-def frame_beats(count, seed, base, mask, overrides):
+def frame_beats(count, seed, base, mask, overrides, fill=0, n=16):
     beats = []
     x = seed
     for beat in range(count):
@@ -65,6 +65,12 @@ def frame_beats(count, seed, base, mask, overrides):
             else:
                 lanes.append(bsd.signed16(base))
         beats.append(lanes)
+
+    # beat 0 lanes that no hypothesis reads
+    if fill and count:
+        for lane in range(n, 16):
+            fill = xorshift(fill)
+            beats[0][lane] = bsd.signed16(fill)
     for (beat, lane), value in overrides.items():
         if beat < count:
             beats[beat][lane] = bsd.signed16(value)
@@ -94,6 +100,7 @@ class Run:
         self.seen_errors = [0] * 4
         self.waited = [0] * 4
         self.estimate = 2000
+        self.fill = random.Random(name)
 
     def emit(self, op, arg=0, data=0):
         self.lines.append("%02x%06x%064x" % (op, arg & 0xFFFFFF, data & ((1 << 256) - 1)))
@@ -148,6 +155,16 @@ class Run:
         self.collect()
         self.estimate += 600
 
+    def return_ahead_of_command(self, stream, lead, code):
+        """An initial return whose first beat is taken lead cycles before a command for the same stream."""
+        self.emit(OP_RETURN, (8 << 4) | stream)
+        self.emit(OP_IDLE, lead + 1)
+        self.emit(OP_BEAT, (1 << 2) | stream, code)
+        self.model.return_in(stream, 8)
+        self.model.command(stream, code)
+        self.collect()
+        self.estimate += 24
+
     def give_return_run_on(self, stream, length, follower):
         self.emit(OP_RETURN, (length << 4) | 4 | stream)
         self.emit(OP_RETURN, (8 << 4) | follower)
@@ -182,8 +199,10 @@ class Run:
             count = 1 + 64 * n
         if wait:
             self.wait_ready(stream, slack)
-        beats = frame_beats(count, seed, base, mask, overrides)
+        fill = self.fill.getrandbits(32) | 1
+        beats = frame_beats(count, seed, base, mask, overrides, fill, n)
         data = (seed & 0xFFFFFFFF) | ((base & 0xFFFF) << 32) | ((mask & 0xFFFF) << 48) | (count << 64) | (int(last) << 80)
+        data |= (n << 144) | (fill << 160)
         data |= trigger
         merged = False
         if not cut:
@@ -998,7 +1017,124 @@ def traceback(pruning=True):
     return run.finish()
 
 
-RUNS = (workload, reset_core, reset_audio, errors, backpressure, commands, duplicates, ties, traceback, bad_returns)
+def blank_lanes_steps(run):
+    """Beat 0 lanes from n up are not read, even when they hold the best blank a hypothesis could have."""
+    stream = 0
+    run.start(stream)
+    run.frame(stream, n=1, seed=0x1B0)
+    run.frame(stream, seed=0x1B1, overrides={(0, lane): 0 for lane in range(bsd.BEAM, 16)}, slack=EARLIEST_FRAME)
+    run.frame(stream, seed=0x1B2, overrides={(0, lane): 0x7FFF for lane in range(bsd.BEAM, 16)}, slack=EARLIEST_FRAME)
+    run.command(stream, bsd.COMMAND_END)
+    run.settle()
+
+
+def start_on_return_steps(run):
+    """A start meets the initial return of its stream, with the return's first beat up to 6 cycles ahead.
+
+    Once that beat is taken the start waits for the whole return, so it ends the first utterance, which has no
+    frames, with one end word, and the stream then waits for a new initial return.
+    """
+    seed = 0x5A0
+    for stream in (2, 3):
+        for lead in (0, 1, 4, 6):
+            run.command(stream, bsd.COMMAND_START)
+            run.idle(8)
+            run.return_ahead_of_command(stream, lead, bsd.COMMAND_START)
+            run.settle()
+            assert run.model.streams[stream].state == "init"
+            run.give_return(stream, 8)
+            run.frame(stream, n=1, seed=seed)
+            run.frame(stream, seed=seed + 1)
+            run.command(stream, bsd.COMMAND_END)
+            run.settle()
+            seed += 2
+
+
+# two 4-label prefixes with one reflected CRC-32 hash, from a birthday search over random prefixes
+COLLIDING = ((949, 464, 131, 687), (390, 405, 389, 80))
+SHARED_LABEL = 517
+
+
+def prefix_hash(labels):
+    value = bsd.EMPTY_HASH
+    for label in labels:
+        value = bsd.hash_step(value, label)
+    return value
+
+
+def shared_links_steps(run):
+    """Two copies of Q + l both link to P with label l, since P and Q share a hash and P has the lower index."""
+    first, second = COLLIDING
+    assert first != second and prefix_hash(first) == prefix_hash(second)
+    label = SHARED_LABEL
+    stream = 1
+    base = -16000
+    run.start(stream)
+
+    # P and Q grow side by side, P ahead
+    for depth in range(4):
+        overrides = {label_beat(0, first[depth]): -100}
+        overrides[label_beat(0 if depth == 0 else 1, second[depth])] = -200 if depth == 0 else -100
+        run.frame(stream, n=1 if depth == 0 else None, seed=0, base=base, overrides=overrides)
+    hyps = run.model.streams[stream].hyps
+    assert [hyp.length for hyp in hyps[:2]] == [4, 4] and hyps[0].hash == hyps[1].hash
+
+    # B = Q + l joins P, Q and their blanks
+    run.frame(stream, seed=0, base=base, overrides={(0, 0): -100, (0, 1): -100, label_beat(1, label): -200})
+    hyps = run.model.streams[stream].hyps
+    b = 2
+    assert hyps[b].link == (0, label) and not hyps[b].blank and hyps[b].parent == 1
+
+    # B's blank with (P, l), P's blank and (Q, l) survive: two copies of Q + l, both linked to P
+    scores = [hyp.score for hyp in hyps]
+    run.frame(stream, seed=0, base=base, overrides={(0, b): -100 - scores[b], label_beat(0, label): -100 - scores[0],
+                                                    (0, 0): -200 - scores[0], label_beat(1, label): -300 - scores[1]})
+    hyps = run.model.streams[stream].hyps
+    assert [(hyp.blank, hyp.parent) for hyp in hyps[:3]] == [(True, b), (True, 0), (False, 1)]
+    assert hyps[0].link == hyps[2].link == (1, label)
+
+    # the lower copy's blank leads, (P, l) with the higher copy's blank close behind
+    scores = [hyp.score for hyp in hyps]
+    before = run.model.stats["shared_links"]
+    run.frame(stream, seed=0, base=base, overrides={(0, 0): -50 - scores[0], label_beat(1, label): -1500 - scores[1],
+                                                    (0, 2): -1550 - scores[2]})
+    assert run.model.stats["shared_links"] == before + 1
+    hyps = run.model.streams[stream].hyps
+    assert [(hyp.blank, hyp.parent) for hyp in hyps[:2]] == [(True, 0), (True, 2)]
+    run.frame(stream, seed=0x5B0)
+    run.command(stream, bsd.COMMAND_END)
+    run.settle()
+
+
+def blank_lanes():
+    run = Run("blank_lanes")
+    blank_lanes_steps(run)
+    return run.finish()
+
+
+def start_on_return():
+    run = Run("start_on_return")
+    start_on_return_steps(run)
+    return run.finish()
+
+
+def shared_links():
+    run = Run("shared_links")
+    shared_links_steps(run)
+    return run.finish()
+
+
+def corner_cases():
+    """The three runs above in one, for the bench's list of runs."""
+    run = Run("corner_cases")
+    blank_lanes_steps(run)
+    start_on_return_steps(run)
+    shared_links_steps(run)
+    return run.finish()
+
+
+RUNS = (workload, reset_core, reset_audio, errors, backpressure, commands, duplicates, ties, traceback, bad_returns,
+        blank_lanes, start_on_return, shared_links, corner_cases)
 
 
 def revision_b():

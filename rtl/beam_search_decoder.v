@@ -50,7 +50,7 @@ assign scan_out = 16'd0;
 
 // resets
 // The synchronized core reset also clears the transcript FIFO's audio copy
-// asynchronously, and is the data input of the handshake flops.
+// asynchronously.
 /* verilator lint_off SYNCASYNCNET */
 wire core_rst_n;
 /* verilator lint_on SYNCASYNCNET */
@@ -70,19 +70,20 @@ reset_sync audio_reset (
     .rst_n_out (audio_core_rst_n)
 );
 
-// score_tready comes straight from its own flop, reset by rst_n itself so that
-// it falls with the reset. It rises a cycle after the core leaves reset. The
-// return has a flop of the same inputs, and keep stops the synthesis merging
-// the two.
-reg score_ready;
+// score_tready comes straight from the last stage of a synchronizer of its
+// own, cleared by rst_n itself so that it falls with the reset. It copies the
+// core reset synchronizer, so ready rises in the first cycle in which the
+// ingest takes beats. keep stops the synthesis merging the two.
+(* keep *) reg [1:0] score_ready_stages;
 
-(* keep *)
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-        score_ready <= 1'b0;
+        score_ready_stages <= 2'b00;
     else
-        score_ready <= core_rst_n;
+        score_ready_stages <= {score_ready_stages[0], 1'b1};
 end
+
+wire score_ready = score_ready_stages[1];
 
 assign score_tready = score_ready;
 
@@ -125,6 +126,7 @@ wire [1:0]   return_error_stream;
 wire [3:0]   return_error_code;
 wire [3:0]   stream_init;
 wire [3:0]   command_queued;
+wire [3:0]   init_return_busy;
 wire         error_valid;
 wire [1:0]   error_stream;
 wire [3:0]   error_code;
@@ -171,6 +173,7 @@ score_ingest ingest (
     .return_error_valid (return_error_valid),
     .return_error_stream(return_error_stream),
     .return_error_code  (return_error_code),
+    .init_return_busy   (init_return_busy),
     .stream_init        (stream_init),
     .command_queued     (command_queued),
     .error_valid        (error_valid),
@@ -413,7 +416,8 @@ state_return return_unit (
     .return_bad_stream   (return_bad_stream),
     .return_error_valid  (return_error_valid),
     .return_error_stream (return_error_stream),
-    .return_error_code   (return_error_code)
+    .return_error_code   (return_error_code),
+    .init_return_busy    (init_return_busy)
 );
 
 // traceback and transcript

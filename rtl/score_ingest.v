@@ -55,6 +55,7 @@ module score_ingest (
     input  wire         return_error_valid,
     input  wire [1:0]   return_error_stream,
     input  wire [3:0]   return_error_code,
+    input  wire [3:0]   init_return_busy,
     output wire [3:0]   stream_init,
     output wire [3:0]   command_queued,
 
@@ -75,6 +76,7 @@ localparam [2:0] BUSY = 3'd3;
 localparam [2:0] FLUSH = 3'd4;
 
 integer i;
+integer j;
 integer lane;
 
 // score port register
@@ -138,6 +140,7 @@ wire [159:0] table_stream_scores = table_scores[160*port_dest +: 160];
 wire [7:0]   table_stream_mask = table_mask[8*port_dest +: 8];
 wire [7:0]   table_stream_links = table_link_valid[8*port_dest +: 8];
 wire [23:0]  table_stream_parents = table_link_parent[24*port_dest +: 24];
+wire [79:0]  table_stream_labels = table_link_label[80*port_dest +: 80];
 
 // frame sequencing
 always @(posedge clk) begin
@@ -165,7 +168,7 @@ always @(posedge clk) begin
         context_scores <= table_stream_scores;
         context_link_valid <= table_stream_links;
         context_link_parent <= table_stream_parents;
-        context_link_label <= table_link_label[80*port_dest +: 80];
+        context_link_label <= table_stream_labels;
         context_mask <= table_stream_mask;
     end
 end
@@ -196,9 +199,23 @@ always @(*) begin
     end
 end
 
+// Blanks log-added into a duplicate. After a hash collision two links can
+// share one (A, l), and the lane decode adds (A, l) to the higher-index B
+// only, so the blank of every lower-index B with the same (A, l) stands alone.
+reg [7:0] blank_linked;
+always @(*) begin
+    for (i = 0; i < 8; i = i + 1) begin
+        blank_linked[i] = table_stream_links[i];
+        for (j = i + 1; j < 8; j = j + 1) begin
+            if (table_stream_links[j] && table_stream_parents[3*j +: 3] == table_stream_parents[3*i +: 3]
+                && table_stream_labels[10*j +: 10] == table_stream_labels[10*i +: 10])
+                blank_linked[i] = 1'b0;
+        end
+    end
+end
+
 // D1 stage
 wire send = start_ok | (frame_beat & ~frame_drop & ~frame_long);
-wire [7:0] blank_linked = table_stream_links;
 reg  [19:0] blank_score [0:7];
 reg  [19:0] label_score [0:1];
 
@@ -216,7 +233,7 @@ always @(posedge clk) begin
     logprob <= port_data;
     for (i = 0; i < 16; i = i + 1) begin
         if (accept_first)
-            insert[i] <= (i < 8) && (table_first[port_dest] ? (i == 0) : 1'b1) && !blank_linked[i % 8] && !table_stream_mask[i % 8];
+            insert[i] <= (i < BEAM) && (table_first[port_dest] ? (i == 0) : 1'b1) && !blank_linked[i % 8] && !table_stream_mask[i % 8];
         else
             insert[i] <= ~context_mask[hyp];
     end
@@ -263,6 +280,9 @@ wire       command_take = is_command & command_known & ~command_full;
 wire       length_error = frame_short | frame_long | start_short;
 
 // queue heads, one start or flush per cycle, lowest stream first
+// A stream in init waits while its initial return is taken, as it waits in
+// busy, since that return's late completion would otherwise move the stream
+// on from the state that the command has made.
 reg  [3:0] wants_flush;
 reg  [3:0] wants_start;
 reg  [3:0] drop_end;
@@ -270,7 +290,7 @@ reg  [3:0] grant;
 
 always @(*) begin
     for (i = 0; i < 4; i = i + 1) begin
-        wants_flush[i] = ((state[i] == INIT) | (state[i] == READY)) & (end_pending[i] | (queue_count[i] != 2'd0));
+        wants_flush[i] = ((state[i] == INIT) & ~init_return_busy[i] | (state[i] == READY)) & (end_pending[i] | (queue_count[i] != 2'd0));
         wants_start[i] = (state[i] == IDLE) & (queue_count[i] != 2'd0) & queue_code[i][0];
         drop_end[i] = (state[i] == IDLE) & (queue_count[i] != 2'd0) & ~queue_code[i][0];
     end

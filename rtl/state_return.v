@@ -40,7 +40,8 @@ module state_return (
     output reg  [1:0]   return_bad_stream,
     output reg          return_error_valid,
     output reg  [1:0]   return_error_stream,
-    output reg  [3:0]   return_error_code
+    output reg  [3:0]   return_error_code,
+    output wire [3:0]   init_return_busy
 );
 
 // shared sizing, not every value is used here
@@ -102,19 +103,20 @@ end
 
 // state_in_tready and input_ready are one flop built twice, unscanned and
 // cleared by the port reset so that ready falls with the reset itself. keep
-// stops the synthesis merging them. Ready rises a cycle after the core leaves
-// reset, together with score_tready, so that a start and its initial return
-// sent at once after a reset reach the ingest and the return in that order.
-reg input_enable;
+// stops the synthesis merging them. input_enable is the last stage of a copy
+// of the core reset synchronizer, so ready rises a cycle after score_tready
+// and a start and its initial return sent at once after a reset reach the
+// ingest and the return in that order.
+(* keep *) reg [1:0] input_enable_stages;
 
-(* keep *)
 always @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n)
-        input_enable <= 1'b0;
+        input_enable_stages <= 2'b00;
     else
-        input_enable <= rst_n;
+        input_enable_stages <= {input_enable_stages[0], 1'b1};
 end
 
+wire input_enable = input_enable_stages[1];
 wire input_ready_next = input_enable & (port_free | ~(skid_valid | take));
 
 (* keep *)
@@ -210,6 +212,24 @@ always @(posedge clk) begin
     if (gather_done_valid)
         order[order_tail] <= gather_done_stream;
 end
+
+// initial returns taken and not yet complete, for the ingest's command queues
+reg  [3:0] init_taken;
+wire [3:0] init_accept = {4{first_accept & first_init}} & (4'd1 << first_stream);
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        init_taken <= 4'd0;
+    end else begin
+        init_taken <= init_taken | init_accept;
+        if (return_done_valid)
+            init_taken[return_done_stream] <= 1'b0;
+        if (return_bad_valid)
+            init_taken[return_bad_stream] <= 1'b0;
+    end
+end
+
+assign init_return_busy = init_taken | init_accept;
 
 // bank writes
 always @(posedge clk) begin

@@ -20,15 +20,23 @@ module transcript_fifo (
 );
 
     // cross resets
+    // The write side's copy of the audio reset is a plain two-flop
+    // synchronizer, because word_ready carries it into traceback registers
+    // that the audio reset does not clear. So it changes only on a clk edge.
+    // The read side's copy of the core reset comes from a reset synchronizer
+    // and clears every read-side register at once, transcript_valid too.
+    wire audio_rst_n_synced;
     wire audio_rst_n_core;
     wire rst_n_audio;
 
-    reset_sync u_audio_reset_core (
-        .clk       (clk),
-        .rst_n_in  (audio_rst_n),
-        .scan_mode (scan_mode),
-        .rst_n_out (audio_rst_n_core)
+    sync_cell u_audio_reset_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (audio_rst_n),
+        .q     (audio_rst_n_synced)
     );
+
+    assign audio_rst_n_core = scan_mode ? audio_rst_n : audio_rst_n_synced;
 
     reset_sync u_core_reset_audio (
         .clk       (audio_clk),
@@ -84,14 +92,14 @@ module transcript_fifo (
     wire       empty = (read_gray == write_gray_audio);
     wire       read_enable = ~empty & (~transcript_valid | transcript_ready);
 
-    sync_cell #(.WIDTH(4)) u_write_pointer_sync (
+    sync_cell #(.WIDTH(4), .ASYNC_RESET(1)) u_write_pointer_sync (
         .clk   (audio_clk),
         .rst_n (read_rst_n),
         .d     (write_gray),
         .q     (write_gray_audio)
     );
 
-    always @(posedge audio_clk) begin
+    always @(posedge audio_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
             read_binary <= 4'd0;
             read_gray <= 4'd0;
@@ -106,11 +114,9 @@ module transcript_fifo (
             transcript_data <= words[read_binary[2:0]];
     end
 
-    // Unscanned with asynchronous reset so that valid falls with the reset itself.
-    always @(posedge audio_clk or negedge audio_rst_n) begin
-        if (!audio_rst_n)
-            transcript_valid <= 1'b0;
-        else if (!read_rst_n)
+    // Unscanned with asynchronous reset so that valid falls with either reset.
+    always @(posedge audio_clk or negedge read_rst_n) begin
+        if (!read_rst_n)
             transcript_valid <= 1'b0;
         else if (read_enable)
             transcript_valid <= 1'b1;

@@ -269,6 +269,59 @@ module bsd_tb;
     end
   end
 
+  // reset copies that cross between the clocks
+  // The probe reads nets inside the design, which sign-off's bench rules forbid and a flat netlist does not have,
+  // so it is built only on request (+define+BSD_TB_PROBES, RTL only). A copy may change at a rising edge of the
+  // clock whose logic it reaches, or in the time step where that side's own reset input falls. The read side
+  // takes the core reset's copy as an asynchronous reset, so it may also fall with rst_n if every read-side
+  // register is cleared in that same time step.
+`ifdef BSD_TB_PROBES
+  realtime clk_edge_at = -1.0;
+  realtime audio_edge_at = -1.0;
+  realtime core_reset_at = -1.0;
+  realtime audio_reset_at = -1.0;
+  int      crossing_changes = 0;
+
+  always @(posedge clk) clk_edge_at = $realtime;
+  always @(posedge audio_clk) audio_edge_at = $realtime;
+  always @(negedge rst_n) core_reset_at = $realtime;
+  always @(negedge audio_rst_n) audio_reset_at = $realtime;
+
+  always @(dut.word_ready) begin
+    automatic realtime changed = $realtime;
+    #(CHECK_DELAY);
+    crossing_changes++;
+    if (changed > 0 && changed != clk_edge_at && changed != core_reset_at)
+      fail($sformatf("word_ready changed to %b at %0.3f ns, away from a rising clk edge", dut.word_ready, changed));
+  end
+
+  always @(dut.transcript.write_rst_n) begin
+    automatic realtime changed = $realtime;
+    #(CHECK_DELAY);
+    crossing_changes++;
+    if (changed > 0 && changed != clk_edge_at && changed != core_reset_at)
+      fail($sformatf("transcript.write_rst_n changed to %b at %0.3f ns, away from a rising clk edge",
+                     dut.transcript.write_rst_n, changed));
+  end
+
+  always @(dut.transcript.read_rst_n) begin
+    automatic realtime changed = $realtime;
+    #(CHECK_DELAY);
+    crossing_changes++;
+    if (changed > 0 && changed != audio_edge_at && changed != audio_reset_at
+        && !(changed == core_reset_at && dut.transcript.read_rst_n === 1'b0 && dut.transcript.transcript_valid === 1'b0
+             && dut.transcript.read_binary === 4'd0 && dut.transcript.read_gray === 4'd0
+             && dut.transcript.write_gray_audio === 4'd0))
+      fail($sformatf("transcript.read_rst_n changed to %b at %0.3f ns, away from a rising audio_clk edge%s",
+                     dut.transcript.read_rst_n, changed,
+                     changed == core_reset_at ? " and without clearing the read side at once" : ""));
+  end
+
+  final $display("reset crossing probe: %0d changes checked", crossing_changes);
+`else
+  initial $display("NOTE reset crossing probe not built (needs +define+BSD_TB_PROBES on RTL), so not run");
+`endif
+
   // gather monitor
   always @(posedge clk) begin
     logic [63:0] entry;
@@ -533,6 +586,7 @@ module bsd_tb;
   task automatic drive_frame(inout int index);
     logic [287:0] line;
     logic [31:0] x;
+    logic [31:0] fill;
     logic [15:0] base;
     logic [15:0] mask;
     logic [255:0] data;
@@ -547,6 +601,7 @@ module bsd_tb;
     bit fired;
     line = stimulus[index];
     x = line[31:0];
+    fill = line[191:160];
     base = line[47:32];
     mask = line[63:48];
     count = int'(line[79:64]);
@@ -572,6 +627,11 @@ module bsd_tb;
           data[16*lane +: 16] = base;
         end
       end
+      if (beat == 0 && fill != 0)
+        for (int lane = int'(line[151:144]); lane < 16; lane++) begin
+          fill = xorshift(fill);
+          data[16*lane +: 16] = fill[15:0];
+        end
       for (int k = first; k < last; k++)
         if (stimulus[k][287:280] == 8'h05 && int'(stimulus[k][279:260]) == beat)
           data[16*int'(stimulus[k][259:256]) +: 16] = stimulus[k][15:0];

@@ -70,6 +70,7 @@
       "+test=ties +verilator+quiet",
       "+test=traceback +verilator+quiet",
       "+test=bad_returns +verilator+quiet",
+      "+test=corner_cases +verilator+quiet",
       "+test=logadd_rounding +cases=eco/revb/cases +verilator+quiet"
     ]
   },

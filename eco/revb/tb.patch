@@ -16,7 +16,7 @@
      void'($value$plusargs("period_ns=%f", period_ns));
      verbose = $test$plusargs("verbose");
      forever begin
-@@ -678,7 +680,7 @@
+@@ -732,7 +734,7 @@
      int lost;
      string folder;
      #0;

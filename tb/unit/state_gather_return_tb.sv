@@ -77,7 +77,7 @@ module state_gather_return_tb;
     .return_done_valid(return_done_valid), .return_done_stream(return_done_stream),
     .return_bad_valid(return_bad_valid), .return_bad_stream(return_bad_stream),
     .return_error_valid(return_error_valid), .return_error_stream(return_error_stream),
-    .return_error_code(return_error_code)
+    .return_error_code(return_error_code), .init_return_busy()
   );
 
   always #(PERIOD / 2.0) clk = ~clk;

@@ -34,6 +34,7 @@ module state_return_tb;
   wire          return_error_valid;
   wire  [1:0]   return_error_stream;
   wire  [3:0]   return_error_code;
+  wire  [3:0]   init_return_busy;
 
   // the handshake flop's own reset
   wire          port_rst_n = rst_n;
