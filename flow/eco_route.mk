@@ -113,6 +113,28 @@ $(1)-check: $(OUT)/$(1).odb
 	  --routed $$$$(ls $(OUT)/$(1)_pass*_c*_routed.odb | sort -V) --report $(OUT)/reports/$(1)_wires.txt
 endef
 
+# The same edit session, routed on the whole database by the global router's
+# incremental mode and the detailed router (ECO_ROUTE_FULL in
+# flow/eco_route.tcl). Its output is $(OUT)/STAGE.odb, with STAGE.touched,
+# STAGE.cells and the router's markers in STAGE_drc.rpt. The detailed router
+# may route nets near the touched ones again, so STAGE-check lists every net
+# whose wire changed and fails only on lost nets and wires, unrouted touched
+# nets and cells outside the ECO.
+define eco_route_full
+$$(eval $$(call stage,$(OUT)/$(1).odb,$(OUT)/$(2).odb $(FF_LIB_STAMP),$(3) $(4) flow/eco_route.tcl $$(SDC_FILES) $$(OPENROAD_INPUTS),ECO_KEEP_CLOCK ECO_ROUTE_ITERATIONS $$(OPENROAD_VARIABLES)))
+$(OUT)/$(1).odb:
+	$$(stage_begin)
+	ECO_INPUT=$(OUT)/$(2).odb ECO_EDITS=$(3) ECO_SPEF=$(4) ECO_OUTPUT=$(OUT)/$(1).odb ECO_ROUTE_FULL=1 \
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_KEEP_CLOCK=$(ECO_KEEP_CLOCK) \
+	  $$(RUN_OPENROAD) flow/eco_route.tcl -log $(OUT)/logs/$(1).log
+	$$(stage_end)
+
+.PHONY: $(1)-check
+$(1)-check: $(OUT)/$(1).odb
+	$$(OPENROAD) -python -exit scripts/compare_wires.py $(OUT)/$(2).odb $(OUT)/$(1).odb \
+	  --touched $(OUT)/$(1).touched --cells $(OUT)/$(1).cells --neighbours --report $(OUT)/reports/$(1)_wires.txt
+endef
+
 # Hold and slew repair on the swapped database, timed on the routed wires'
 # SPEF, which the swaps left as it was. The nets of the detailed route's last
 # markers are routed again with the ECO's nets.

@@ -70,7 +70,7 @@ revb-cross: $(REVB_SRC)/.patched
 revb-cross-back: $(REVB_SRC)/.patched
 	$(call revb_cross,$(REVB)/cross_back,eco/revb/design.json,$(REVB_SRC)/rtl,rtl,signoff/$(DESIGN)_revb.toml,duplicates_revb logadd_rounding)
 
-# Routed ECO on revision A's final database, with every untouched wire kept.
+# Routed ECO on revision A's final database.
 # The ECO's rules come from the eco_route macro, so without flow/eco_route.mk
 # included ahead of this file its targets only fail.
 REVB_LAYOUT := $(BUILD)/$(DESIGN)_revb
@@ -80,70 +80,16 @@ eco-revb eco-revb-signoff:
 	@echo "FAIL: $@ needs flow/eco_route.mk included ahead of flow/revb.mk"; exit 1
 else
 eco-revb: $(REVB_LAYOUT)/final.odb $(REVB_LAYOUT)/final.gds
-$(eval $(call eco_route,14_revb,final,eco/revb/eco.tcl,$(OUT)/final.spef))
+# The edits are routed by the detailed router on the whole database, which
+# judges the new wires against every kept one as the design's own. In
+# windows of their own, with the kept wires as special wires, the router
+# misjudged corner spacing and shorts against them, and passes over the
+# markers converged slowly (run record "Routed ECO: markers against kept
+# wires").
+$(eval $(call eco_route_full,14_revb,final,eco/revb/eco.tcl,$(OUT)/final.spef))
+$(OUT)/14_revb.odb: eco/revb/lane_map.py
 
-# On the fifth full run's database two passes left 4 markers between two
-# neighbouring nets of the lanes, so this ECO may take up to four. The
-# variable is private, so that revision A's stages keep their own.
-$(OUT)/14_revb.odb $(OUT)/14_revb.odb.inputs: private ECO_PASSES := 4
-$(OUT)/14_revb_edited.odb: eco/revb/lane_map.py
-
-# The router does not report every short against the kept wires, which the
-# scratch designs hold as special wires. On the fifth run's database the ECO
-# left 42 wires over kept ones, which sign-off's LVS found. So the routed ECO
-# is searched for overlaps (flow/eco_overlaps.py), and each pass here routes
-# both nets of each overlap, and the nets of the last pass's markers and new
-# check markers, again as ordinary nets, until none is left.
-ECO_CLEAN_PASSES ?= 3
-$(eval $(call stage,$(OUT)/14_revb_clean.odb,$(OUT)/14_revb.odb,flow/eco_overlaps.py flow/eco_route_hold.py flow/eco_route_detail.tcl flow/eco_route_splice.py flow/eco_route_check.tcl $(OPENROAD_INPUTS),ECO_CLEAN_PASSES ECO_WINDOW_MARGIN ECO_ROUTE_ITERATIONS $(OPENROAD_VARIABLES)))
-$(OUT)/14_revb_clean.odb:
-	$(stage_begin)
-	rm -f $(OUT)/14_revb_clean_pass*
-	cp $(OUT)/14_revb.rerouted $(OUT)/14_revb_clean.rerouted
-	input=$(OUT)/14_revb.odb; previous=/dev/null; \
-	for pass in $$(seq 1 $(ECO_CLEAN_PASSES)) last; do \
-	  root=$(OUT)/14_revb_clean_pass$$pass; \
-	  $(OPENROAD) -python -exit flow/eco_overlaps.py $$input $(OUT)/14_revb_clean.rerouted $${root}_overlaps.rpt \
-	    > $(OUT)/logs/14_revb_clean_pass$${pass}_overlaps.log 2>&1 \
-	    || { tail -3 $(OUT)/logs/14_revb_clean_pass$${pass}_overlaps.log; exit 1; }; \
-	  grep '^eco_overlaps' $(OUT)/logs/14_revb_clean_pass$${pass}_overlaps.log; \
-	  cat $${root}_overlaps.rpt $$previous > $${root}_markers.rpt; \
-	  count=$$(grep -c '^violation type' $${root}_markers.rpt); \
-	  if [ $$count -eq 0 ] || [ $$pass = last ]; then break; fi; \
-	  blocked="$$blocked $${root}_markers.rpt"; \
-	  $(OPENROAD) -python -exit flow/eco_route_hold.py $$input $(OUT)/14_revb.touched $$root \
-	    --margin $(ECO_WINDOW_MARGIN) --markers $${root}_markers.rpt --rerouted $(OUT)/14_revb_clean.rerouted \
-	    --blockages $$blocked > $(OUT)/logs/14_revb_clean_pass$${pass}_held.log 2>&1 \
-	    || { tail -3 $(OUT)/logs/14_revb_clean_pass$${pass}_held.log; exit 1; }; \
-	  grep '^eco_route_hold' $(OUT)/logs/14_revb_clean_pass$${pass}_held.log; \
-	  cat $$root.routes >> $(OUT)/14_revb_clean.rerouted; \
-	  sort -u -o $(OUT)/14_revb_clean.rerouted $(OUT)/14_revb_clean.rerouted; \
-	  for cluster in $$(cat $$root.clusters); do \
-	    ECO_PASS=$$cluster ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(RUN_OPENROAD) flow/eco_route_detail.tcl \
-	      -log $(OUT)/logs/$$(basename $$cluster).log || exit 1; \
-	  done; \
-	  $(OPENROAD) -python -exit flow/eco_route_splice.py $$input $$root.odb $$root \
-	    > $(OUT)/logs/14_revb_clean_pass$${pass}_splice.log 2>&1 || { tail -3 $(OUT)/logs/14_revb_clean_pass$${pass}_splice.log; exit 1; }; \
-	  tail -1 $(OUT)/logs/14_revb_clean_pass$${pass}_splice.log; \
-	  ECO_CHECK_DB=$$root.odb ECO_CHECK_BASE=$(OUT)/14_revb_base_check.rpt ECO_CHECK_OUT=$${root}_check.rpt \
-	    $(RUN_OPENROAD) flow/eco_route_check.tcl -log $(OUT)/logs/14_revb_clean_pass$${pass}_check.log > /dev/null || exit 1; \
-	  grep '^eco_route_check' $(OUT)/logs/14_revb_clean_pass$${pass}_check.log; \
-	  input=$$root.odb; previous=$${root}_check.rpt; \
-	done; \
-	if [ $$count -gt 0 ]; then echo "14_revb_clean: $$count overlaps and markers left, see $${root}_markers.rpt"; exit 1; fi; \
-	cp $$input $@
-	$(stage_end)
-
-# The clean ECO against revision A's final database: every net outside the
-# rerouted lists keeps its wire
-.PHONY: 14_revb_clean-check
-14_revb_clean-check: $(OUT)/14_revb_clean.odb
-	$(OPENROAD) -python -exit scripts/compare_wires.py $(OUT)/final.odb $(OUT)/14_revb_clean.odb \
-	  --touched $(OUT)/14_revb.touched $(OUT)/14_revb_clean.rerouted --cells $(OUT)/14_revb.cells \
-	  --routed $$(ls $(OUT)/14_revb_pass*_c*_routed.odb | sort -V) $$(ls $(OUT)/14_revb_clean_pass*_c*_routed.odb 2>/dev/null | sort -V) \
-	  --report $(OUT)/reports/14_revb_clean_wires.txt
-
-$(REVB_LAYOUT)/final.odb: $(OUT)/14_revb_clean.odb eco/revb/views.tcl
+$(REVB_LAYOUT)/final.odb: $(OUT)/14_revb.odb eco/revb/views.tcl
 	mkdir -p $(REVB_LAYOUT)
 	REVB_INPUT=$< REVB_LAYOUT=$(REVB_LAYOUT) $(RUN_OPENROAD) eco/revb/views.tcl -log $(REVB_LAYOUT)/views.log
 $(REVB_LAYOUT)/final.v $(REVB_LAYOUT)/final.spef $(REVB_LAYOUT)/final.def: $(REVB_LAYOUT)/final.odb
@@ -169,7 +115,7 @@ SIGNOFF_DIR_REVB ?= $(BUILD)/signoff-revb
 signoff-revb: $(REVB_LAYOUT)/final.odb $(REVB_LAYOUT)/final.gds $(REVB)/synth.v
 	signoff run signoff/$(DESIGN)_revb.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR_REVB) | tee $(REVB)/signoff.txt; \
 	  status=$${PIPESTATUS[0]}; $(PYTHON) scripts/check_eco_size.py $(SIGNOFF_DIR_REVB)/report.json || status=1; exit $$status
-final-checks-revb: final-slvt-revb final-floorplan-revb final-clock-revb final-scan-revb 14_revb_clean-check
+final-checks-revb: final-slvt-revb final-floorplan-revb final-clock-revb final-scan-revb 14_revb-check
 final-slvt-revb: $(REVB_LAYOUT)/final.v
 	$(PYTHON) scripts/check_slvt.py $<
 final-floorplan-revb: $(REVB_LAYOUT)/final.odb

@@ -2,14 +2,16 @@
 
 Run with OpenROAD's Python:
   openroad -python -exit scripts/compare_wires.py BEFORE.odb AFTER.odb --touched NETS... \
-      [--cells CELLS] [--routed SCRATCH.odb...] [--report FILE]
+      [--cells CELLS] [--routed SCRATCH.odb...] [--neighbours] [--report FILE]
 
 NETS lists, one a line, the nets whose wires the ECO was allowed to change or add.
 The check fails when a net outside those lists has a different wire (or lost it),
 when a net or special net disappears, when a touched net with two or more pins
 is left without a wire, or when a cell outside the ECO moved. Filler cells (of
 the LEF class CORE SPACER) are counted apart, since an ECO on a filled database
-places them again.
+places them again. With --neighbours, for an ECO routed by the detailed router on
+the whole design, nets outside the lists may change as well: they are listed and
+counted, clock nets apart, and every other failure stands.
 """
 import argparse
 import hashlib
@@ -129,6 +131,9 @@ def main():
     parser.add_argument("--routed", nargs="+", help="the routing passes' scratch databases, in order. "
                         "Each net routed there (not special) must carry the wire of the last pass "
                         "that routed it.")
+    parser.add_argument("--neighbours", action="store_true",
+                        help="a router on the whole design may route nets near the touched ones again: "
+                        "list them, counting clock nets apart, instead of failing on them")
     parser.add_argument("--report", help="also write the summary and the lists here")
     args = parser.parse_args()
 
@@ -160,7 +165,8 @@ def main():
 
     failures = []
     outside = sorted(name for name in changed + new if name not in touched)
-    if outside:
+    clock_outside = sorted(name for name in outside if after_block.findNet(name).getSigType() == "CLOCK")
+    if outside and not args.neighbours:
         failures.append(f"{len(outside)} nets outside the touched list changed or appeared: "
                         + " ".join(outside[:20]))
     lost = sorted(name for name in removed if name not in touched)
@@ -237,6 +243,7 @@ def main():
         f"touched list: {len(touched)}, touched and unchanged: {len(same_touched)}",
         f"changed or new equals the touched list: {'yes' if set(changed + new) == touched else 'no'}",
         f"touched nets equal to their routed wire: {spliced if spliced is not None else 'not checked'}",
+        f"nets outside the touched list changed or new: {len(outside)} ({len(clock_outside)} clock nets)",
         f"cells: {len(added)} added, {len(deleted)} removed, {len(resized)} resized, {len(moved)} moved",
         f"filler cells added, removed or moved: {fillers}",
     ]
