@@ -54,36 +54,44 @@ assign scan_out = 16'd0;
 /* verilator lint_off SYNCASYNCNET */
 wire core_rst_n;
 /* verilator lint_on SYNCASYNCNET */
+wire core_rst_n_first;
 wire audio_core_rst_n;
 
 reset_sync core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_n),
+    .rst_n_first (core_rst_n_first)
 );
 
 reset_sync audio_reset (
     .clk       (audio_clk),
     .rst_n_in  (audio_rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (audio_core_rst_n)
+    .rst_n_out (audio_core_rst_n),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .rst_n_first ()
+    /* verilator lint_on PINCONNECTEMPTY */
 );
 
-// score_tready comes straight from the last stage of a synchronizer of its
-// own, cleared by rst_n itself so that it falls with the reset. It copies the
-// core reset synchronizer, so ready rises in the first cycle in which the
-// ingest takes beats. keep stops the synthesis merging the two.
-(* keep *) reg [1:0] score_ready_stages;
+// score_tready comes straight from its own flop, reset by rst_n itself so that
+// it falls with the reset. The flop is a copy of the core reset synchronizer's
+// last stage and takes its first stage, so ready rises at the edge at which
+// the core leaves reset. Both copies sample one first stage, so they can part
+// only when it is still unresolved a cycle later, as in any two-flop
+// synchronizer; a synchronizer of its own could release a cycle ahead of the
+// core. The return has a flop of the same inputs, and keep stops the
+// synthesis merging them.
+reg score_ready;
 
+(* keep *)
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-        score_ready_stages <= 2'b00;
+        score_ready <= 1'b0;
     else
-        score_ready_stages <= {score_ready_stages[0], 1'b1};
+        score_ready <= core_rst_n_first;
 end
-
-wire score_ready = score_ready_stages[1];
 
 assign score_tready = score_ready;
 
@@ -394,6 +402,7 @@ state_return return_unit (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .port_rst_n          (rst_n),
+    .port_rst_n_first    (core_rst_n_first),
     .state_in_tvalid     (state_in_tvalid),
     .state_in_tready     (state_in_tready),
     .state_in_tdata      (state_in_tdata),

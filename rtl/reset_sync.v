@@ -3,7 +3,9 @@ module reset_sync (
     input  wire clk,
     input  wire rst_n_in,
     input  wire scan_mode,
-    output wire rst_n_out
+    output wire rst_n_out,
+    // first stage, a cycle ahead of rst_n_out
+    output wire rst_n_first
 );
 
     reg [1:0] stages;
@@ -16,5 +18,6 @@ module reset_sync (
     end
 
     assign rst_n_out = scan_mode ? rst_n_in : stages[1];
+    assign rst_n_first = stages[0];
 
 endmodule

@@ -8,8 +8,10 @@
 module state_return (
     input  wire         clk,
     input  wire         rst_n,
-    // port reset, for state_in_tready only
+    // port reset and the core reset synchronizer's first stage, for
+    // state_in_tready only
     input  wire         port_rst_n,
+    input  wire         port_rst_n_first,
 
     // state_in port
     input  wire         state_in_tvalid,
@@ -103,20 +105,20 @@ end
 
 // state_in_tready and input_ready are one flop built twice, unscanned and
 // cleared by the port reset so that ready falls with the reset itself. keep
-// stops the synthesis merging them. input_enable is the last stage of a copy
-// of the core reset synchronizer, so ready rises a cycle after score_tready
-// and a start and its initial return sent at once after a reset reach the
-// ingest and the return in that order.
-(* keep *) reg [1:0] input_enable_stages;
+// stops the synthesis merging them. input_enable copies the core reset
+// synchronizer's last stage as score_tready does, and ready rises a cycle
+// after it, so that a start and its initial return sent at once after a
+// reset reach the ingest and the return in that order.
+reg input_enable;
 
+(* keep *)
 always @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n)
-        input_enable_stages <= 2'b00;
+        input_enable <= 1'b0;
     else
-        input_enable_stages <= {input_enable_stages[0], 1'b1};
+        input_enable <= port_rst_n_first;
 end
 
-wire input_enable = input_enable_stages[1];
 wire input_ready_next = input_enable & (port_free | ~(skid_valid | take));
 
 (* keep *)

@@ -42,7 +42,10 @@ module transcript_fifo (
         .clk       (audio_clk),
         .rst_n_in  (rst_n),
         .scan_mode (scan_mode),
-        .rst_n_out (rst_n_audio)
+        .rst_n_out (rst_n_audio),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_n_first ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     wire write_rst_n = rst_n & audio_rst_n_core;
