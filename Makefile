@@ -272,7 +272,7 @@ SIGNOFF_ARGS ?= -j $(THREADS)
 signoff: signoff-run final-checks signoff-revb final-checks-revb
 signoff-run: $(OUT)/final.odb $(OUT)/final.gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) | tee $(OUT)/reports/signoff.txt; exit $${PIPESTATUS[0]}
-final-checks: final-slvt final-floorplan final-clock final-revb final-scan eco-hold-check xcheck compare-reference
+final-checks: final-slvt final-floorplan final-clock final-revb final-scan eco-hold-check xcheck reset-probe compare-reference
 final-slvt: $(OUT)/final.odb
 	$(PYTHON) scripts/check_slvt.py $(OUT)/final.v
 final-floorplan: $(OUT)/final.odb

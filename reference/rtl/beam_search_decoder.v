@@ -44,16 +44,10 @@ module beam_search_decoder (
     output wire [15:0]  scan_out
 );
 
-`include "bsd_params.vh"
-
 assign scan_out = 16'd0;
 
 // resets
-// The synchronized core reset also clears the transcript FIFO's audio copy
-// asynchronously, and is the data input of the handshake flops.
-/* verilator lint_off SYNCASYNCNET */
 wire core_rst_n;
-/* verilator lint_on SYNCASYNCNET */
 wire audio_core_rst_n;
 
 reset_sync core_reset (
@@ -70,19 +64,9 @@ reset_sync audio_reset (
     .rst_n_out (audio_core_rst_n)
 );
 
-// score_tready comes straight from its own flop, reset by rst_n itself so that
-// it falls with the reset. It rises a cycle after the core leaves reset. The
-// return has a flop of the same inputs, and keep stops the synthesis merging
-// the two.
-reg score_ready;
-
-(* keep *)
-always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-        score_ready <= 1'b0;
-    else
-        score_ready <= core_rst_n;
-end
+// The synchronizer's last stage drives score_tready, so that ready falls with
+// the reset itself and rises in the first cycle in which the ingest takes beats.
+wire score_ready = core_rst_n;
 
 assign score_tready = score_ready;
 
@@ -241,8 +225,8 @@ end
 
 // lanes
 wire                  snap_valid;
-wire [16*BEAM*30-1:0] snap_entry;
-wire [16*BEAM-1:0]    snap_full;
+wire [16*8*30-1:0]    snap_entry;
+wire [16*8-1:0]       snap_full;
 
 lane_array lanes (
     .clk          (clk),
@@ -364,7 +348,6 @@ wire [1:0]   gather_done_stream;
 state_gather gather (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .port_rst_n         (rst_n),
     .winner_valid       (winner_valid),
     .winner_stream      (winner_stream),
     .winner_index       (winner_index),
@@ -390,7 +373,6 @@ state_gather gather (
 state_return return_unit (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .port_rst_n          (rst_n),
     .state_in_tvalid     (state_in_tvalid),
     .state_in_tready     (state_in_tready),
     .state_in_tdata      (state_in_tdata),

@@ -51,7 +51,9 @@ reg  [5:0]  x3_beat;
 reg         c4_first;
 reg         c4_last;
 reg  [5:0]  c4_beat;
+reg         s5_first;
 reg         s5_last;
+reg  [5:0]  s5_beat;
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -59,6 +61,7 @@ always @(posedge clk) begin
         x3_last <= 1'b0;
         c4_first <= 1'b0;
         c4_last <= 1'b0;
+        s5_first <= 1'b0;
         s5_last <= 1'b0;
         snap_valid <= 1'b0;
     end else begin
@@ -66,6 +69,7 @@ always @(posedge clk) begin
         x3_last <= beat_valid & beat_last;
         c4_first <= x3_first;
         c4_last <= x3_last;
+        s5_first <= c4_first;
         s5_last <= c4_last;
         snap_valid <= s5_last;
     end
@@ -74,6 +78,7 @@ end
 always @(posedge clk) begin
     x3_beat <= beat_index;
     c4_beat <= x3_beat;
+    s5_beat <= c4_beat;
 end
 
 // blank store
@@ -109,8 +114,8 @@ generate
             .a2_dup_hyp(dup_hyp[3*i +: 3]),
             .blank_store(blank_store),
             .a2_candidate(candidate[20*i +: 20]),
-            .c4_first(c4_first),
-            .c4_beat(c4_beat),
+            .s5_first(s5_first),
+            .s5_beat(s5_beat),
             .list_next(list_next[i*BEAM*30 +: BEAM*30]),
             .list_valid_next(list_valid_next[i*BEAM +: BEAM])
         );

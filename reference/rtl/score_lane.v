@@ -15,8 +15,8 @@ module score_lane (
     a2_dup_hyp,
     blank_store,
     a2_candidate,
-    c4_first,
-    c4_beat,
+    s5_first,
+    s5_beat,
     list_next,
     list_valid_next
 );
@@ -41,8 +41,8 @@ input wire [159:0] blank_store;
 output wire [19:0] a2_candidate;
 
 // S5 stage
-input wire c4_first;
-input wire [5:0] c4_beat;
+input wire s5_first;
+input wire [5:0] s5_beat;
 output wire [BEAM*30-1:0] list_next;
 output wire [BEAM-1:0] list_valid_next;
 
@@ -123,8 +123,6 @@ wire [19:0] c4_score = (c4_sum[20] == c4_sum[19]) ? c4_sum[19:0] : 20'h7ffff;
 reg  [19:0] s5_key;
 reg         s5_insert;
 reg  [3:0]  s5_tag;
-reg         s5_first;
-reg  [5:0]  s5_beat;
 
 always @(posedge clk) begin
     if (!rst_n)
@@ -136,21 +134,6 @@ end
 always @(posedge clk) begin
     s5_key <= {~c4_score[19], c4_score[18:0]};
     s5_tag <= c4_tag;
-end
-
-// Every lane keeps its own copy of the frame flags, so that each copy drives
-// only its own list. keep stops the synthesis merging the sixteen copies.
-(* keep *)
-always @(posedge clk) begin
-    if (!rst_n)
-        s5_first <= 1'b0;
-    else
-        s5_first <= c4_first;
-end
-
-(* keep *)
-always @(posedge clk) begin
-    s5_beat <= c4_beat;
 end
 
 // S5 list insertion

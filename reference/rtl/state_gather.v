@@ -1,15 +1,15 @@
 // Parent states out of the current bank onto state_out.
 // The merge hands us its winners one by one. We keep them per stream and send
 // one gather at a time in merge order, eight words of the parent's state for
-// each new hypothesis. A read passes the macro and the spine register of its
-// stream into a queue behind the state_out register, and a credit count keeps
-// the reads in flight within the queue. state_out_tready reaches only the
-// state_out register and the queue's read side, and credits return a cycle late.
+// each new hypothesis. A read passes the macro, the spine register of its
+// stream and the stream multiplexer register before the state_out queue, and
+// a credit count keeps the reads in flight within the space left behind them.
 module state_gather (
     input  wire         clk,
+    // resets the control synchronously and state_out_tvalid asynchronously
+    /* verilator lint_off SYNCASYNCNET */
     input  wire         rst_n,
-    // port reset, for state_out_tvalid only
-    input  wire         port_rst_n,
+    /* verilator lint_on SYNCASYNCNET */
 
     // winners of the merge
     input  wire         winner_valid,
@@ -47,12 +47,10 @@ module state_gather (
 `include "bsd_params.vh"
 /* verilator lint_on UNUSEDPARAM */
 
-// A word holds its credit from issue until the cycle after its transfer, six
-// cycles in all, so six credits keep a steady tready free of bubbles. Words
-// issued and not yet sent never exceed the credits, which is why five queue
-// entries and state_out are enough.
-localparam [2:0] CREDITS = 3'd6;
-localparam [2:0] QUEUE_LAST = 3'd4;
+// Reads in flight and words held never exceed the five places behind the
+// macros (spine, multiplexer, state_out and two skid entries). Five also covers
+// the five cycles from issue to transfer, so a steady tready sees no bubble.
+localparam [2:0] CREDITS = 3'd5;
 localparam integer LAST_HYP = BEAM - 1;
 
 integer i;
@@ -75,12 +73,13 @@ wire order_push = winner_valid & (winner_index == 3'd0);
 reg  [2:0] hyp;
 reg  [2:0] beat;
 reg  [2:0] credit_count;
-reg        transfer_seen;
 
+// tready reaches the issue and the queue in the same cycle, inside the input budget
+wire       transfer = state_out_tvalid & state_out_tready;
 wire [1:0] gather_stream = order[order_head];
 wire [4:0] gather_slot = {gather_stream, hyp};
 wire [13:0] gather_entry = winner_entry[gather_slot];
-wire       credit = (credit_count < CREDITS) | transfer_seen;
+wire       credit = (credit_count < CREDITS) | transfer;
 wire       issue = (order_count != 3'd0) & winner_ready[gather_slot] & credit;
 wire       issue_hyp_end = issue & (beat == 3'd7);
 wire       issue_end = issue_hyp_end & (hyp == LAST_HYP[2:0]);
@@ -117,7 +116,7 @@ always @(posedge clk) begin
                 hyp <= issue_end ? 3'd0 : hyp + 3'd1;
         end
 
-        credit_count <= credit_count + {2'd0, issue} - {2'd0, transfer_seen};
+        credit_count <= credit_count + {2'd0, issue} - {2'd0, transfer};
     end
 end
 
@@ -183,103 +182,97 @@ always @(posedge clk) begin
     read_side <= address_side;
 end
 
+// state_out queue: output register and two skid entries
+reg [1:0]   skid_count;
+reg [255:0] skid_data [0:1];
+reg [16:0]  skid_side [0:1];
+
+wire output_free = ~state_out_tvalid | transfer;
+wire queue_accept = ({1'b0, skid_count} + {2'd0, state_out_tvalid} < 3'd3) | transfer;
+
+// multiplexer stage
+reg         mux_valid;
+reg [255:0] mux_data;
+reg [16:0]  mux_side;
+
+wire mux_move = mux_valid & queue_accept;
+wire mux_free = ~mux_valid | mux_move;
+
 // spine stage, one register per stream
 reg [255:0] spine_data [0:3];
 reg         spine_valid;
 reg [1:0]   spine_stream;
 reg [14:0]  spine_side;
 
+wire spine_move = spine_valid & mux_free;
+
 always @(posedge clk) begin
     for (i = 0; i < 4; i = i + 1) begin
         if (read_valid && read_stream == i[1:0])
             spine_data[i] <= read_bank ? bank_data[2 * i + 1] : bank_data[2 * i];
     end
-    spine_stream <= read_stream;
-    spine_side <= read_side;
+    if (read_valid) begin
+        spine_stream <= read_stream;
+        spine_side <= read_side;
+    end
+    if (spine_move) begin
+        mux_data <= spine_data[spine_stream];
+        mux_side <= {spine_stream, spine_side};
+    end
+end
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        spine_valid <= 1'b0;
+        mux_valid <= 1'b0;
+    end else begin
+        spine_valid <= read_valid | (spine_valid & ~spine_move);
+        mux_valid <= spine_move | (mux_valid & ~mux_move);
+    end
+end
+
+// output register and skid entries
+wire output_from_skid = output_free & (skid_count != 2'd0);
+wire output_from_mux = output_free & (skid_count == 2'd0) & mux_valid;
+wire skid_push = mux_move & ~output_from_mux;
+
+always @(posedge clk) begin
+    if (output_from_skid) begin
+        state_out_tdata <= skid_data[0];
+        {state_out_tdest, state_out_tlast, state_out_tuser} <= skid_side[0];
+    end else if (output_from_mux) begin
+        state_out_tdata <= mux_data;
+        {state_out_tdest, state_out_tlast, state_out_tuser} <= mux_side;
+    end
+
+    if (output_from_skid) begin
+        skid_data[0] <= skid_data[1];
+        skid_side[0] <= skid_side[1];
+    end
+    if (skid_push) begin
+        if (skid_count == (output_from_skid ? 2'd1 : 2'd0)) begin
+            skid_data[0] <= mux_data;
+            skid_side[0] <= mux_side;
+        end else begin
+            skid_data[1] <= mux_data;
+            skid_side[1] <= mux_side;
+        end
+    end
 end
 
 always @(posedge clk) begin
     if (!rst_n)
-        spine_valid <= 1'b0;
+        skid_count <= 2'd0;
     else
-        spine_valid <= read_valid;
+        skid_count <= skid_count + {1'b0, skid_push} - {1'b0, output_from_skid};
 end
 
-// queue, written through the stream multiplexer
-reg [255:0] queue_data [0:4];
-reg [16:0]  queue_side [0:4];
-reg [2:0]   queue_write;
-reg [2:0]   queue_read;
-reg [2:0]   queue_count;
-
-always @(posedge clk) begin
-    if (spine_valid) begin
-        queue_data[queue_write] <= spine_data[spine_stream];
-        queue_side[queue_write] <= {spine_stream, spine_side};
-    end
-end
-
-// state_out register
-// state_out_tvalid and output_valid are one flop built twice, unscanned and
-// cleared by the port reset so that valid falls with the reset itself. One
-// drives only the port, the other the logic here, and keep stops the
-// synthesis merging them.
-reg output_valid;
-
-wire transfer = output_valid & state_out_tready;
-wire output_free = ~output_valid | state_out_tready;
-wire output_load = output_free & (queue_count != 3'd0);
-wire output_valid_next = rst_n & (output_load | ~output_free);
-
-always @(posedge clk) begin
-    if (output_load) begin
-        state_out_tdata <= queue_data[queue_read];
-        state_out_tuser <= queue_side[queue_read][13:0];
-    end
-end
-
-// tdest and tlast are reset so that no control output is unknown before the
-// first beat.
-always @(posedge clk) begin
-    if (!rst_n) begin
-        state_out_tdest <= 2'd0;
-        state_out_tlast <= 1'b0;
-    end else if (output_load) begin
-        {state_out_tdest, state_out_tlast} <= queue_side[queue_read][16:14];
-    end
-end
-
-(* keep *)
-always @(posedge clk or negedge port_rst_n) begin
-    if (!port_rst_n)
+// Unscanned with asynchronous reset, so that valid falls with the reset itself.
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
         state_out_tvalid <= 1'b0;
-    else
-        state_out_tvalid <= output_valid_next;
-end
-
-(* keep *)
-always @(posedge clk or negedge port_rst_n) begin
-    if (!port_rst_n)
-        output_valid <= 1'b0;
-    else
-        output_valid <= output_valid_next;
-end
-
-// queue pointers and returned credits
-always @(posedge clk) begin
-    if (!rst_n) begin
-        queue_write <= 3'd0;
-        queue_read <= 3'd0;
-        queue_count <= 3'd0;
-        transfer_seen <= 1'b0;
-    end else begin
-        if (spine_valid)
-            queue_write <= (queue_write == QUEUE_LAST) ? 3'd0 : queue_write + 3'd1;
-        if (output_load)
-            queue_read <= (queue_read == QUEUE_LAST) ? 3'd0 : queue_read + 3'd1;
-        queue_count <= queue_count + {2'd0, spine_valid} - {2'd0, output_load};
-        transfer_seen <= transfer;
-    end
+    else if (output_free)
+        state_out_tvalid <= (skid_count != 2'd0) | mux_valid;
 end
 
 // gather done

@@ -1,15 +1,15 @@
 // Returned states into the next bank of their stream.
 // Beats enter through a port register and a skid entry, so state_in_tready
-// comes from a flip-flop and every decision is made on registered beats. The
-// first beat of a return decides its fate: taken for a stream in init or for
-// the stream at the head of the gather order, held while its stream has a
-// command queued, and dropped as a bad return otherwise. A good return flips
-// the stream's page a cycle after its last write.
+// comes from a flip-flop. The first beat of a return decides its fate: taken
+// for a stream in init or for the stream at the head of the gather order,
+// held while its stream has a command queued, and dropped as a bad return
+// otherwise. A good return flips the stream's page a cycle after its last write.
 module state_return (
     input  wire         clk,
+    // resets the control synchronously and state_in_tready asynchronously
+    /* verilator lint_off SYNCASYNCNET */
     input  wire         rst_n,
-    // port reset, for state_in_tready only
-    input  wire         port_rst_n,
+    /* verilator lint_on SYNCASYNCNET */
 
     // state_in port
     input  wire         state_in_tvalid,
@@ -62,9 +62,8 @@ reg [255:0] skid_data;
 reg         skid_last;
 reg [1:0]   skid_dest;
 
-reg  input_ready;
 wire port_take;
-wire take = state_in_tvalid & input_ready;
+wire take = state_in_tvalid & state_in_tready;
 wire port_free = ~port_valid | port_take;
 
 always @(posedge clk) begin
@@ -79,9 +78,7 @@ always @(posedge clk) begin
             port_dest <= state_in_tdest;
         end
     end
-    // An empty skid entry samples every beat, so the port's valid does not
-    // reach the 256 enables.
-    if (!skid_valid) begin
+    if (take && !port_free) begin
         skid_data <= state_in_tdata;
         skid_last <= state_in_tlast;
         skid_dest <= state_in_tdest;
@@ -100,37 +97,12 @@ always @(posedge clk) begin
     end
 end
 
-// state_in_tready and input_ready are one flop built twice, unscanned and
-// cleared by the port reset so that ready falls with the reset itself. keep
-// stops the synthesis merging them. Ready rises a cycle after the core leaves
-// reset, together with score_tready, so that a start and its initial return
-// sent at once after a reset reach the ingest and the return in that order.
-reg input_enable;
-
-(* keep *)
-always @(posedge clk or negedge port_rst_n) begin
-    if (!port_rst_n)
-        input_enable <= 1'b0;
-    else
-        input_enable <= rst_n;
-end
-
-wire input_ready_next = input_enable & (port_free | ~(skid_valid | take));
-
-(* keep *)
-always @(posedge clk or negedge port_rst_n) begin
-    if (!port_rst_n)
+// Unscanned with asynchronous reset, so that ready falls with the reset itself.
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
         state_in_tready <= 1'b0;
     else
-        state_in_tready <= input_ready_next;
-end
-
-(* keep *)
-always @(posedge clk or negedge port_rst_n) begin
-    if (!port_rst_n)
-        input_ready <= 1'b0;
-    else
-        input_ready <= input_ready_next;
+        state_in_tready <= port_free ? 1'b1 : ~(skid_valid | take);
 end
 
 // gather order
