@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Writes the testbench vectors of every run into tests/cases/RUN/
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -28,6 +29,7 @@ OP_CHECK_AUDIO_RESET = 0x0D
 OP_LIMIT = 0x0E
 OP_INSERT = 0x0F
 OP_WAIT_RETURNED = 0x10
+OP_RESET_MODE = 0x11
 
 MODE_TOGGLE_STATE = 1
 MODE_TOGGLE_TRANSCRIPT = 2
@@ -268,6 +270,13 @@ class Run:
         self.model.command(restart, bsd.COMMAND_START)
         self.model.return_in(restart, 8)
         self.collect()
+
+    def reset_in_mode(self, scan_mode):
+        """Both resets on a settled design, with scan_mode set while they are low."""
+        self.emit(OP_RESET_MODE, int(scan_mode))
+        self.new_phase()
+        self.audio_epoch += 1
+        self.estimate += 40
 
     def audio_reset_in_frame(self, stream, seed, words, hold, pending):
         """Frame of stream during which the audio reset falls, after words more transcript transfers."""
@@ -1062,22 +1071,25 @@ def prefix_hash(labels):
     return value
 
 
-def shared_links_steps(run):
-    """Two copies of Q + l both link to P with label l, since P and Q share a hash and P has the lower index."""
+def grow_colliding(run, stream, base):
+    """P and Q grow side by side from a start, P ahead, so that they end as hypotheses 0 and 1."""
     first, second = COLLIDING
     assert first != second and prefix_hash(first) == prefix_hash(second)
-    label = SHARED_LABEL
-    stream = 1
-    base = -16000
     run.start(stream)
-
-    # P and Q grow side by side, P ahead
     for depth in range(4):
         overrides = {label_beat(0, first[depth]): -100}
         overrides[label_beat(0 if depth == 0 else 1, second[depth])] = -200 if depth == 0 else -100
         run.frame(stream, n=1 if depth == 0 else None, seed=0, base=base, overrides=overrides)
     hyps = run.model.streams[stream].hyps
     assert [hyp.length for hyp in hyps[:2]] == [4, 4] and hyps[0].hash == hyps[1].hash
+
+
+def shared_links_steps(run):
+    """Two copies of Q + l both link to P with label l, since P and Q share a hash and P has the lower index."""
+    label = SHARED_LABEL
+    stream = 1
+    base = -16000
+    grow_colliding(run, stream, base)
 
     # B = Q + l joins P, Q and their blanks
     run.frame(stream, seed=0, base=base, overrides={(0, 0): -100, (0, 1): -100, label_beat(1, label): -200})
@@ -1106,6 +1118,84 @@ def shared_links_steps(run):
     run.settle()
 
 
+def blank_ranks(hyps, ranks):
+    """Overrides that put the blank of each hypothesis h at place ranks[h] of the next beam."""
+    return {(0, h): -100 - 100 * rank - hyps[h].score for h, rank in ranks.items()}
+
+
+def shared_link_pairs_steps(run):
+    """P + l and Q + l share the link (A, l), and the pair moves through every two places of the beam.
+
+    A is P, kept by its blank. From the second frame on, every hypothesis goes on by its blank alone, so in each frame
+    the lower copy's blank must stand on its own, (A, l) joins the higher copy's blank, and both take the places of
+    the next pair. The first frame after a pair loses the lower blank if the RTL misses that pair's shared link.
+    """
+    label = SHARED_LABEL
+    stream = 2
+    base = -16000
+    grow_colliding(run, stream, base)
+    shared = run.model.streams[stream].hyps[0].hash
+    target = bsd.hash_step(shared, label)
+    pairs = list(itertools.combinations(range(bsd.BEAM), 2))
+
+    def layout():
+        hyps = run.model.streams[stream].hyps
+        copies = [h for h, hyp in enumerate(hyps) if hyp.length == 5 and hyp.hash == target]
+        anchors = [h for h, hyp in enumerate(hyps) if hyp.length == 4 and hyp.hash == shared]
+        fillers = [h for h in range(len(hyps)) if h not in copies and h not in anchors]
+        return hyps, copies, anchors, fillers
+
+    # P + l, Q + l and P's blank at the first pair's places, three other blanks behind them
+    hyps = run.model.streams[stream].hyps
+    first = pairs[0]
+    anchor_rank = min(set(range(bsd.BEAM)) - set(first))
+    others = [r for r in range(bsd.BEAM) if r not in first and r != anchor_rank]
+    overrides = blank_ranks(hyps, dict(zip(range(2, bsd.BEAM), others)))
+    overrides[(0, 0)] = -100 - 100 * anchor_rank - hyps[0].score
+    overrides[label_beat(0, label)] = -100 - 100 * first[0] - hyps[0].score
+    overrides[label_beat(1, label)] = -100 - 100 * first[1] - hyps[1].score
+    run.frame(stream, seed=0, base=base, overrides=overrides)
+
+    for step, pair in enumerate(pairs[1:] + [pairs[0]]):
+        hyps, copies, anchors, fillers = layout()
+        assert copies == list(pairs[step]) and len(anchors) == 1
+        assert hyps[copies[0]].link == hyps[copies[1]].link == (anchors[0], label)
+        free = [r for r in range(bsd.BEAM) if r not in pair]
+        anchor_rank = free[step % len(free)]
+        free.remove(anchor_rank)
+        ranks = {anchors[0]: anchor_rank}
+        ranks.update(zip(copies if step % 2 else copies[::-1], pair))
+        ranks.update(zip(fillers, free[step % len(free):] + free[:step % len(free)]))
+        before = run.model.stats["shared_links"]
+        run.frame(stream, seed=0, base=base, overrides=blank_ranks(hyps, ranks))
+        assert run.model.stats["shared_links"] == before + 1
+        new = run.model.streams[stream].hyps
+        assert [(hyp.blank, hyp.parent) for hyp in new] == sorted(((True, h) for h in ranks), key=lambda c: ranks[c[1]])
+
+    run.frame(stream, seed=0x5C0)
+    run.command(stream, bsd.COMMAND_END)
+    run.settle()
+
+
+def scan_bypass_steps(run):
+    """Both resets again with scan_mode set, so that the reset synchronizers are bypassed, then traffic.
+
+    scan_mode also opens the clock gates of the score table and the lane snapshot, which then load in every cycle,
+    so no frame may merge here. Starts, ends, a bad command and a frame for an idle stream still give end and error
+    words through the transcript FIFO.
+    """
+    run.reset_in_mode(True)
+    run.start(0)
+    run.command(1, 0x7D)
+    run.start(3)
+    run.frame(2, n=1, seed=0x5D0)
+    run.command(0, bsd.COMMAND_END)
+    run.frame(1, n=1, seed=0x5D1)
+    run.command(3, 0x7C)
+    run.command(3, bsd.COMMAND_END)
+    run.settle()
+
+
 def blank_lanes():
     run = Run("blank_lanes")
     blank_lanes_steps(run)
@@ -1124,17 +1214,31 @@ def shared_links():
     return run.finish()
 
 
+def shared_link_pairs():
+    run = Run("shared_link_pairs")
+    shared_link_pairs_steps(run)
+    return run.finish()
+
+
+def scan_bypass():
+    run = Run("scan_bypass")
+    scan_bypass_steps(run)
+    return run.finish()
+
+
 def corner_cases():
-    """The three runs above in one, for the bench's list of runs."""
+    """The runs above in one, for the bench's list of runs. The scan_mode reset comes last, as it ends func mode."""
     run = Run("corner_cases")
     blank_lanes_steps(run)
     start_on_return_steps(run)
     shared_links_steps(run)
+    shared_link_pairs_steps(run)
+    scan_bypass_steps(run)
     return run.finish()
 
 
 RUNS = (workload, reset_core, reset_audio, errors, backpressure, commands, duplicates, ties, traceback, bad_returns,
-        blank_lanes, start_on_return, shared_links, corner_cases)
+        blank_lanes, start_on_return, shared_links, shared_link_pairs, scan_bypass, corner_cases)
 
 
 def revision_b():

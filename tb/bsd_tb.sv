@@ -41,6 +41,7 @@ module bsd_tb;
   wire          transcript_valid;
   logic         transcript_ready = 1;
   wire  [31:0]  transcript_data;
+  logic         scan_mode = 0;
   wire  [15:0]  scan_out;
 
   beam_search_decoder dut (
@@ -55,7 +56,7 @@ module bsd_tb;
     .state_in_tdest(state_in_tdest),
     .transcript_valid(transcript_valid), .transcript_ready(transcript_ready),
     .transcript_data(transcript_data),
-    .scan_en(1'b0), .scan_mode(1'b0), .scan_in(16'h0), .scan_out(scan_out)
+    .scan_en(1'b0), .scan_mode(scan_mode), .scan_in(16'h0), .scan_out(scan_out)
   );
 
   // vectors
@@ -274,7 +275,8 @@ module bsd_tb;
   // so it is built only on request (+define+BSD_TB_PROBES, RTL only). A copy may change at a rising edge of the
   // clock whose logic it reaches, or in the time step where that side's own reset input falls. The read side
   // takes the core reset's copy as an asynchronous reset, so it may also fall with rst_n if every read-side
-  // register is cleared in that same time step.
+  // register is cleared in that same time step. With scan_mode high the copies follow the reset pins, so the
+  // probe stops there.
 `ifdef BSD_TB_PROBES
   realtime clk_edge_at = -1.0;
   realtime audio_edge_at = -1.0;
@@ -291,7 +293,7 @@ module bsd_tb;
     automatic realtime changed = $realtime;
     #(CHECK_DELAY);
     crossing_changes++;
-    if (changed > 0 && changed != clk_edge_at && changed != core_reset_at)
+    if (!scan_mode && changed > 0 && changed != clk_edge_at && changed != core_reset_at)
       fail($sformatf("word_ready changed to %b at %0.3f ns, away from a rising clk edge", dut.word_ready, changed));
   end
 
@@ -299,7 +301,7 @@ module bsd_tb;
     automatic realtime changed = $realtime;
     #(CHECK_DELAY);
     crossing_changes++;
-    if (changed > 0 && changed != clk_edge_at && changed != core_reset_at)
+    if (!scan_mode && changed > 0 && changed != clk_edge_at && changed != core_reset_at)
       fail($sformatf("transcript.write_rst_n changed to %b at %0.3f ns, away from a rising clk edge",
                      dut.transcript.write_rst_n, changed));
   end
@@ -308,7 +310,7 @@ module bsd_tb;
     automatic realtime changed = $realtime;
     #(CHECK_DELAY);
     crossing_changes++;
-    if (changed > 0 && changed != audio_edge_at && changed != audio_reset_at
+    if (!scan_mode && changed > 0 && changed != audio_edge_at && changed != audio_reset_at
         && !(changed == core_reset_at && dut.transcript.read_rst_n === 1'b0 && dut.transcript.transcript_valid === 1'b0
              && dut.transcript.read_binary === 4'd0 && dut.transcript.read_gray === 4'd0
              && dut.transcript.write_gray_audio === 4'd0))
@@ -583,6 +585,32 @@ module bsd_tb;
     end
   endtask
 
+  // both resets on an idle design, scan_mode changed while they are low
+  // scan_en stays low, so the chains never shift. Note that scan_mode also holds the clock gates open, so the
+  // score table loads in every cycle and the vectors merge no frame in that mode.
+  task automatic reset_in_mode(input bit mode);
+    while (words_outstanding() != 0 || transcript_valid)
+      @(posedge clk);
+    #(DRIVE_DELAY);
+    if (score_tvalid || state_out_tvalid || state_in_tvalid || transcript_valid || return_data.size() > 0)
+      fail("mode reset not on an idle design");
+    #(period_ns * 0.35);
+    rst_n = 0;
+    audio_rst_n = 0;
+    repeat (2) @(posedge clk);
+    @(posedge audio_clk);
+    #(DRIVE_DELAY);
+    scan_mode = mode;
+    repeat (2) @(posedge clk);
+    #(period_ns / 3.0);
+    rst_n = 1;
+    audio_rst_n = 1;
+    core_release_cycle = cycle;
+    $display("scan_mode %b from cycle %0d", scan_mode, cycle);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
   task automatic drive_frame(inout int index);
     logic [287:0] line;
     logic [31:0] x;
@@ -841,6 +869,7 @@ module bsd_tb;
           end
           #(DRIVE_DELAY);
         end
+        8'h11: reset_in_mode(arg[0]);
         default: ;
       endcase
       index++;

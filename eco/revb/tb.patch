@@ -1,6 +1,6 @@
 --- a/tb/bsd_tb.sv
 +++ b/tb/bsd_tb.sv
-@@ -63,6 +63,7 @@
+@@ -64,6 +64,7 @@
    logic [63:0]  gather_expected [0:GATHER_DEPTH-1];
    logic [55:0]  word_expected [0:WORD_DEPTH-1];
    string        test_name;
@@ -8,7 +8,7 @@
    real          period_ns = 1.25;
  
    // run state
-@@ -149,6 +150,7 @@
+@@ -150,6 +151,7 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -16,7 +16,7 @@
      void'($value$plusargs("period_ns=%f", period_ns));
      verbose = $test$plusargs("verbose");
      forever begin
-@@ -732,7 +734,7 @@
+@@ -766,7 +768,7 @@
      int lost;
      string folder;
      #0;
