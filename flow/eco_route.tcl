@@ -232,25 +232,23 @@ puts $stream [join [lsort [dict keys $changed_cells]] \n]
 close $stream
 global_connect
 write_db ${eco_root}_edited.odb
-if {!$route_full} {
-  return
-}
-
-global_route -end_incremental
-set unguided {}
-dict for {name unused} $touched {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    lappend unguided $name
+if {$route_full} {
+  global_route -end_incremental
+  set unguided {}
+  dict for {name unused} $touched {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      lappend unguided $name
+    }
   }
-}
-if {[llength $unguided] > 0} {
-  error "eco_route: [llength $unguided] touched nets got no global route: [lrange $unguided 0 9]"
-}
-detailed_route -output_drc ${eco_root}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco_route: detailed route of the whole design, $violations violations"
-write_db $::env(ECO_OUTPUT)
-if {$violations > 0} {
-  error "eco_route: $violations violations left, see ${eco_root}_drc.rpt"
+  if {[llength $unguided] > 0} {
+    error "eco_route: [llength $unguided] touched nets got no global route: [lrange $unguided 0 9]"
+  }
+  detailed_route -output_drc ${eco_root}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "eco_route: detailed route of the whole design, $violations violations"
+  write_db $::env(ECO_OUTPUT)
+  if {$violations > 0} {
+    error "eco_route: $violations violations left, see ${eco_root}_drc.rpt"
+  }
 }
