@@ -33,7 +33,7 @@
 #
 # Environment: ECO_FREE_NETS names a file of nets to route again as well.
 # ECO_KEEP_CLOCK = 1 stops the edit session if a clock net would be touched.
-# ECO_WINDOW_MARGIN (um, default 10), ECO_PASSES (default 2) and
+# ECO_WINDOW_MARGIN (um, default 10), ECO_PASSES (default 6) and
 # ECO_ROUTE_ITERATIONS (the router's last pass, default 20) tune routing.
 #
 # Routing runs in passes. Each pass writes scratch DEFs of its windows with
@@ -55,7 +55,7 @@
 # STAGE_passN_check.rpt the new markers of pass N (its .all file every marker),
 # and STAGE_passN_markers.rpt the copy that later passes read.
 ECO_WINDOW_MARGIN ?= 10
-ECO_PASSES ?= 4
+ECO_PASSES ?= 6
 ECO_ROUTE_ITERATIONS ?= 20
 
 define eco_route
@@ -113,20 +113,20 @@ $(1)-check: $(OUT)/$(1).odb
 	  --routed $$$$(ls $(OUT)/$(1)_pass*_c*_routed.odb | sort -V) --report $(OUT)/reports/$(1)_wires.txt
 endef
 
-# The same edit session, routed on the whole database by the global router's
-# incremental mode and the detailed router (ECO_ROUTE_FULL in
-# flow/eco_route.tcl). Its output is $(OUT)/STAGE.odb, with STAGE.touched,
+# The same edit session, routed on the whole database by the global router
+# (the touched nets only) and the detailed router, in flow/eco_route_full.tcl.
+# Its output is $(OUT)/STAGE.odb, with STAGE.touched,
 # STAGE.cells and the router's markers in STAGE_drc.rpt. The detailed router
 # may route nets near the touched ones again, so STAGE-check lists every net
 # whose wire changed and fails only on lost nets and wires, unrouted touched
 # nets and cells outside the ECO.
 define eco_route_full
-$$(eval $$(call stage,$(OUT)/$(1).odb,$(OUT)/$(2).odb $(FF_LIB_STAMP),$(3) $(4) flow/eco_route.tcl $$(SDC_FILES) $$(OPENROAD_INPUTS),ECO_KEEP_CLOCK ECO_ROUTE_ITERATIONS $$(OPENROAD_VARIABLES)))
+$$(eval $$(call stage,$(OUT)/$(1).odb,$(OUT)/$(2).odb $(FF_LIB_STAMP),$(3) $(4) flow/eco_route.tcl flow/eco_route_full.tcl $$(SDC_FILES) $$(OPENROAD_INPUTS),ECO_KEEP_CLOCK ECO_ROUTE_ITERATIONS $$(OPENROAD_VARIABLES)))
 $(OUT)/$(1).odb:
 	$$(stage_begin)
-	ECO_INPUT=$(OUT)/$(2).odb ECO_EDITS=$(3) ECO_SPEF=$(4) ECO_OUTPUT=$(OUT)/$(1).odb ECO_ROUTE_FULL=1 \
+	ECO_INPUT=$(OUT)/$(2).odb ECO_EDITS=$(3) ECO_SPEF=$(4) ECO_OUTPUT=$(OUT)/$(1).odb \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_KEEP_CLOCK=$(ECO_KEEP_CLOCK) \
-	  $$(RUN_OPENROAD) flow/eco_route.tcl -log $(OUT)/logs/$(1).log
+	  $$(RUN_OPENROAD) flow/eco_route_full.tcl -log $(OUT)/logs/$(1).log
 	$$(stage_end)
 
 .PHONY: $(1)-check

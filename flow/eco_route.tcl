@@ -48,16 +48,6 @@ proc slack_ps {type} {
 }
 note "before edits: setup [slack_ps max] ps, hold [slack_ps min] ps"
 
-# With ECO_ROUTE_FULL = 1 the session also routes: the global router follows
-# the nets whose pins the edits change, and the detailed router then works on
-# the whole database, where it sees every wire as the design's own.
-set route_full [expr {[info exists ::env(ECO_ROUTE_FULL)] && $::env(ECO_ROUTE_FULL) eq "1"}]
-if {$route_full} {
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
-  global_route -start_incremental
-}
-
 # Filler cells come out before the edits and go back after legalization
 set filler_masters {}
 foreach tag $vt_tags {
@@ -232,23 +222,3 @@ puts $stream [join [lsort [dict keys $changed_cells]] \n]
 close $stream
 global_connect
 write_db ${eco_root}_edited.odb
-if {$route_full} {
-  global_route -end_incremental
-  set unguided {}
-  dict for {name unused} $touched {
-    set net [$block findNet $name]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-      lappend unguided $name
-    }
-  }
-  if {[llength $unguided] > 0} {
-    error "eco_route: [llength $unguided] touched nets got no global route: [lrange $unguided 0 9]"
-  }
-  detailed_route -output_drc ${eco_root}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-  set violations [detailed_route_num_drvs]
-  puts "eco_route: detailed route of the whole design, $violations violations"
-  write_db $::env(ECO_OUTPUT)
-  if {$violations > 0} {
-    error "eco_route: $violations violations left, see ${eco_root}_drc.rpt"
-  }
-}

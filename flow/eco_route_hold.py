@@ -74,15 +74,18 @@ def held_shapes(wire):
 
 def read_markers(path, dbu, layers=False):
     markers = []
+    against_cell = False
     with open(path) as handle:
         for line in handle:
+            if line.strip().startswith("srcs:"):
+                against_cell = "inst:" in line
             if "bbox =" in line:
                 numbers = re.findall(r"-?[0-9]+\.[0-9]+", line.split("=", 1)[1])
                 layer = re.search(r"on Layer (\S+)", line)
                 if len(numbers) < 4 or (layers and layer is None):
                     raise SystemExit(f"FAIL: unparsed marker line in {path}: {line.strip()}")
                 box = tuple(int(round(float(value) * dbu)) for value in numbers[:4])
-                markers.append((box, layer.group(1)) if layers else box)
+                markers.append((box, layer.group(1), against_cell) if layers else box)
     return markers
 
 
@@ -107,6 +110,11 @@ def shape_box(shape):
 
 TILE_UM = 1.08
 MARKER_GROW_UM = 0.005
+# A marker against a cell's own shapes, such as a macro's obstruction at its
+# pin edge, blocks a wider spot. On the sixth full run a bank's write-data net
+# kept a short M2 jog 15 nm from its macro's edge through six passes, moving
+# along the edge from pass to pass.
+CELL_MARKER_GROW_UM = 0.3
 RING_UM = 3.24
 GAP_TILES = 2
 
@@ -317,9 +325,9 @@ def write_scratch(path, routes, window, held_path, routes_path, grid_size, dbu, 
 
     # Earlier markers against kept wires become small blockages, so that the
     # nets routed again keep clear of the spots that the router misjudged
-    grow = int(round(MARKER_GROW_UM * dbu))
     spots = 0
-    for (x1, y1, x2, y2), layer_name in blockages:
+    for (x1, y1, x2, y2), layer_name, against_cell in blockages:
+        grow = int(round((CELL_MARKER_GROW_UM if against_cell else MARKER_GROW_UM) * dbu))
         box = (x1 - grow, y1 - grow, x2 + grow, y2 + grow)
         layer = tech.findLayer(layer_name)
         if layer is None:

@@ -1,0 +1,38 @@
+# Routed ECO in one session: the edits of flow/eco_route.tcl, then the touched
+# nets' global routes and the detailed router on the whole design
+#
+# The detailed router sees every kept wire as the design's own and judges the
+# new ones against it, and its repair may route a few neighbouring nets again.
+# The global router takes only the touched nets (grt::add_net_to_route), so
+# every other net keeps its guides.
+source [file dirname [info script]]/eco_route.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
+set routed_nets 0
+dict for {name unused} $touched {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    grt::add_net_to_route $net
+    incr routed_nets
+  }
+}
+global_route -verbose
+set unguided {}
+dict for {name unused} $touched {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided] > 0} {
+  error "eco_route_full: [llength $unguided] of $routed_nets touched nets got no global route: [lrange $unguided 0 9]"
+}
+
+detailed_route -output_drc ${eco_root}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco_route_full: $routed_nets nets routed, detailed route of the whole design, $violations violations"
+write_db $::env(ECO_OUTPUT)
+if {$violations > 0} {
+  error "eco_route_full: $violations violations left, see ${eco_root}_drc.rpt"
+}
