@@ -32,7 +32,10 @@ if {[llength $unguided] > 0} {
 detailed_route -output_drc ${eco_root}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco_route_full: $routed_nets nets routed, detailed route of the whole design, $violations violations"
-write_db $::env(ECO_OUTPUT)
+# The routed database is kept under its own name, so that a route with
+# violations left can still be read once make has removed the failed result.
+write_db ${eco_root}_routed.odb
 if {$violations > 0} {
-  error "eco_route_full: $violations violations left, see ${eco_root}_drc.rpt"
+  error "eco_route_full: $violations violations left, see ${eco_root}_drc.rpt and ${eco_root}_routed.odb"
 }
+file copy -force ${eco_root}_routed.odb $::env(ECO_OUTPUT)
