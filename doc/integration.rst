@@ -10,8 +10,10 @@ directly, and every other port enters from the west edge. This page gives
 what the chip needs to place, connect, time and power the block. What the
 ports do is in the interface specification.
 
-Unless a passage names another run, every figure here is revision A's and
-comes from the fifth full run's database with its Vt swaps and hold ECO run
+The RTL has since been mended at four port faults (README, "RTL"), and no
+database of the mended RTL is final yet. Unless a passage names another run,
+every figure here is revision A's and comes from the fifth full run's
+database with its Vt swaps and hold ECO run
 again by the flow of commit 5d092e4 (run record "Routed ECO: markers against
 kept wires"), built from the RTL frozen at ece8047. Revision A is signed
 off: ``signoff run --release`` of that database ended SIGNOFF PASS. The
@@ -311,8 +313,10 @@ Resets
 Both resets are active low, asserted asynchronously and released after two
 edges of their own clock. ``score_tready``, ``state_in_tready``,
 ``state_out_tvalid`` and ``transcript_valid`` fall as soon as their reset is
-asserted and rise only once the logic behind them is out of reset. In scan
-mode the reset synchronizers are bypassed.
+asserted and rise only once the logic behind them is out of reset. After
+``rst_n`` rises, ``score_tready`` is first high at the third rising edge of
+``clk`` and ``state_in_tready`` at the fourth. In scan mode the reset
+synchronizers are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -323,9 +327,11 @@ mode the reset synchronizers are bypassed.
      - the other domain
    * - ``rst_n``
      - ``clk``
-     - every stream to idle, the command queues, any gather and return, and
-       the transcript FIFO (its audio side through a synchronized copy);
-       the words in the FIFO are lost
+     - every stream to idle, the command queues, any gather and return, the
+       error queue, and the transcript FIFO, whose audio side is reset at
+       once through a reset synchronizer of ``audio_clk``, so
+       ``transcript_valid`` falls with ``rst_n`` too; the words in the FIFO
+       are lost
      - keeps running
    * - ``audio_rst_n``
      - ``audio_clk``
@@ -333,6 +339,29 @@ mode the reset synchronizers are bypassed.
        the words in it are lost
      - keeps running; later transcript words wait until the audio side is
        out of reset
+
+Port timing against the first passing RTL
+-----------------------------------------
+
+The cycle reference is the first RTL that passed the testbench (commit
+68f283e). Every port follows it cycle for cycle over the bench's workload
+when the unread beat-0 lanes carry no values of their own, and the ready
+outputs rise at the same edges after a reset. The ports differ from it in
+these places, each a listed miss of the comparison (run record "Cycle
+reference"):
+
+- where the reference had one of the four faults that this RTL mends (the
+  interface specification gives the rules): it read beat-0 lanes 6 and 7 of
+  frames of six hypotheses, took a second end word or a wrong return when a
+  start met an initial return, and lost a blank candidate after a hash
+  collision;
+- ``state_out_tdest`` and ``state_out_tlast`` are 0 after a core reset, where
+  the reference held their last values (``state_out_tvalid`` is low then);
+- the state_out register slice, its queue and its credit, which timing
+  needs, are not proven equal to the reference's state_out logic, although
+  no port cycle differed in the runs that compared them;
+- ``transcript_valid`` falls at once with a core reset, where the reference
+  could complete one more transfer at the next edge of ``audio_clk``.
 
 Scan and test controls
 ----------------------

@@ -159,7 +159,7 @@ otherwise.
        overlap search drives further passes; then 298 cells, 932 nets,
        frozen and equiv met, C4 met, but 17 LVS shorts, setup -3.6 ps on
        one ingest path and 47 drc markers
-     - ../doc/revision_b.rst
+     - revb-eco-fifth-run.rst
    * - routed ECO with a whole-die check and blocked marker spots; revision
        A's Vt swaps and hold ECO again, whole sign-off; revision B's ECO
      - ece8047, flow of 5d092e4 (revision A) and b4dafdf (revision B)
@@ -170,3 +170,18 @@ otherwise.
        removed; revision B's ECO on it does
        not converge in four passes (230, 208, 150, 99 new markers)
      - eco-markers.rst
+   * - cycle reference back on 68f283e's RTL, compared with the mended RTL
+     - f45d390 against 68f283e
+     - the comparison can fail again and judges its differences against the
+       listed misses: OPEN with 7 (871 unproven equivalence points, and from
+       clk cycle 680 the reference's beat-0 lane fault); equal at every port
+       over the workload with ece8047's cases
+     - cycle-reference.rst
+   * - sixth full run, from an empty build folder, with the mended RTL
+     - f45d390, flow of f45d390 to fb68534
+     - routed to the Vt swaps in 2.3 hours (global routing setup +0.8 ps,
+       hold +5.1 ps); the hold ECO's passes keep a write-data net's jog at
+       predictor bank 3's edge, so no final database; revision B's edit
+       routed on the whole design in a trial leaves 7 violations at the
+       detailed route's own spots
+     - sixth-full-run.rst
