@@ -314,8 +314,8 @@ Both resets are active low, asserted asynchronously and released after two
 edges of their own clock. ``score_tready``, ``state_in_tready``,
 ``state_out_tvalid`` and ``transcript_valid`` fall as soon as their reset is
 asserted and rise only once the logic behind them is out of reset. After
-``rst_n`` rises, ``score_tready`` is first high at the third rising edge of
-``clk`` and ``state_in_tready`` at the fourth. In scan mode the reset
+``rst_n`` rises, ``score_tready`` is first high at the fourth rising edge of
+``clk`` and ``state_in_tready`` at the fifth. In scan mode the reset
 synchronizers are bypassed.
 
 .. list-table::
@@ -344,11 +344,15 @@ Port timing against the first passing RTL
 -----------------------------------------
 
 The cycle reference is the first RTL that passed the testbench (commit
-68f283e). Every port follows it cycle for cycle over the bench's workload
-when the unread beat-0 lanes carry no values of their own, and the ready
-outputs rise at the same edges after a reset. The ports differ from it in
-these places, each a listed miss of the comparison (run record "Cycle
-reference"):
+68f283e). The ports differ from it in these places, each a listed miss of
+the comparison (run record "Cycle reference"):
+
+- ``score_tready`` and ``state_in_tready`` rise one edge of ``clk`` later
+  after a reset (the fourth and fifth against the third and fourth), and so
+  does every later transfer that the bench paces by them. Their flops follow
+  the core reset synchronizer's last stage: a flop on its first stage would
+  make that stage feed more than the second, which sign-off's crossing check
+  refuses, and a second synchronizer could release a cycle ahead of the core;
 
 - where the reference had one of the four faults that this RTL mends (the
   interface specification gives the rules): it read beat-0 lanes 6 and 7 of

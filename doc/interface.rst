@@ -349,8 +349,8 @@ clock. ``score_tready``, ``state_in_tready``, ``state_out_tvalid`` and
 ``transcript_valid`` fall as soon as their reset is asserted, so no transfer
 completes on an edge at or after the reset, and they rise only once the logic
 behind them is out of reset. After ``rst_n`` rises, ``score_tready`` is first
-high at the third rising edge of ``clk`` and ``state_in_tready`` at the
-fourth.
+high at the fourth rising edge of ``clk`` and ``state_in_tready`` at the
+fifth.
 
 * A core reset returns every stream to idle, empties every command queue,
   gather and return and the error queue, and clears the transcript FIFO,

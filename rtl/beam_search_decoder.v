@@ -54,35 +54,27 @@ assign scan_out = 16'd0;
 /* verilator lint_off SYNCASYNCNET */
 wire core_rst_n;
 /* verilator lint_on SYNCASYNCNET */
-wire core_rst_n_first;
 wire audio_core_rst_n;
 
 reset_sync core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n),
-    .rst_n_first (core_rst_n_first)
+    .rst_n_out (core_rst_n)
 );
 
 reset_sync audio_reset (
     .clk       (audio_clk),
     .rst_n_in  (audio_rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (audio_core_rst_n),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .rst_n_first ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .rst_n_out (audio_core_rst_n)
 );
 
 // score_tready comes straight from its own flop, reset by rst_n itself so that
-// it falls with the reset. The flop is a copy of the core reset synchronizer's
-// last stage and takes its first stage, so ready rises at the edge at which
-// the core leaves reset. Both copies sample one first stage, so they can part
-// only when it is still unresolved a cycle later, as in any two-flop
-// synchronizer; a synchronizer of its own could release a cycle ahead of the
-// core. The return has a flop of the same inputs, and keep stops the
-// synthesis merging them.
+// it falls with the reset. It rises a cycle after the core leaves reset, since
+// a flop on the synchronizer's first stage would make that stage feed more
+// than its second, which sign-off's crossing check refuses. The return has a
+// flop of the same inputs, and keep stops the synthesis merging the two.
 reg score_ready;
 
 (* keep *)
@@ -90,7 +82,7 @@ always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
         score_ready <= 1'b0;
     else
-        score_ready <= core_rst_n_first;
+        score_ready <= core_rst_n;
 end
 
 assign score_tready = score_ready;
@@ -402,7 +394,6 @@ state_return return_unit (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .port_rst_n          (rst_n),
-    .port_rst_n_first    (core_rst_n_first),
     .state_in_tvalid     (state_in_tvalid),
     .state_in_tready     (state_in_tready),
     .state_in_tdata      (state_in_tdata),

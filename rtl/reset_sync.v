@@ -3,9 +3,7 @@ module reset_sync (
     input  wire clk,
     input  wire rst_n_in,
     input  wire scan_mode,
-    output wire rst_n_out,
-    // first stage, a cycle ahead of rst_n_out
-    output wire rst_n_first
+    output wire rst_n_out
 );
 
     reg [1:0] stages;
@@ -18,6 +16,5 @@ module reset_sync (
     end
 
     assign rst_n_out = scan_mode ? rst_n_in : stages[1];
-    assign rst_n_first = stages[0];
 
 endmodule

@@ -8,10 +8,8 @@
 module state_return (
     input  wire         clk,
     input  wire         rst_n,
-    // port reset and the core reset synchronizer's first stage, for
-    // state_in_tready only
+    // port reset, for state_in_tready only
     input  wire         port_rst_n,
-    input  wire         port_rst_n_first,
 
     // state_in port
     input  wire         state_in_tvalid,
@@ -105,10 +103,9 @@ end
 
 // state_in_tready and input_ready are one flop built twice, unscanned and
 // cleared by the port reset so that ready falls with the reset itself. keep
-// stops the synthesis merging them. input_enable copies the core reset
-// synchronizer's last stage as score_tready does, and ready rises a cycle
-// after it, so that a start and its initial return sent at once after a
-// reset reach the ingest and the return in that order.
+// stops the synthesis merging them. Ready rises a cycle after score_tready,
+// so that a start and its initial return sent at once after a reset reach
+// the ingest and the return in that order.
 reg input_enable;
 
 (* keep *)
@@ -116,7 +113,7 @@ always @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n)
         input_enable <= 1'b0;
     else
-        input_enable <= port_rst_n_first;
+        input_enable <= rst_n;
 end
 
 wire input_ready_next = input_enable & (port_free | ~(skid_valid | take));

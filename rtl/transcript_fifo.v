@@ -24,7 +24,8 @@ module transcript_fifo (
     // synchronizer, because word_ready carries it into traceback registers
     // that the audio reset does not clear. So it changes only on a clk edge.
     // The read side's copy of the core reset comes from a reset synchronizer
-    // and clears every read-side register at once, transcript_valid too.
+    // and clears transcript_valid and the write pointer's synchronizer at
+    // once, and the read pointers at the next edges.
     wire audio_rst_n_synced;
     wire audio_rst_n_core;
     wire rst_n_audio;
@@ -42,14 +43,13 @@ module transcript_fifo (
         .clk       (audio_clk),
         .rst_n_in  (rst_n),
         .scan_mode (scan_mode),
-        .rst_n_out (rst_n_audio),
-        /* verilator lint_off PINCONNECTEMPTY */
-        .rst_n_first ()
-        /* verilator lint_on PINCONNECTEMPTY */
+        .rst_n_out (rst_n_audio)
     );
 
     wire write_rst_n = rst_n & audio_rst_n_core;
+    /* verilator lint_off SYNCASYNCNET */
     wire read_rst_n = audio_rst_n & rst_n_audio;
+    /* verilator lint_on SYNCASYNCNET */
 
     // write side
     reg  [31:0] words [0:7];
@@ -102,7 +102,10 @@ module transcript_fifo (
         .q     (write_gray_audio)
     );
 
-    always @(posedge audio_clk or negedge read_rst_n) begin
+    // The read pointers clear synchronously, so that they stay on scan chain
+    // 15, whose other flops all capture words from the clk side. While they
+    // clear, transcript_valid is already held low.
+    always @(posedge audio_clk) begin
         if (!read_rst_n) begin
             read_binary <= 4'd0;
             read_gray <= 4'd0;

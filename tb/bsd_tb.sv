@@ -273,9 +273,9 @@ module bsd_tb;
   // reset copies that cross between the clocks
   // The probe reads nets inside the design, which sign-off's bench rules forbid and a flat netlist does not have,
   // so it is built only on request (+define+BSD_TB_PROBES, RTL only). A copy may change at a rising edge of the
-  // clock whose logic it reaches, or in the time step where that side's own reset input falls. The read side
-  // takes the core reset's copy as an asynchronous reset, so it may also fall with rst_n if every read-side
-  // register is cleared in that same time step. With scan_mode high the copies follow the reset pins, so the
+  // clock whose logic it reaches, or in the time step where that side's own reset input falls. The read side's
+  // copy of the core reset clears transcript_valid and the write pointer's synchronizer asynchronously and the
+  // read pointers at the next edges, so it may also fall with rst_n if those two are cleared in that time step. With scan_mode high the copies follow the reset pins, so the
   // probe stops there.
 `ifdef BSD_TB_PROBES
   realtime clk_edge_at = -1.0;
@@ -312,7 +312,6 @@ module bsd_tb;
     crossing_changes++;
     if (!scan_mode && changed > 0 && changed != audio_edge_at && changed != audio_reset_at
         && !(changed == core_reset_at && dut.transcript.read_rst_n === 1'b0 && dut.transcript.transcript_valid === 1'b0
-             && dut.transcript.read_binary === 4'd0 && dut.transcript.read_gray === 4'd0
              && dut.transcript.write_gray_audio === 4'd0))
       fail($sformatf("transcript.read_rst_n changed to %b at %0.3f ns, away from a rising audio_clk edge%s",
                      dut.transcript.read_rst_n, changed,

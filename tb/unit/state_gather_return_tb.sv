@@ -66,7 +66,7 @@ module state_gather_return_tb;
   );
 
   state_return u_return (
-    .clk(clk), .rst_n(rst_n), .port_rst_n(rst_n), .port_rst_n_first(rst_n),
+    .clk(clk), .rst_n(rst_n), .port_rst_n(rst_n),
     .state_in_tvalid(state_in_tvalid), .state_in_tready(state_in_tready),
     .state_in_tdata(state_in_tdata), .state_in_tlast(state_in_tlast), .state_in_tdest(state_in_tdest),
     .stream_init(stream_init), .command_queued(command_queued),

@@ -38,7 +38,6 @@ module state_return_tb;
 
   // the handshake flop's own reset
   wire          port_rst_n = rst_n;
-  wire          port_rst_n_first = rst_n;
 
   state_return dut (.*);
 

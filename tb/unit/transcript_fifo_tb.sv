@@ -24,8 +24,8 @@ module transcript_fifo_tb;
   wire         rst_n;
   wire         audio_rst_n;
 
-  reset_sync u_core_reset (.clk(clk), .rst_n_in(rst_n_pin), .scan_mode(scan_mode), .rst_n_out(rst_n), .rst_n_first());
-  reset_sync u_audio_reset (.clk(audio_clk), .rst_n_in(audio_rst_n_pin), .scan_mode(scan_mode), .rst_n_out(audio_rst_n), .rst_n_first());
+  reset_sync u_core_reset (.clk(clk), .rst_n_in(rst_n_pin), .scan_mode(scan_mode), .rst_n_out(rst_n));
+  reset_sync u_audio_reset (.clk(audio_clk), .rst_n_in(audio_rst_n_pin), .scan_mode(scan_mode), .rst_n_out(audio_rst_n));
 
   transcript_fifo dut (.*);
 

@@ -48,9 +48,11 @@ ece8047's RTL and passes on this one:
 | the clk-side copy of the audio reset fell at once into `word_ready`, and the audio-side copy of the core reset into the read side's inputs | a two-flop synchronizer of clk for the first, and an asynchronous reset of every read-side register for the second | the bench's reset crossing probe, built on the RTL by `make reset-probe` (sign-off's bench may not read nets inside the design) |
 | after a hash collision, two links on one (A, l) lost the lower B's blank | that blank stands alone as an ordinary candidate (interface specification, "Duplicates") | `shared_links` (in `corner_cases`) |
 
-`score_tready` and `state_in_tready` take their flops from the core reset
-synchronizer's first stage, so they rise at the third and fourth rising edge
-of `clk` after `rst_n`, as in the cycle reference.
+`score_tready` and `state_in_tready` rise at the fourth and fifth rising edge
+of `clk` after `rst_n`, one edge after the cycle reference's. Their flops
+follow the core reset synchronizer's last stage: taken from its first stage
+(f45d390), they made that stage feed more than its second, which sign-off's
+crossing check refused on the sixth full run's placed netlist.
 
 The cycle reference (reference/rtl) is the RTL of commit 68f283e, the first
 that passed the bench. `bash reference/compare.sh` compares the RTL with it
@@ -58,6 +60,8 @@ and ends OPEN: every difference is a listed miss of signoff/pending with its
 figure (run record "Cycle reference"). The port timing differs from the
 first passing RTL in these places:
 
+- `score_tready` and `state_in_tready` rise one edge later after a reset,
+  and the bench's transfers, which follow them, move by one cycle with them;
 - the fault fixes above, which change what the ports show where the
   reference had the fault (in the workload from `clk` cycle 680, where the
   reference reads the random unread beat-0 lanes);
