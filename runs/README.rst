@@ -171,11 +171,11 @@ otherwise.
        not converge in four passes (230, 208, 150, 99 new markers)
      - eco-markers.rst
    * - cycle reference back on 68f283e's RTL, compared with the mended RTL
-     - f45d390 against 68f283e
+     - f45d390 and 42e137a against 68f283e
      - the comparison can fail again and judges its differences against the
-       listed misses: OPEN with 7 (871 unproven equivalence points, and from
-       clk cycle 680 the reference's beat-0 lane fault); equal at every port
-       over the workload with ece8047's cases
+       listed misses: OPEN with 7 on f45d390 (equal at every port over the
+       workload with ece8047's cases), and with 21 on 42e137a, whose ready
+       flops rise a cycle after the reference's again
      - cycle-reference.rst
    * - sixth full run, from an empty build folder, with the mended RTL
      - f45d390, flow of f45d390 to fb68534

@@ -62,14 +62,23 @@ Runs
      - e2d6a1e's
      - the same 871 points
      - equal over 17,776 samples
+   * - 68f283e
+     - 42e137a, ready flops on the last stage again
+     - 42e137a's
+     - 862 of 63,498 points unproven in 33 signals
+     - 18 ports differ from score_tready at cycle 7; OPEN, all 21 differences
+       listed
 
 The first two rows ran before the mend, with scan_mode and scan_en free and
 without the judge. In the first, score_tready rose at cycle 7 where the
 reference's rose at cycle 6, and state_in_tready a cycle late as well, since
 f9d880c had put a flop behind the core reset synchronizer in front of each.
-The bench reacts to ready, so every later port moved by a cycle too. The
-mended RTL takes both flops from the synchronizer's first stage, and the
-second pair of rows shows no such difference.
+The bench reacts to ready, so every later port moved by a cycle too. f45d390
+took both flops from the synchronizer's first stage, and its two rows show
+no such difference. Sign-off's crossing check on the sixth full run's placed
+netlist refused that, since the first stage must feed its second and nothing
+else, so 42e137a puts the flops back on the last stage, and the difference
+of the first row stands as listed misses.
 
 Differences that stay
 ---------------------
@@ -82,7 +91,7 @@ transcript_data and transcript_valid differ. These are the fix of that fault
 and are rows of signoff/pending. On e2d6a1e's cases, whose unread lanes carry
 no values of their own, every port is equal over the whole workload.
 
-The 871 unproven points lie in:
+The 862 unproven points of 42e137a lie in:
 
 - the state_out register slice, its queue and the credit returned a cycle
   late (f9d880c). Timing needs them: without the slice the path from
@@ -95,7 +104,7 @@ The 871 unproven points lie in:
   reads 0 where the reference holds its last value (3 in the reset_core test,
   from cycle 302 for 101 cycles, with state_out_tvalid low);
 - the return's skid entry, which samples every beat while it is empty (inside
-  only);
+  only), and the ready flops a cycle behind the core reset;
 - the four port fixes of this RTL: ingest.insert[7:6] and
   ingest.blank_linked (beat-0 lanes and shared links), ingest.wants_flush
   (a start against an initial return), and the transcript FIFO's reset

@@ -20,7 +20,7 @@ has the same floorplan.
 
 ## Status
 
-The RTL now mends four port faults (commit f45d390, tests of 80e334a), so
+The RTL now mends four port faults (commit 42e137a, tests of 80e334a), so
 revision A must be laid out and signed off again, and revision B brought onto
 that base. Neither has been done yet. The sixth full run, from an empty build
 folder with the mended RTL, reached detailed routing and the Vt swaps, but its
@@ -37,7 +37,7 @@ states the mended behaviour.
 
 ### RTL
 
-The RTL is that of commit f45d390. It mends four faults that showed at the
+The RTL is that of commit 42e137a. It mends four faults that showed at the
 ports of the RTL frozen at ece8047, each with a bench test that fails on
 ece8047's RTL and passes on this one:
 
@@ -68,17 +68,21 @@ first passing RTL in these places:
 - `state_out_tdest` and `state_out_tlast` are reset to 0 by a core reset,
   which the interface requires, where the reference held their last values;
 - the state_out register slice, its queue and its late credit, which timing
-  needs, are not proven equal to the reference (871 of 63,498 equivalence
+  needs, are not proven equal to the reference (862 of 63,498 equivalence
   points unproven, in the slice, the fixes and the return's skid entry),
   though no port differed over the workload with ece8047's cases.
 
 ### Revision A
 
-The sixth full run started from an empty build folder at commit f45d390 with
+The sixth full run started from an empty build folder at commit f45d390, whose
+ready flops and read pointers 42e137a changed after it, with
 14 threads (run record "Sixth full run"). Synthesis gave 94,459 cells (SLVT
 9.2%), placement met setup by +9.7 ps and hold by +11.3 ps at SS on placement
 parasitics, and the starting utilization over the L-shaped core is 51.88%.
-The clock tree (6 minutes, 1,510 hold buffers) left setup +8.0 ps and hold
+The RTL of 42e137a was placed again (9 minutes): setup +12.8 ps and hold
++11.3 ps at SS, utilization 52.03%, and on that placed netlist sign-off's
+crossing check passed 9 of 9 and all 16 scan chains shift. In the sixth full
+run, the clock tree (6 minutes, 1,510 hold buffers) left setup +8.0 ps and hold
 -0.6 ps, and global routing (47 minutes, no overflow, 1,199,009 um of wire,
 3,310 hold buffers) left setup +0.8 ps and hold +5.1 ps at its estimate.
 Detailed routing took 32 minutes and left 11 router markers, ten on M6
@@ -116,16 +120,16 @@ The figures of the last signed-off database (revision A, RTL ece8047,
 flow 5d092e4) are in runs/signoff.csv and in the run record "Routed ECO:
 markers against kept wires". For the mended RTL only these are measured:
 
-| target | specification | revision A, RTL f45d390 | run |
+| target | specification | revision A, RTL f45d390 (42e137a where marked) | run |
 |---|---|---|---|
 | core clock | 800 MHz at SS, setup and hold met in both modes | not judged: setup +0.8 ps, hold +5.1 ps at global routing's estimate | sixth full run |
 | score port acceptance | 100% | 100% | `signoff` bench, `workload` |
 | turnaround | at most 30 cycles | 16 cycles | `signoff` bench, `workload` |
 | SLVT share | at most 25% of cells | 9.2% at synthesis | scripts/check_slvt.py |
-| starting utilization over the L-shaped core | 52% | 51.88% | scripts/check_floorplan.tcl |
+| starting utilization over the L-shaped core | 52% | 51.88%; 52.03% placed at 42e137a | scripts/check_floorplan.tcl |
 | size | about 52,000 placed instances | 94,459 cells at synthesis, at BEAM 6 (about twice the estimate) | synthesis |
 | coverage | 90% of lines and branches | passed | `signoff` coverage (CI set) |
-| mutants | at least 85% of those drawn, 70% in control logic | 48 of 50 caught with the bench of 80e334a | `signoff` mutants |
+| mutants | at least 85% of those drawn, 70% in control logic | 48 of 50 caught with the bench of 80e334a, on f45d390's RTL | `signoff` mutants |
 | routing, layout rules, connectivity, clocks, IR drop, power, hand-off views | | not run: no final database | |
 
 ## Open items
@@ -137,12 +141,13 @@ markers against kept wires". For the mended RTL only these are measured:
   written and was tried once, leaving 7 violations at the detailed route's
   own spots. Its pending rows hold the figures of the fifth full run's
   database.
-- The cycle reference ends OPEN with 7 listed differences (signoff/pending):
-  871 of 63,498 equivalence points unproven (the state_out register slice,
+- The cycle reference ends OPEN with 21 listed differences (signoff/pending):
+  862 of 63,498 equivalence points unproven (the state_out register slice,
   its queue and credit that timing needs, the reset values of
-  state_out_tdest and tlast, the return's skid entry, and this RTL's four
-  fixes), and from clk cycle 680 of the workload the reference reads the
-  random unread beat-0 lanes, so it fails the bench and four ports differ.
+  state_out_tdest and tlast, the ready flops, the return's skid entry, and
+  this RTL's four fixes), 18 ports that differ from cycle 7 on because ready
+  rises one edge later, and from clk cycle 680 of the workload the reference
+  reads the random unread beat-0 lanes, so it fails the bench.
   After that cycle the check compares nothing more; a run with ece8047's
   cases, whose unread lanes carry nothing of their own, was equal at every
   port over the whole workload, but it is not part of the check.
