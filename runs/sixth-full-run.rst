@@ -60,13 +60,12 @@ spliced database over the whole die:
      - 11, 2, 2, 2, 1, 1
      - ``net2385`` at bank 3's edge, moving along it from pass to pass
    * - fb68534, strips 0.25 um deep and 6 um long outside a cell's edge
-     - 11, 7, 3, 12, ...
+     - 11, 7, 3, 12, 19 after six passes
      - shorts and end-of-line markers of ``net2385`` and ``net2474`` at
        bank 3's pins on M4
 
 The first try stopped on a script error before its passes (a3accb7 mends
-it), and the second and third both failed with markers left. The fourth was
-still running when this record was written.
+it), and the other three failed with markers left. The strips made it worse.
 
 The edge of bank 3 at x = 85.66 um holds the write-data pins on M4. The
 router comes down from a pin on the first M3 track outside the edge (x =
@@ -76,5 +75,12 @@ with revision B's edit on the database after the Vt swaps, left this marker
 too, so it is not the scratch windows alone. Why the router takes that track
 has not been found.
 
-Not run: the hold ECO to its end, the final stage, GDS, sign-off and the
-project's checks on the final database.
+Sign-off's crossing check on this run's placed netlist then failed the ready
+flops on the core reset synchronizer's first stage, and the scan shift failed
+chain 15, whose flops all captured from the clk side once the read pointers
+had an asynchronous clear. 42e137a mends both in the RTL, so this run's
+databases are not of the RTL of today. Its placement was made again and
+passes both.
+
+Not run: a hold ECO that converges, the final stage, GDS, sign-off and the
+project's checks on a final database.
