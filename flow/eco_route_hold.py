@@ -74,12 +74,11 @@ def held_shapes(wire):
 
 def read_markers(path, dbu, layers=False):
     markers = []
-    against_cell = None
+    against_cell = False
     with open(path) as handle:
         for line in handle:
             if line.strip().startswith("srcs:"):
-                cell = re.search(r"inst:(\S+)", line)
-                against_cell = cell.group(1) if cell else None
+                against_cell = "inst:" in line
             if "bbox =" in line:
                 numbers = re.findall(r"-?[0-9]+\.[0-9]+", line.split("=", 1)[1])
                 layer = re.search(r"on Layer (\S+)", line)
@@ -111,11 +110,11 @@ def shape_box(shape):
 
 TILE_UM = 1.08
 MARKER_GROW_UM = 0.005
-# A marker at the edge of a cell, such as a macro's obstruction beside its
-# pin, blocks a strip of its layer outside that edge instead. On the sixth full
-# run a bank's write-data net kept a short M2 jog 15 nm from its macro's edge
-# through six passes, moving along the edge by about 0.6 um a pass.
-EDGE_STRIP_UM = (0.25, 3.0)
+# A marker against a cell's own shapes, such as a macro's obstruction at its
+# pin edge, blocks a wider spot. On the sixth full run a bank's write-data net
+# kept a short M2 jog 15 nm from its macro's edge through six passes, moving
+# along the edge from pass to pass.
+CELL_MARKER_GROW_UM = 0.3
 RING_UM = 3.24
 GAP_TILES = 2
 
@@ -327,7 +326,9 @@ def write_scratch(path, routes, window, held_path, routes_path, grid_size, dbu, 
     # Earlier markers against kept wires become small blockages, so that the
     # nets routed again keep clear of the spots that the router misjudged
     spots = 0
-    for box, layer_name in blockages:
+    for (x1, y1, x2, y2), layer_name, against_cell in blockages:
+        grow = int(round((CELL_MARKER_GROW_UM if against_cell else MARKER_GROW_UM) * dbu))
+        box = (x1 - grow, y1 - grow, x2 + grow, y2 + grow)
         layer = tech.findLayer(layer_name)
         if layer is None:
             raise SystemExit(f"FAIL: marker layer {layer_name} is not in the technology")
@@ -430,24 +431,8 @@ def main():
     else:
         routes = set(touched)
     blockages = []
-    grow = int(round(MARKER_GROW_UM * dbu))
-    across, along = (int(round(size * dbu)) for size in EDGE_STRIP_UM)
-    near_edge = int(round(0.03 * dbu))
     for path in args.blockages:
-        for (x1, y1, x2, y2), layer_name, cell_name in read_markers(path, dbu, layers=True):
-            box = (x1 - grow, y1 - grow, x2 + grow, y2 + grow)
-            inst = block.findInst(cell_name) if cell_name else None
-            if inst is not None:
-                cell = inst.getBBox()
-                if abs(x1 - cell.xMax()) <= near_edge:
-                    box = (cell.xMax(), y1 - along, cell.xMax() + across, y2 + along)
-                elif abs(x2 - cell.xMin()) <= near_edge:
-                    box = (cell.xMin() - across, y1 - along, cell.xMin(), y2 + along)
-                elif abs(y1 - cell.yMax()) <= near_edge:
-                    box = (x1 - along, cell.yMax(), x2 + along, cell.yMax() + across)
-                elif abs(y2 - cell.yMin()) <= near_edge:
-                    box = (x1 - along, cell.yMin() - across, x2 + along, cell.yMin())
-            blockages.append((box, layer_name))
+        blockages += read_markers(path, dbu, layers=True)
 
     # Windows and the scratch designs that share them
     grid_size = int(round(TILE_UM * dbu))

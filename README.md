@@ -95,7 +95,8 @@ three times. With blocked spots of 5 nm and then 0.3 um, its six passes left
 2, 2, 2, 2, 1 and 1 new markers, the last an M2 jog of the write-data net
 ``net2385`` 15 nm from the east edge of ``gather.g_bank[3]``'s macro, which
 moved along that edge from pass to pass. With a blocked strip along the edge
-(fb68534) its passes ended with 19, shorts at that macro's pins among them.
+(fb68534) its passes ended with 19, shorts at that macro's pins among them,
+so the flow is back on the 0.3 um spots.
 The detailed router on the whole design, tried with revision B's edit on the
 same database, also left markers at that edge. The cause has not been found,
 so there is no final database, no GDS and no sign-off of this RTL.
