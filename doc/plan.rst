@@ -163,7 +163,9 @@ A bank (33.25 x 46.8 um) has all of its pins on one edge on M4, at the M4
 pitch of 48 nm: 256 read-data pins in a 12.24 um band at the bottom, 256
 write-data pins in a band from 19.5 to 31.8 um, and the address, enables and
 clock near the top. Every M4 track in a band carries a pin, so each wire must
-turn onto a vertical layer within a few microns of the edge. The read data of
+turn onto a vertical layer within a few microns of the edge. No wire runs
+on M2 within 0.1 um of a macro, where a via's M2 enclosure would come too
+near the macro's own M2 obstruction. The read data of
 a stream's two banks meets in its read multiplexer and spine register
 (256 bits), and the write data is one 256-bit bus to all eight banks.
 
@@ -363,7 +365,10 @@ M1 and M2 carry the rails. M5 and M6 straps at 5.4 um cross the whole core,
 over the macros too, where M5 takes the macros' M4 supply pins. M8 and M9
 straps of 1.6 um carry the supply from the bumps, with the block's pins on
 M9. Their pitch is 10.8 um over the west part and 5.4 um over the east part,
-where the lanes draw about 14 mW. We assume the chip's bumps land on our M9
+where the lanes draw about 14 mW. The M5 straps reach M8 through stacks of
+vias, except within 3 um of a macro's signal pins (its 2 um halo and 1 um
+more), since a stack's M6 pad there stands in the way of the wires that
+leave the pins; those straps are fed by their other stacks. We assume the chip's bumps land on our M9
 at a 50 um pitch on each rail, each under a 16 um pad, and the static drop is
 judged with feed points every 2 um along the M9 straps under each pad
 (``scripts/power_sources.py``). ``make drop`` estimates the drop at placement.

@@ -269,6 +269,78 @@ foreach stack $stacks {
 }
 puts "$split M5-M8 stacks split in two"
 
+# No stacks at the macros' pins. Wires leave a macro's pins on M4 and climb to
+# M5 and M6 within its halo, and a stack's M6 pad there stands 0.6 um tall in
+# their way. In the sixth full run the M5 straps fell on bank 7's pin edge,
+# and the detailed router left ten M6 spacing and short markers against those
+# pads. The straps stay and take their vias to the M6 straps; only the stacks
+# to M8 go, within the halo and pin_stack_clearance of the box round a
+# macro's signal pins.
+set reach [expr {round(($macro_halo + $pin_stack_clearance) * $dbu)}]
+set pin_areas {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set area {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      if {$area eq {}} {
+        set area [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      } else {
+        lassign $area x0 y0 x1 y1
+        set area [list [expr {min($x0, [$rect xMin])}] [expr {min($y0, [$rect yMin])}] \
+                    [expr {max($x1, [$rect xMax])}] [expr {max($y1, [$rect yMax])}]]
+      }
+    }
+  }
+  if {$area eq {}} {
+    error "macro [$inst getName] has no signal pin shapes"
+  }
+  lassign $area x0 y0 x1 y1
+  lappend pin_areas [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+}
+set stack_centres {}
+set stack_parts {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom eq "M7" && [within $box $pin_areas]} {
+          dict set stack_centres $centre 1
+        }
+        if {$bottom in {M5 M6 M7}} {
+          dict lappend stack_parts $centre $box
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M6" && [$box getWireShapeType] eq "DRCFILL"} {
+        dict lappend stack_parts $centre $box
+      }
+    }
+  }
+}
+set cleared 0
+foreach centre [dict keys $stack_centres] {
+  set parts [dict get $stack_parts $centre]
+  if {[llength $parts] != 4} {
+    error "stack at ([expr {double([lindex $centre 0]) / $dbu}], [expr {double([lindex $centre 1]) / $dbu}]) has [llength $parts] parts, not four"
+  }
+  foreach box $parts {
+    odb::dbSBox_destroy $box
+  }
+  incr cleared
+}
+puts "$cleared M5-M8 stacks removed at the macros' pins"
+
 # M8 and M9 have no resistance in the platform's technology, which stops drop analysis.
 set_layer_rc -layer M8 -resistance $upper_layer_resistance
 set_layer_rc -layer M9 -resistance $upper_layer_resistance

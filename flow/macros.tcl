@@ -6,6 +6,7 @@ read_timing_views
 read_db [stage_db 2_floorplan]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
 
 proc macros_of {master} {
   set found {}
@@ -88,6 +89,36 @@ foreach inst [$block getInsts] {
   puts [format "%-40s %-16s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] \
           [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
 }
+
+# No M2 along a macro's edge. The macros' M2 obstruction covers them whole, and
+# a wire that comes down from a pin on the first M3 track outside the edge can
+# jog on M2 with its via's enclosure 15 nm from that obstruction, where M2
+# needs 18 nm. In the sixth full run the detailed router left such a marker at
+# bank 3's pin edge, and every routed ECO pass moved it along the edge without
+# clearing it. No cell stands within the halo, so nothing needs M2 there: an
+# M2 obstruction in a band round each macro keeps the router's vias off it.
+set m2 [$tech findLayer M2]
+set band [expr {round($macro_edge_m2_band * $dbu)}]
+set obstructions 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach rect [list \
+                  [list [expr {$x0 - $band}] [expr {$y0 - $band}] $x0 [expr {$y1 + $band}]] \
+                  [list $x1 [expr {$y0 - $band}] [expr {$x1 + $band}] [expr {$y1 + $band}]] \
+                  [list $x0 [expr {$y0 - $band}] $x1 $y0] \
+                  [list $x0 $y1 $x1 [expr {$y1 + $band}]]] {
+    odb::dbObstruction_create $block $m2 {*}$rect
+    incr obstructions
+  }
+}
+puts [format "%d M2 obstructions, %.3f um wide, along the macros' edges" $obstructions $macro_edge_m2_band]
 
 # Bank channels. The read multiplexers and spine registers of a stream sit
 # between its two banks' read-data bands, and a blockage can hold the placer's

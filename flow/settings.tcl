@@ -74,6 +74,11 @@ set bank_stack_gap 0.27
 set bank_channel_columns {}
 set bank_channel_density 0
 set ring_channel 15.0
+# Width of the M2 obstruction round each macro (flow/macros.tcl)
+set macro_edge_m2_band 0.1
+# Around a macro's signal pins, this far beyond the halo, the power grid has
+# no M5-M8 stack (flow/grid.tcl)
+set pin_stack_clearance 1.0
 set ring_west_gap 15.0
 
 # Pins
