@@ -115,17 +115,26 @@ endef
 
 # The same edit session, routed on the whole database by the global router
 # (the touched nets only) and the detailed router, in flow/eco_route_full.tcl.
+#
+#   $(eval $(call eco_route_full,STAGE,INPUT,EDIT_SCRIPT,SPEF[,MARKERS]))
+#
 # Its output is $(OUT)/STAGE.odb, with STAGE.touched,
 # STAGE.cells and the router's markers in STAGE_drc.rpt. The detailed router
 # may route nets near the touched ones again, so STAGE-check lists every net
 # whose wire changed and fails only on lost nets and wires, unrouted touched
-# nets and cells outside the ECO.
+# nets and cells outside the ECO. If the router leaves violations, the
+# output keeps them and sign-off's routing check judges them, so that a
+# database with its misses listed reaches sign-off; with ECO_KEEP_MARKERS = 0
+# the stage fails instead.
+ECO_KEEP_MARKERS ?= 1
+# $(6), optional: a file of nets to route again as well (ECO_FREE_NETS; lines
+# that start with # are comments)
 define eco_route_full
-$$(eval $$(call stage,$(OUT)/$(1).odb,$(OUT)/$(2).odb $(FF_LIB_STAMP),$(3) $(4) flow/eco_route.tcl flow/eco_route_full.tcl $$(SDC_FILES) $$(OPENROAD_INPUTS),ECO_KEEP_CLOCK ECO_ROUTE_ITERATIONS $$(OPENROAD_VARIABLES)))
+$$(eval $$(call stage,$(OUT)/$(1).odb,$(OUT)/$(2).odb $(FF_LIB_STAMP),$(3) $(4) $(5) $(6) flow/eco_route.tcl flow/eco_route_full.tcl $$(SDC_FILES) $$(OPENROAD_INPUTS),ECO_KEEP_CLOCK ECO_KEEP_MARKERS ECO_ROUTE_ITERATIONS $$(OPENROAD_VARIABLES)))
 $(OUT)/$(1).odb:
 	$$(stage_begin)
-	ECO_INPUT=$(OUT)/$(2).odb ECO_EDITS=$(3) ECO_SPEF=$(4) ECO_OUTPUT=$(OUT)/$(1).odb \
-	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_KEEP_CLOCK=$(ECO_KEEP_CLOCK) \
+	ECO_INPUT=$(OUT)/$(2).odb ECO_EDITS=$(3) ECO_SPEF=$(4) ECO_MARKERS=$(5) ECO_FREE_NETS=$(6) ECO_OUTPUT=$(OUT)/$(1).odb \
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_KEEP_CLOCK=$(ECO_KEEP_CLOCK) ECO_KEEP_MARKERS=$(ECO_KEEP_MARKERS) \
 	  $$(RUN_OPENROAD) flow/eco_route_full.tcl -log $(OUT)/logs/$(1).log
 	$$(stage_end)
 
@@ -137,8 +146,11 @@ endef
 
 # Hold and slew repair on the swapped database, timed on the routed wires'
 # SPEF, which the swaps left as it was. The nets of the detailed route's last
-# markers are routed again with the ECO's nets.
+# markers lose their wires and are routed again with the ECO's nets, by the
+# detailed router on the whole design. In the seventh full run the windowed
+# passes above left 22, 27 and 16 new markers in their first three passes,
+# at the banks' pin edges.
 .PHONY: eco-hold eco-hold-check
 eco-hold: $(OUT)/12_eco_hold.odb
 eco-hold-check: 12_eco_hold-check
-$(eval $(call eco_route,12_eco_hold,12_eco_vt,flow/eco_hold.tcl,$(OUT)/11_droute.spef,$(OUT)/reports/droute_drc.rpt))
+$(eval $(call eco_route_full,12_eco_hold,12_eco_vt,flow/eco_hold.tcl,$(OUT)/11_droute.spef,$(OUT)/reports/droute_drc.rpt,flow/eco_hold_free_nets.txt))

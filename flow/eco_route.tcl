@@ -161,6 +161,10 @@ dict for {name unused} $changed_cells {
 if {[info exists ::env(ECO_FREE_NETS)] && $::env(ECO_FREE_NETS) ne ""} {
   set stream [open $::env(ECO_FREE_NETS)]
   foreach name [split [string trim [read $stream]] \n] {
+    set name [string trim $name]
+    if {$name eq "" || [string index $name 0] eq "#"} {
+      continue
+    }
     if {[$block findNet $name] eq "NULL"} {
       error "eco_route: net $name of ECO_FREE_NETS is not in the design"
     }

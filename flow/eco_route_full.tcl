@@ -29,6 +29,9 @@ if {[llength $unguided] > 0} {
   error "eco_route_full: [llength $unguided] of $routed_nets touched nets got no global route: [lrange $unguided 0 9]"
 }
 
+# The detailed router can stop with DRT-1231, a pin without an access point,
+# on a net that the edits did not touch. Such a net is named in the stage's
+# ECO_FREE_NETS file, and loses its wire like a touched one.
 detailed_route -output_drc ${eco_root}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco_route_full: $routed_nets nets routed, detailed route of the whole design, $violations violations"
@@ -36,6 +39,9 @@ puts "eco_route_full: $routed_nets nets routed, detailed route of the whole desi
 # violations left can still be read once make has removed the failed result.
 write_db ${eco_root}_routed.odb
 if {$violations > 0} {
-  error "eco_route_full: $violations violations left, see ${eco_root}_drc.rpt and ${eco_root}_routed.odb"
+  if {$::env(ECO_KEEP_MARKERS) ne "1"} {
+    error "eco_route_full: $violations violations left, see ${eco_root}_drc.rpt and ${eco_root}_routed.odb"
+  }
+  puts "eco_route_full: ECO_KEEP_MARKERS is 1, so the output keeps the $violations violations of ${eco_root}_drc.rpt"
 }
 file copy -force ${eco_root}_routed.odb $::env(ECO_OUTPUT)

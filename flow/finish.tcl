@@ -21,6 +21,23 @@ filler_placement $filler_masters
 check_placement -verbose
 global_connect
 
+# The M2 obstructions round the macros (flow/macros.tcl) only steer the
+# router. They are no layout, so they go before the views are written, and a
+# wire within them is judged against the macros' own obstructions.
+set removed 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  # The notch's obstructions on every layer are the database's own
+  if {[$obstruction isSystemReserved]} {
+    continue
+  }
+  if {[[$box getTechLayer] getName] eq "M2" && [$obstruction getInstance] eq "NULL"} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "$removed M2 obstructions round the macros removed"
+
 # Database, DEF and netlist, ahead of extraction, which drops the router's patches
 write_db [stage_db 13_final]
 write_def $out/final.def
