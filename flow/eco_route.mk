@@ -1,6 +1,9 @@
-# Routed ECOs that route only the nets they touch and keep every other wire
-
-# Interface of eco_route, used by the hold ECO below and by other ECOs:
+# Routed ECOs: eco_route routes only the nets it touches in scratch windows
+# and keeps every other wire; eco_route_full routes them with the detailed
+# router on the whole design.
+#
+# Interface of eco_route. No stage of the build calls it now: it routed the
+# hold ECO up to commit deb22c0, where it runs.
 #
 #   $(eval $(call eco_route,STAGE,INPUT,EDIT_SCRIPT,SPEF[,MARKERS]))
 #

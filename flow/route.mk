@@ -11,9 +11,10 @@ $(OUT)/11_droute.odb:
 	$(RUN_OPENROAD) flow/detail_route.tcl -log $(OUT)/logs/11_droute.log
 	$(stage_end)
 
-# After detailed routing, two ECOs that keep the router's wires. The Vt swaps
-# change no wire. The hold ECO (flow/eco_route.mk) routes only the nets it
-# touches and keeps every other wire as it is.
+# After detailed routing, two ECOs. The Vt swaps change no wire. The hold ECO
+# (flow/eco_route.mk) routes the nets it touches and those of the detailed
+# route's markers with the detailed router on the whole design, which may
+# route a few neighbouring nets again.
 .PHONY: eco-vt
 eco-vt: $(OUT)/12_eco_vt.odb
 $(eval $(call stage,$(OUT)/11_droute.spef,$(OUT)/11_droute.odb,flow/extract.tcl $(OPENROAD_INPUTS) $(PLATFORM)/rcx_patterns.rules,$(OPENROAD_VARIABLES)))

@@ -6,7 +6,8 @@ Run with OpenROAD's Python:
 
 NETS lists, one a line, the nets whose wires the ECO was allowed to change or add.
 The check fails when a net outside those lists has a different wire (or lost it),
-when a net or special net disappears, when a touched net with two or more pins
+when a net or special net disappears (unless it went with a cell that the ECO
+removed, its other pins now on touched nets), when a touched net with two or more pins
 is left without a wire, or when a cell outside the ECO moved. Filler cells (of
 the LEF class CORE SPACER) are counted apart, since an ECO on a filled database
 places them again. With --neighbours, for an ECO routed by the detailed router on
@@ -169,7 +170,29 @@ def main():
     if outside and not args.neighbours:
         failures.append(f"{len(outside)} nets outside the touched list changed or appeared: "
                         + " ".join(outside[:20]))
-    lost = sorted(name for name in removed if name not in touched)
+    # A net may go with a cell that the ECO removed (a buffer whose loads move
+    # to its input net): it must have reached such a cell, no port, and every
+    # other pin of it must now be on a touched net.
+    removed_cells = {name for name in allowed_cells
+                     if before_block.findInst(name) is not None and after_block.findInst(name) is None}
+
+    def went_with_removed_cell(name):
+        net = before_block.findNet(name)
+        if net.getBTerms():
+            return False
+        pins = [(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()]
+        if not any(cell in removed_cells for cell, _ in pins):
+            return False
+        for cell, pin in pins:
+            if cell in removed_cells:
+                continue
+            inst = after_block.findInst(cell)
+            iterm = inst.findITerm(pin) if inst is not None else None
+            if iterm is None or iterm.getNet() is None or iterm.getNet().getName() not in touched:
+                return False
+        return True
+
+    lost = sorted(name for name in removed if name not in touched and not went_with_removed_cell(name))
     if lost:
         failures.append(f"{len(lost)} nets outside the touched list were removed: " + " ".join(lost[:20]))
     special_changed = sorted(name for name in changed if after[name][0] == "special")
