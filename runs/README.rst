@@ -185,3 +185,9 @@ otherwise.
        routed on the whole design in a trial leaves 7 violations at the
        detailed route's own spots
      - sixth-full-run.rst
+   * - seventh full run to GDS and sign-off
+     - 42e137a, flow of 7785cf0 (compare_wires.py of 165d2c2)
+     - revision A of the mended RTL signed off (SIGNOFF PASS); the hold ECO
+       routes on the whole design; revision B headroom check misses by
+       4.1 ps
+     - seventh-full-run.rst
