@@ -33,9 +33,10 @@ distances. It then places each new cell on free sites nearest its pins. The
 edit script eco/revb/eco.tcl dumps the netlist and rows, runs the mapping and
 sources the edits.
 
-On the fifth full run's database the cell count per lane was 16 to 26, the
-most in lane 13, where no net of the low bits carries a borrow and both
-borrows are built bit by bit.
+On the seventh full run's final database the cell count per lane is 15 to
+21, 279 in all, the most in lanes 6 and 15. On the fifth full run's database
+it was 16 to 26, the most in lane 13, where no net of the low bits carried a
+borrow and both borrows were built bit by bit.
 
 Routing
 -------
@@ -57,12 +58,14 @@ spacing and shorts, and passes over its markers converged slowly (run records
 "Revision B's ECO on the fifth full run's database" and "Routed ECO: markers
 against kept wires").
 
-On the mended RTL the edit was tried once, on the sixth full run's database
-after the Vt swaps (before the hold ECO, so not a final database): 291 SLVT
-cells added, none removed, resized or moved, and 668 nets touched, none of
-them a clock net. The detailed router went from 857 violations, most of them
-its own checker's view of revision A's wires, to 7 in 20 passes (48 minutes
-at 8 threads on 4 cores), and routed 722 other nets again, 12 of them clock
-nets. The 7 lie at the detailed route's own spots beside the M6 power straps
-at bank 7 and at the east edge of bank 3, which revision A's hold ECO has to
-clear first. The ECO has not been made on a final database of this RTL.
+On the seventh full run's final database (revision A of the mended RTL,
+flow of commit 7785cf0) the edit added 279 SLVT cells and removed, resized or
+moved none, with 607 reconnections, and touched 639 nets, none of them a
+clock net. The global router routed 636 of them (4,639 um), and the detailed
+router went from 751 violations after its first pass to 161, 159, 15 and 0
+after the fifth (the session took 20 minutes at 14 threads on 8 cores).
+Its whole sign-off ended SIGNOFF PASS (run record "Seventh full run").
+
+Before that, the edit was tried once on the sixth full run's database after
+the Vt swaps, which was not final: 291 cells, 668 nets, and 7 violations
+left after 20 passes at that database's own marker spots.

@@ -7,6 +7,9 @@ pinned 14 threads. Synthesis and placement were made again in the sixth
 run's build folder, since the flow's settings had changed; the clock tree and
 everything after it are new.
 
+.. image:: ../doc/images/routed-seventh-run.png
+   :alt: Final database of the seventh full run
+
 Two flow changes aim at the sixth run's detailed-route markers (commit
 deb22c0):
 
@@ -180,3 +183,45 @@ one by one):
    * - four-state reset check, reset crossing probe, cycle reference
      - PASS, PASS, OPEN with its 21 listed differences (RTL checks of this
        session, RTL unchanged since 42e137a)
+
+Revision B on this database
+---------------------------
+
+``make eco-revb`` (flow of commit 7785cf0) made revision B's ECO on the final
+database in 20 minutes at 14 threads on 8 cores: 279 SLVT cells (15 to 21 a
+lane), none removed, resized or moved, 607 reconnections and 639 touched
+nets, none a clock net. The detailed router on the whole design went from
+751 violations after its first pass to 161, 159, 15 and 0 after the fifth.
+
+``make signoff-revb SIGNOFF_ARGS="-j 8 --record"`` took 79 minutes on 8
+cores beside the hand-off runs, after its five pending rows, all of them
+figures of the fifth full run's ECO, were removed: the first try ended its
+lvs check on the stale row "nothing fails under the pending row", so it was
+stopped and started again without them.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 487 s
+   PASS  lvs          7 of 7 items passed, 704 s
+   PASS  drc          3 of 3 items passed, 1508 s
+   PASS  slack        45 of 45 items passed, 2363 s
+   PASS  routing      5 of 5 items passed, 4708 s
+   SIGNOFF PASS beam_search_decoder_revb: 29 passed; not applicable: antenna,
+     rebuilt, levels, faults, record
+   frozen check pass: cells_added 279, cells_resized 0, cells_moved 0, 279 in
+     all (at most 300)
+   PASS: ECO size
+
+Setup +21.7 ps (func, SS), hold +8.9 ps (FF), IR drop 1.65%, power 76.6 mW,
+106,097 placed cells, 0 router violations. ``make final-checks-revb``: SLVT
+7.9%, floorplan, routed clock tree (revision A's figures to 0.1 ps) and scan
+shift pass, and the wire comparison passes with 104 nets outside the touched
+ones routed again, 3 of them clock nets.
+
+Hand-off views
+--------------
+
+``make handoff-A handoff-check-A`` and the same for B wrote both revisions'
+views and checked them under the small top: each passed with 5,130 figures
+within 10 ps of the block's, the largest 7.44 ps apart (``transcript_data[27]``,
+late clock-to-output at SS).

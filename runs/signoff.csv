@@ -18,16 +18,16 @@ beam_search_decoder,wire_length_um,1.00098e+06
 beam_search_decoder_revb,bench_cycles,5477
 beam_search_decoder_revb,bench_score_accept_pct,100
 beam_search_decoder_revb,bench_turnaround_cycles,16
-beam_search_decoder_revb,cell_area_um2,14844.6
+beam_search_decoder_revb,cell_area_um2,14875
 beam_search_decoder_revb,core_area_um2,71990.2
 beam_search_decoder_revb,die_area_um2,74393.2
-beam_search_decoder_revb,excepted_endpoints,4436
+beam_search_decoder_revb,excepted_endpoints,4438
 beam_search_decoder_revb,exceptions,14
-beam_search_decoder_revb,hold_slack_ns,0.002481
+beam_search_decoder_revb,hold_slack_ns,0.008949
 beam_search_decoder_revb,max_delays_ns,1.25
 beam_search_decoder_revb,period_ns,1.25
-beam_search_decoder_revb,power_mw,76.3025
-beam_search_decoder_revb,setup_slack_ns,-0.003585
-beam_search_decoder_revb,synth_cells,95925
-beam_search_decoder_revb,timed_endpoints,74714
-beam_search_decoder_revb,wire_length_um,1.02131e+06
+beam_search_decoder_revb,power_mw,76.5691
+beam_search_decoder_revb,setup_slack_ns,0.021697
+beam_search_decoder_revb,synth_cells,95909
+beam_search_decoder_revb,timed_endpoints,74735
+beam_search_decoder_revb,wire_length_um,1.00234e+06
