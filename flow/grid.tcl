@@ -200,27 +200,35 @@ puts [format "upper straps halved from x %.3f um: %d straps thinned out west of 
 # Two stacks at each M5-M8 crossing
 # pdngen centres its eight-row stack on the M8 strap. We replace it by one at
 # each edge of the strap, which doubles the cuts and keeps every M6 pad apart.
-set stacks {}
-set parts {}
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} {
-          continue
+# The supply nets' stack shapes: each via built from a block via, with its
+# bottom layer, and each M6 fill (kind "fill"), with the box's centre
+proc stack_shapes {block} {
+  set shapes {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via ne "NULL"} {
+            lappend shapes [list $swire $box $centre [[$via getBottomLayer] getName]]
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M6" && [$box getWireShapeType] eq "DRCFILL"} {
+          lappend shapes [list $swire $box $centre fill]
         }
-        set bottom [[$via getBottomLayer] getName]
-        if {$bottom eq "M7"} {
-          lappend stacks [list $swire $box $centre]
-        } elseif {$bottom in {M5 M6}} {
-          dict lappend parts $centre $box
-        }
-      } elseif {[[$box getTechLayer] getName] eq "M6" && [$box getWireShapeType] eq "DRCFILL"} {
-        dict lappend parts $centre $box
       }
     }
+  }
+  return $shapes
+}
+set stacks {}
+set parts {}
+foreach shape [stack_shapes $block] {
+  lassign $shape swire box centre kind
+  if {$kind eq "M7"} {
+    lappend stacks [list $swire $box $centre]
+  } elseif {$kind in {M5 M6 fill}} {
+    dict lappend parts $centre $box
   }
 }
 set pad_vias {}
@@ -306,26 +314,13 @@ foreach inst [$block getInsts] {
 }
 set stack_centres {}
 set stack_parts {}
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} {
-          continue
-        }
-        set bottom [[$via getBottomLayer] getName]
-        if {$bottom eq "M7" && [within $box $pin_areas]} {
-          dict set stack_centres $centre 1
-        }
-        if {$bottom in {M5 M6 M7}} {
-          dict lappend stack_parts $centre $box
-        }
-      } elseif {[[$box getTechLayer] getName] eq "M6" && [$box getWireShapeType] eq "DRCFILL"} {
-        dict lappend stack_parts $centre $box
-      }
-    }
+foreach shape [stack_shapes $block] {
+  lassign $shape swire box centre kind
+  if {$kind eq "M7" && [within $box $pin_areas]} {
+    dict set stack_centres $centre 1
+  }
+  if {$kind in {M5 M6 M7 fill}} {
+    dict lappend stack_parts $centre $box
   }
 }
 set cleared 0
