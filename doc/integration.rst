@@ -10,18 +10,14 @@ directly, and every other port enters from the west edge. This page gives
 what the chip needs to place, connect, time and power the block. What the
 ports do is in the interface specification.
 
-The RTL has since been mended at four port faults (README, "RTL"), and no
-database of the mended RTL is final yet. Unless a passage names another run,
-every figure here is revision A's and comes from the fifth full run's
-database with its Vt swaps and hold ECO run
-again by the flow of commit 5d092e4 (run record "Routed ECO: markers against
-kept wires"), built from the RTL frozen at ece8047. Revision A is signed
-off: ``signoff run --release`` of that database ended SIGNOFF PASS. The
-slack, power and drop figures come from sign-off's whole run of the same
-database. The views and their check come from the hand-off run of the previous
-final database of the fifth full run (hold ECO of commit 0026d18), and have
-not been written again from this one. Revision B's figures are given in
-"Revision A or B".
+Unless a passage names another run, every figure here is revision A's and
+comes from the seventh full run's final database (RTL of commit 42e137a,
+which mends four port faults, flow of commit 7785cf0; run record "Seventh
+full run"). Revision A is signed off: the whole ``signoff run`` of that
+database ended SIGNOFF PASS, and the slack, clock, power and drop figures
+come from it. The views and their check come from the hand-off run of the
+same database (``make handoff-A handoff-check-A``). Revision B's figures are
+given in "Revision A or B".
 
 Hand-off views
 --------------
@@ -67,8 +63,8 @@ kit's Liberty.
 
 The kit's extraction rules hold one process corner, so the three SPEF files
 are the same extraction under each corner's name. For the fifth full run's
-database each of them equals sign-off's parasitics of the same corner line
-for line apart from the date.
+database each of them equaled sign-off's parasitics of the same corner line
+for line apart from the date; that was not compared for the seventh.
 
 The SDC files are the block's own constraints written out by
 ``write_sdc``, with each port budget's reference register named. The
@@ -79,8 +75,7 @@ record "Final timing against sign-off"). Read back on the fourth full run's
 final database, the func SDC gave sign-off's slack at SS (setup +4.7 ps,
 hold -7.7 ps) and setup 2.5 ps better at FF (+368.1 against +365.6 ps,
 hold -4.8 ps equal), and the shift SDC gave sign-off's slack at SS (+56.6
-and -7.7 ps). The SDC files of the fifth full run's database have not been
-read back.
+and -7.7 ps). The SDC files of later databases have not been read back.
 
 Sign-off's timing of the final database gives these worst slacks:
 
@@ -93,28 +88,28 @@ Sign-off's timing of the final database gives these worst slacks:
      - hold (ps)
    * - func
      - SS
-     - +6.5 (``ingest.frame_count[2][15]``)
-     - +17.8 (``gather.spine_data[1][19]``)
+     - +21.6 (``merge.group_entry[2][22]``)
+     - +28.1 (``trace.next_frame[2][6]``)
    * - func
      - TT
-     - +251.5
-     - +11.8
+     - +228.7
+     - +17.5
    * - func
      - FF
-     - +357.0
-     - +2.4 (``lanes.snap_entry[1323]``)
+     - +329.4
+     - +8.9 (``gather.spine_data[0][189]``)
    * - shift
      - SS
-     - +44.0
-     - +17.8
+     - +104.0
+     - +28.1
    * - shift
      - TT
-     - +321.8
-     - +11.8
+     - +353.7
+     - +17.5
    * - shift
      - FF
-     - +491.2
-     - +2.4
+     - +505.9
+     - +8.9
 
 Outline and pins
 ----------------
@@ -211,26 +206,26 @@ budgets count them.
      - ``audio_clk`` at the registers, mean (ps)
      - ``audio_clk`` in the Liberty: min, max (ps)
    * - SS
-     - 411.1, 433.4, 502.4
-     - 246.6, 511.8
-     - 88.6
-     - 61.0, 74.5
+     - 397.1, 427.0, 464.1
+     - 250.7, 469.8
+     - 85.9
+     - 59.3, 72.4
    * - TT
-     - 319.6, 335.2, 392.3
-     - 199.1, 404.3
-     - 67.7
-     - 49.7, 61.3
+     - 311.6, 330.5, 364.2
+     - 193.2, 373.8
+     - 65.7
+     - 48.0, 59.3
    * - FF
-     - 266.6, 279.7, 329.6
-     - 170.4, 342.1
-     - 55.6
-     - 42.9, 53.3
+     - 263.7, 276.2, 308.2
+     - 160.2, 319.0
+     - 54.2
+     - 41.5, 51.5
 
-The ``clk`` figures are over its 17,205 registers and the ``audio_clk``
-figures over its 42. For example, at SS an NPU register whose clock arrives
-433.4 ps after the edge at the block's ``clk`` pin sees the budgets below
-exactly. The Liberty minimum of ``clk`` lies 165 ps below the earliest
-register at SS. It is probably set by a clock pin that is not a register's
+The ``clk`` figures are over its 17,207 registers and the ``audio_clk``
+figures over its 42 (hand-off check of the seventh full run's database).
+For example, at SS an NPU register whose clock arrives 427.0 ps after the
+edge at the block's ``clk`` pin sees the budgets below exactly. The Liberty
+minimum of ``clk`` lies 146 ps below the earliest register at SS. It is probably set by a clock pin that is not a register's
 (a macro, which leads by design, or a clock gate), but which pin sets it was
 not looked up.
 
@@ -388,19 +383,16 @@ tool must take each chain's polarity from the netlist.
      - 1,146
    * - 14
      - ``clk``
-     - 1,143
+     - 1,145
    * - 15
      - ``audio_clk``
      - 29
 
-The fifth full run restitched the chains in clock-tree order. Its hand-off
-netlist, followed from each ``scan_out[i]`` back through the flops' scan
-inputs to ``scan_in[i]``, has the lengths above (17,216 flops), the same as
-the fourth full run's. ``scripts/scan_shift.py`` traced and shifted every
-chain of the fourth full run's final netlist in the hand-off run of that
-database (all chains pass), and every chain of revision A's final netlist
-shifts too (``make final-scan``). The capture cycle and the patterns are
-not part of the hand-off.
+The chains are stitched in clock-tree order. ``scripts/scan_shift.py``
+(``make final-scan``) followed every chain of the seventh full run's final
+netlist from ``scan_in[i]`` to ``scan_out[i]`` through the flops' scan
+inputs, with the lengths above (17,218 flops), and shifted each of them.
+The capture cycle and the patterns are not part of the hand-off.
 
 Power
 -----
@@ -415,12 +407,13 @@ pitch off the ``VDD`` grid in both axes, and the supply fed at points every
 the L-shaped outline that gives 25 ``VDD`` pads and 18 ``VSS`` pads. Another
 bump pattern needs the drop to be judged again.
 
-Of the 2% static drop allowed on each rail, the block uses 0.82% on ``VDD``
-and 1.62% on ``VSS``, which leaves the chip 1.18% and 0.38% from its supply
+Of the 2% static drop allowed on each rail, the block uses 0.89% on ``VDD``
+and 1.65% on ``VSS``, which leaves the chip 1.11% and 0.35% from its supply
 down to the block's M9. ``VSS`` takes more because fewer of its pads fit on
-the outline. The block draws 76.3 mW at TT over the bench workload. These
+the outline. The block draws 76.5 mW at TT over the bench workload. These
 figures come from sign-off's run on the final database, whose power and drop
-checks passed.
+checks passed. The grid has no M5-M8 stack within 3 um of a macro's signal
+pins (plan, "Power grid").
 
 Revision A or B
 ---------------
@@ -441,23 +434,22 @@ every view from one revision's folder, ``build/handoff/A`` or
 ``build/handoff/B``. ``make handoff`` writes revision A, and revision B as
 soon as its final database exists in ``build/beam_search_decoder_revb``.
 ``make handoff HANDOFF_REVISIONS="A B"`` fails while it is missing.
-Revision A's reference RTL is the repository's ``rtl`` folder as frozen,
-and revision B's is the patched copy that ``make revb-src`` writes into
+Revision A's reference RTL is the repository's ``rtl`` folder, and
+revision B's is the patched copy that ``make revb-src`` writes into
 ``build/revb/src/rtl``.
 
-Revision B's ECO (flow of commit 3738a11, doc/revision_b.rst) on revision
-A's previous final database added 298 cells and removed, resized and moved
-none, and kept every wire outside the 932 nets that it routed again. Its
-ECO on revision A's signed-off database has not ended, so the figures in
-this section belong to the previous database. Its sign-off judged the frozen parts equal to
-revision A's. The clock tree's figures on its final database are within
-1.2 ps of revision A's (macro leads 118.6 to 148.7 ps at SS and 70.6 to
-86.1 ps at FF), and its scan chains are revision A's. Its sign-off found
-what keeps it from being signed off: 17 LVS shorts and 47 drc markers at
-wires of the ECO, and setup 3.6 ps short at SS on
-``ingest.in_frame`` to ``ingest.frame_count[2][15]``. Its views, written by ``make handoff`` into ``build/handoff/B``, passed
-the hand-off check: 5,130 figures within 10 ps of the block's at SS, TT and
-FF, the largest 7.0 ps apart, as for revision A.
+Revision B's ECO (doc/revision_b.rst) on revision A's final database of the
+seventh full run added 279 cells and removed, resized and moved none, and
+routed the 639 nets that it touched with the detailed router on the whole
+design, which ended with no violation. Its whole sign-off ended SIGNOFF
+PASS: it judged the frozen parts equal to revision A's, setup is met by
++21.7 ps (func, SS) and hold by +8.9 ps (FF), the drop is 1.65% and the
+power 76.6 mW. The clock tree's figures on its final database are revision
+A's to 0.1 ps (macro leads 108.3 to 138.3 ps at SS and 67.9 to 98.0 ps at
+FF), and its scan chains are revision A's. Its views, written by ``make
+handoff-B`` into ``build/handoff/B``, passed the hand-off check: 5,130
+figures within 10 ps of the block's at SS, TT and FF, the largest 7.44 ps
+apart, as for revision A.
 
 Estimates
 ---------
@@ -465,8 +457,7 @@ Estimates
 The fakeram macros have a single typical timing view, used at every corner
 with a 10% derate in place of slow and fast views. Every figure that goes
 through a macro arc is therefore an estimate: the block's internal slack on
-macro paths, among them the worst hold paths at SS (bank 3's reads into the
-gather, +4.1 to +10.2 ps), and the macros' clock lead. The port timing does
+macro paths and the macros' clock lead. The port timing does
 not go through a macro arc, since every port has a register directly behind
 it, but the clock tree's delays include the macros' clock pin loads. The
 static drop and the power rest on an estimate of the macros' power (1.6 mW
@@ -497,9 +488,10 @@ cover the outline on every metal layer.
 
 The tolerance is 10 ps on every figure. It is the hold margin that the
 block's own timing repair keeps, so a model error within it cannot use more
-than that margin. In the hand-off run of the fifth full run's database the
-check passed at all three corners, with 1,710 figures a corner (5,130 in
-all) within the tolerance:
+than that margin. On the views of the seventh full run's database
+(``make handoff-A handoff-check-A``) the check passed at all three corners,
+with 1,710 figures a corner (5,130 in all) within the tolerance. The largest
+difference of each kind, the top's figure less the block's:
 
 .. list-table::
    :header-rows: 1
@@ -510,24 +502,25 @@ all) within the tolerance:
      - clock-to-output, late
      - clock-to-output, early
    * - SS
-     - 7.0 to 0.2 ps optimistic
-     - 2.0 ps optimistic to 6.1 ps pessimistic
-     - 6.0 ps optimistic to 3.4 ps pessimistic
-     - 0.1 ps optimistic to 4.4 ps pessimistic
+     - +7.13 ps (``state_in_tdata[240]``)
+     - +6.45 ps (``scan_in[0]``)
+     - -7.44 ps (``transcript_data[27]``)
+     - -6.26 ps (``scan_out[15]``)
    * - TT
-     - 6.5 to 1.4 ps optimistic
-     - 0.8 to 6.6 ps pessimistic
-     - 2.1 ps optimistic to 5.1 ps pessimistic
-     - 2.0 ps optimistic to 1.5 ps pessimistic
+     - +6.67 ps (``state_in_tdata[238]``)
+     - +7.19 ps (``scan_in[0]``)
+     - +4.47 ps (``scan_out[7]``)
+     - -2.85 ps (``scan_out[15]``)
    * - FF
-     - 5.3 to 0.7 ps optimistic
-     - 1.8 to 5.6 ps pessimistic
-     - 0.4 ps optimistic to 4.6 ps pessimistic
-     - 2.2 to 0.04 ps optimistic
+     - +5.30 ps (``state_in_tdata[238]``)
+     - +5.87 ps (``scan_in[0]``)
+     - +4.38 ps (``scan_out[7]``)
+     - +2.22 ps (``state_out_tdata[75]``)
 
 A difference is optimistic where the top allows a later latest input or an
 earlier earliest input, or sees an earlier late or a later early
-clock-to-output, than the block does. ``scan_en``,
+clock-to-output, than the block does: a positive setup figure, a negative
+hold figure, a negative late or a positive early clock-to-output. ``scan_en``,
 ``scan_mode`` and ``transcript_data[19:10]`` have no path on either side
 (case analysis and constant outputs), and neither has the hold of the two
 resets.
@@ -538,21 +531,20 @@ its own reason: the SS models with the setup arc of ``score_tdata[17]``
 30 ps later, the SS models without its hold arc, the SS models offered as
 the FF views, an abstract obstructed over its bounding box, and a folder
 without the TT early model. On the views of the fourth full run's database
-they gave 1, 1, 1,623, 87 and 2 failures. It has not been run on the fifth
-full run's views.
+they gave 1, 1, 1,623, 87 and 2 failures. It has not been run on the views
+of later databases.
 
 Open items
 ----------
 
 - Revision A's drc deck ran on 154 of the die's 770 windows and found no
   marker there. The other windows were not checked.
-- Revision B is not signed off (see "Revision A or B").
 - The models hold func mode only. Shift-mode timing at the scan ports and
   the resets' own bound are not modelled.
-- The check's figures differ by up to 7.0 ps, and the inputs' setup figures
-  are optimistic by up to 7.0 ps at SS. At each corner the setup and hold
-  figures of the ``clk`` inputs move together, by about 4 to 5 ps on
-  average, as if the top clocked the block's registers that much later. We
+- The check's figures differ by up to 7.4 ps, and the inputs' setup figures
+  are optimistic by up to 7.1 ps at SS. On the fifth full run's views the setup
+  and hold figures of the ``clk`` inputs moved together at each corner, by
+  about 4 to 5 ps on average (not measured again), as if the top clocked the block's registers that much later. We
   take that to be the chip's driver seeing the ``clk`` pin's capacitance
   lumped (16.0 fF at SS), where inside the block it drives a resistive
   trunk, but that was not shown. Until it is, the chip should keep the

@@ -10,30 +10,34 @@ flat as one level, `beam_search_decoder`. Two revisions ship. Revision B
 rounds the lanes' log-add table index to nearest instead of truncating it,
 and is built as a functional ECO on revision A's routed database.
 
-![Routed design of revision A, RTL ece8047](doc/images/routed-final-5d092e4.png)
+![Routed design of revision A, RTL 42e137a](doc/images/routed-seventh-run.png)
 
-The picture is revision A's final database from the RTL of ece8047, the last
-one signed off: the predictor-state banks in four stream columns in the
-south-west, the back-pointer macros against the north edge, and the lanes,
-merge and records macro in the east part under the notch. The RTL of today
-has the same floorplan.
+The picture is revision A's final database of the seventh full run (RTL of
+commit 42e137a, flow of 7785cf0): the predictor-state banks in four stream
+columns in the south-west, the back-pointer macros against the north edge,
+and the lanes, merge and records macro in the east part under the notch.
 
 ## Status
 
-The RTL now mends four port faults (commit 42e137a, tests of 80e334a), so
-revision A must be laid out and signed off again, and revision B brought onto
-that base. Neither has been done yet. The sixth full run, from an empty build
-folder with the mended RTL, reached detailed routing and the Vt swaps, but its
-routed hold ECO has not converged: its marker passes keep finding a
-write-data net's jog at the east edge of predictor bank 3 (see "Revision A").
-So no revision is signed off at this RTL. Revision A was signed off on the
-RTL of ece8047 (`signoff run --release` ended SIGNOFF PASS, flow of commit
-5d092e4, run record "Routed ECO: markers against kept wires"), and release
-1.0 (commit 7dca81e, tag `release-1.0`) holds older databases of that RTL.
+The RTL mends four port faults (commit 42e137a, tests of 80e334a), and both
+revisions are laid out again from it.
 
-The cycle reference is the first passing RTL again, and its comparison ends
-OPEN with every difference listed (below). The interface specification
-states the mended behaviour.
+- Revision A: the seventh full run laid it out from the mended RTL, and its
+  whole `signoff run` ended SIGNOFF PASS (flow of commit 7785cf0, run record
+  "Seventh full run"). The project's checks on its final database pass
+  except the revision B headroom check, which reads 145.9 ps of stage C4
+  setup slack against its bound of 150 ps.
+- Revision B: its ECO on that final database routed with 0 violations, and
+  its whole `signoff run` ended SIGNOFF PASS as well (run record "Seventh
+  full run"), with the project's checks on its final database passing. The
+  hand-off views of both revisions pass the hand-off check.
+- The cycle reference is the first passing RTL again, and its comparison
+  ends OPEN with every difference listed (below). The interface
+  specification states the mended behaviour.
+
+Figures below name their run; they come from the run records committed in
+d1c0f00 and ccce938. Release 1.0 (commit 7dca81e, tag
+`release-1.0`) holds older databases of the RTL frozen at ece8047.
 
 ### RTL
 
@@ -74,74 +78,90 @@ first passing RTL in these places:
 
 ### Revision A
 
-The sixth full run started from an empty build folder at commit f45d390, whose
-ready flops and read pointers 42e137a changed after it, with
-14 threads (run record "Sixth full run"). Synthesis gave 94,459 cells (SLVT
-9.2%), placement met setup by +9.7 ps and hold by +11.3 ps at SS on placement
-parasitics, and the starting utilization over the L-shaped core is 51.88%.
-The RTL of 42e137a was placed again (9 minutes): setup +12.8 ps and hold
-+11.3 ps at SS, utilization 52.03%, and on that placed netlist sign-off's
-crossing check passed 9 of 9 and all 16 scan chains shift. In the sixth full
-run, the clock tree (6 minutes, 1,510 hold buffers) left setup +8.0 ps and hold
--0.6 ps, and global routing (47 minutes, no overflow, 1,199,009 um of wire,
-3,310 hold buffers) left setup +0.8 ps and hold +5.1 ps at its estimate.
-Detailed routing took 32 minutes and left 11 router markers, ten on M6
-beside the power straps at the east edge of predictor bank 7 and one at the
-east edge of bank 3. The Vt swaps took 28 minutes (16
-cells faster for setup, 5 for slew).
+The seventh full run (run record "Seventh full run") laid out the RTL of
+42e137a at 14 threads, with the flow of these commits:
 
-The hold ECO (7 cells, 27 nets with the detailed route's marker nets) ran
-three times. With blocked spots of 5 nm and then 0.3 um, its six passes left
-2, 2, 2, 2, 1 and 1 new markers, the last an M2 jog of the write-data net
-``net2385`` 15 nm from the east edge of ``gather.g_bank[3]``'s macro, which
-moved along that edge from pass to pass. With a blocked strip along the edge
-(fb68534) its passes ended with 19, shorts at that macro's pins among them,
-so the flow is back on the 0.3 um spots.
-The detailed router on the whole design, tried with revision B's edit on the
-same database, also left markers at that edge. The cause has not been found,
-so there is no final database, no GDS and no sign-off of this RTL.
+- deb22c0: the power grid has no M5-M8 stack within 3 um of a macro's signal
+  pins, and an M2 obstruction 0.1 um wide runs round each macro, for the
+  sixth run's detailed-route markers at bank 7's straps and bank 3's edge.
+  Detailed routing still left 30 markers, at stacks over banks 4 and 5, at
+  the banks' pin edges and within the new obstruction.
+- 7785cf0: the hold ECO is routed by the detailed router on the whole
+  design (flow/eco_route_full.tcl), with the nets of the detailed route's
+  markers and one scan-enable net on which the router had stopped with
+  DRT-1231 (flow/eco_hold_free_nets.txt). It added 16 cells and removed one,
+  routed 53 nets again and ended with 0 violations after six passes, where
+  the routing passes in scratch windows had left 22, 27 and 16 new markers.
+  The final stage removes the M2 obstructions, which only steer the router.
+- 165d2c2: the hold ECO's wire comparison lets a net go with the buffer
+  that the ECO removed.
+
+After the run, 9f7f5c3 reads the grid stage's supply stacks through one
+procedure; from the run's scan database it gives the same 154,091 supply
+shapes and 82 obstructions, so the databases stand for the flow of today.
+
+Synthesis gave 94,679 cells (SLVT 9.0%), and global routing left setup
+-1.1 ps and hold +12.0 ps at its estimate with no overflow. The final
+database meets setup by +21.6 ps (func, SS) and hold by +8.9 ps (FF) in
+sign-off's timing, which equals the flow's final timing. Sign-off took 48
+minutes on 7 cores.
+
+The scratch-window routing of the hold ECO (the eco_route macro with
+flow/eco_route_hold.py, eco_route_detail.tcl, eco_route_splice.py and
+eco_route_check.tcl) stays in the tree outside the build; it routes the hold
+ECO at commit deb22c0 (`make eco-hold` there). flow/eco_overlaps.py, the
+overlap search of revision B's earlier ECO, runs at commit e2d6a1e.
 
 ### Revision B
 
-Revision B's patches apply to the mended RTL and its bench passes (12 runs),
-and its synthesis gave 95,748 cells (SLVT 9.8%). Its ECO now routes on the
-whole design (flow/eco_route_full.tcl). A trial of its edit on the sixth full
-run's database after the Vt swaps (not a final database) added 291 SLVT cells
-and touched 668 nets. The detailed router then went from 857 to 7 violations
-in 20 passes (48 minutes, 8 threads on 4 cores) and routed 722 other nets
-again, 12 of them clock nets. The 7 lie at the detailed route's own spots,
-which revision A's hold ECO is meant to clear first. Revision B has no
-database on the mended RTL, and its pending rows still hold the figures of
-its ECO on the fifth full run's database (run record "Revision B's ECO on
-the fifth full run's database").
+Revision B's patches apply to the mended RTL and its bench passes. Its ECO
+on revision A's final database (doc/revision_b.rst) added 279 SLVT cells,
+15 to 21 a lane, with none removed, resized or moved, and touched 639 nets,
+none of them a clock net. The detailed router on the whole design went from
+751 violations after its first pass to 0 after the fifth (20 minutes).
+Its whole `signoff run` ended SIGNOFF PASS (79 minutes on 8 cores, beside
+other runs): the frozen check found the clock tree, macros, pins, outline
+and ports equal to revision A's and 279 cells added (at most 300), and
+setup is met by +21.7 ps and hold by +8.9 ps. The project's checks on its
+final database pass; the wire comparison lists 104 other nets that the
+router routed again, 3 of them clock nets.
 
 ### Targets and results
 
-The figures of the last signed-off database (revision A, RTL ece8047,
-flow 5d092e4) are in runs/signoff.csv and in the run record "Routed ECO:
-markers against kept wires". For the mended RTL only these are measured:
+Figures are from the whole `signoff run` of each revision unless the run
+column names another source: revision A's from the seventh full run's final
+database (flow 7785cf0), revision B's from its ECO on that database.
 
-| target | specification | revision A, RTL f45d390 (42e137a where marked) | run |
-|---|---|---|---|
-| core clock | 800 MHz at SS, setup and hold met in both modes | not judged: setup +0.8 ps, hold +5.1 ps at global routing's estimate | sixth full run |
-| score port acceptance | 100% | 100% | `signoff` bench, `workload` |
-| turnaround | at most 30 cycles | 16 cycles | `signoff` bench, `workload` |
-| SLVT share | at most 25% of cells | 9.2% at synthesis | scripts/check_slvt.py |
-| starting utilization over the L-shaped core | 52% | 51.88%; 52.03% placed at 42e137a | scripts/check_floorplan.tcl |
-| size | about 52,000 placed instances | 94,459 cells at synthesis, at BEAM 6 (about twice the estimate) | synthesis |
-| coverage | 90% of lines and branches | passed | `signoff` coverage (CI set) |
-| mutants | at least 85% of those drawn, 70% in control logic | 48 of 50 caught with the bench of 80e334a, on f45d390's RTL | `signoff` mutants |
-| routing, layout rules, connectivity, clocks, IR drop, power, hand-off views | | not run: no final database | |
+| target | specification | revision A | revision B | run |
+|---|---|---|---|---|
+| core clock | 800 MHz at SS, setup and hold met in both modes | met: setup +21.6 ps (func, SS), hold +8.9 ps (FF) at worst | met: setup +21.7 ps (func, SS), hold +8.9 ps (FF) at worst | `signoff` slack |
+| score port acceptance | 100% | 100% | 100% | `signoff` bench, `workload` |
+| turnaround | at most 30 cycles | 16 cycles | 16 cycles | `signoff` bench, `workload` |
+| SLVT share | at most 25% of cells | 7.6% (9.0% at synthesis) | 7.9% | scripts/check_slvt.py on the final netlist |
+| starting utilization over the L-shaped core | 52% | 52.03% (54.38% placed) | same floorplan | scripts/check_floorplan.tcl |
+| size | about 52,000 placed instances | 94,679 cells at synthesis and 105,818 placed, at BEAM 6 (about twice the estimate) | 279 cells more | `signoff` size |
+| routing | no marker | none | none | `signoff` routing |
+| layout rules | no DRC marker | none on the 154 of 770 windows that the deck ran on | none on the same 154 windows | `signoff` drc |
+| connectivity | no short, no open | none | none | `signoff` lvs |
+| clock slew | at most 60 ps at every clock sink at TT | met: 41.9 ps at worst | met: 41.9 ps at worst | `signoff` clocks |
+| port registers' clock skew | within 62.5 ps of their clock's mean | 25.5 ps | 25.6 ps | `signoff` clocks |
+| macros' clock window | lead of 92 to 150 ps over the drivers at SS and at least 45 ps at FF; last read-data capture at most 225 ps after the macro at SS (plan, "Clock tree") | 108.3 to 138.3 ps at SS, last capture 175.1 ps; 67.9 to 98.0 ps at FF | the same to 0.1 ps | scripts/check_clock.tcl on the routed clock tree |
+| revision B headroom | stage C4 setup slack at least 150 ps after routing | missed: 145.9 ps; lanes' worst density 52.6% | (the ECO itself) | scripts/check_revb.tcl |
+| ECO size | at most 300 instances added, resized or moved | | 279 added, 0 resized, 0 moved | `signoff` frozen, scripts/check_eco_size.py |
+| coverage | 90% of lines and branches | 99.9% of lines, 98.8% of branches | 99.9% of lines, 98.8% of branches, on the patched RTL | `signoff` coverage |
+| mutants | at least 85% of those drawn, 70% in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20, on the patched RTL | `signoff` mutants |
+| scan chains | 16 chains, 15 on clk and one on audio_clk | all 16 shift, 17,218 flops | all 16 shift, 17,218 flops | scripts/scan_shift.py on the final netlist |
+| control outputs after reset | never unknown | none unknown | none unknown, on the patched RTL (run of 42e137a's session) | scripts/xcheck.py (Icarus) |
+| static IR drop | at most 2% per rail | 1.65% at worst | 1.65% at worst | `signoff` ir |
+| power | none given | 76.5 mW at TT over the workload | 76.6 mW at TT over the workload | `signoff` power |
+| hand-off views | the top's port timing within 10 ps of the block's | 5,130 figures, at most 7.4 ps apart | 5,130 figures, at most 7.4 ps apart | `make handoff-check` |
 
 ## Open items
 
-- Revision A at the mended RTL: the routed hold ECO leaves markers at the
-  east edge of predictor bank 3's macro, so there is no final database, GDS
-  or sign-off. Its cause has not been found.
-- Revision B on that base: not made. Its routed ECO on the whole design is
-  written and was tried once, leaving 7 violations at the detailed route's
-  own spots. Its pending rows hold the figures of the fifth full run's
-  database.
+- Revision B headroom: stage C4's setup slack on revision A's final
+  database is 145.9 ps, 4.1 ps under the check's 150 ps (scripts/check_revb.tcl;
+  the placed database passed it). Revision B's own sign-off judges
+  its timing, and met it (setup +21.7 ps).
 - The cycle reference ends OPEN with 21 listed differences (signoff/pending):
   862 of 63,498 equivalence points unproven (the state_out register slice,
   its queue and credit that timing needs, the reset values of
@@ -163,10 +183,17 @@ markers against kept wires". For the mended RTL only these are measured:
 - Index pairs of shared links with hypotheses 6 and 7 cannot occur at
   BEAM 6, so their comparators are not tested.
 - The drc check's deck runs on 154 of the 770 windows of each layout.
-- `make signoff` from an empty build folder has not been run in one piece.
+- `make signoff` from an empty build folder has not been run in one piece;
+  the seventh full run redid every stage from synthesis on in a build
+  folder whose Liberty files were unpacked before, and ran its checks one
+  by one.
 - The register tree's insertion delay and skew goals (300 to 350 ps, under
-  50 ps) were missed on the last signed-off database (436.8 to 518.1 ps,
-  81.3 ps at SS).
+  50 ps) are missed: 422.8 to 494.7 ps and 71.9 ps at SS on revision A's
+  final database (scripts/check_clock.tcl).
+- Detailed routing itself still leaves markers at the macros' pin edges and
+  at the power grid's M6 stack pads over the banks (30 in the seventh full
+  run); the hold ECO's whole-design route clears them. Why the router comes
+  down to M2 beside the pin edges has not been found.
 - Design-review rows C1 to C7 on the stream columns: their fixes are not
   made (doc/design_review.rst).
 - rtl/sync_cell.v writes its two flops twice, once for each kind of reset.
@@ -204,7 +231,8 @@ stage `14_revb_clean`). That router misjudged corner spacing and shorts
 against the kept wires. flow/eco_overlaps.py stays in the tree outside the
 build; it runs at commit e2d6a1e (`make eco-revb` there). The scratch-window
 routing (flow/eco_route_hold.py, eco_route_detail.tcl, eco_route_splice.py
-and eco_route_check.tcl) still routes revision A's hold ECO.
+and eco_route_check.tcl) is out of the build too; it routes revision A's
+hold ECO at commit deb22c0.
 
 ## Building and sign-off
 
@@ -217,11 +245,11 @@ same for it. `make handoff` writes the hand-off views of both revisions into
 build/handoff, and `make handoff-check` times a small top on them
 (doc/integration.rst).
 
-The sixth full run took 2.3 hours at 14 threads from an empty build folder
-to the Vt swaps (9 minutes to placement, 6 for the clock tree, 47 for global
-routing, 32 for detailed routing, 1 for extraction and 28 for the Vt swaps).
-Its hold ECO took 25 to 35 minutes a try. The whole `signoff run` of a final
-database took 83 to 87 minutes on 7 cores for the last signed-off one.
+The seventh full run took 9 minutes from synthesis to placement, 5 for the
+clock tree, 47 for global routing, 23 for detailed routing, 1 for
+extraction, 9 for the Vt swaps, 13 for the hold ECO and 14 for the final
+stage, GDS and final timing, at 14 threads. The whole `signoff run` of its
+final database took 48 minutes on 7 cores, and revision B's ECO 20 minutes.
 
 Stages rebuild when the content of their inputs changes: each result has a
 stamp of its files' sums, the make variables and tool versions it follows
@@ -274,8 +302,7 @@ the flow through detailed placement at 14 threads, followed by the SLVT,
 floorplan, constraint, placed-slack and revision B checks, a shift through
 every scan chain of the placed netlist, and `signoff run --early` on the
 placed database. It prints each step's time and fails if any step fails.
-The landing of commit 97dad42 passed it in 1,025 s; this landing adds the
-reset probe, about 20 seconds.
+The landing of commit 20a8a74 passed it in 709 s.
 
 Each unit testbench is built by Verilator with only the RTL that it
 instantiates, and it passes when its log in build/unit/ holds its own pass
