@@ -181,8 +181,10 @@ one by one):
        lost; PASS with the rule of commit 165d2c2 (44 neighbouring nets
        routed again, none a clock net)
    * - four-state reset check, reset crossing probe, cycle reference
-     - PASS, PASS, OPEN with its 21 listed differences (RTL checks of this
-       session, RTL unchanged since 42e137a)
+     - PASS, PASS, OPEN with its 21 listed differences (``make xcheck
+       reset-probe compare-reference``, run on the RTL of 42e137a beside the
+       flow); the four-state check passes on revision B's patched RTL too
+       (``scripts/xcheck.py --rtl build/revb/src/rtl``)
 
 Revision B on this database
 ---------------------------

@@ -151,7 +151,7 @@ database (flow 7785cf0), revision B's from its ECO on that database.
 | coverage | 90% of lines and branches | 99.9% of lines, 98.8% of branches | 99.9% of lines, 98.8% of branches, on the patched RTL | `signoff` coverage |
 | mutants | at least 85% of those drawn, 70% in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20, on the patched RTL | `signoff` mutants |
 | scan chains | 16 chains, 15 on clk and one on audio_clk | all 16 shift, 17,218 flops | all 16 shift, 17,218 flops | scripts/scan_shift.py on the final netlist |
-| control outputs after reset | never unknown | none unknown | none unknown, on the patched RTL (run of 42e137a's session) | scripts/xcheck.py (Icarus) |
+| control outputs after reset | never unknown | none unknown | none unknown, on the patched RTL (`scripts/xcheck.py --rtl build/revb/src/rtl`) | scripts/xcheck.py (Icarus) |
 | static IR drop | at most 2% per rail | 1.65% at worst | 1.65% at worst | `signoff` ir |
 | power | none given | 76.5 mW at TT over the workload | 76.6 mW at TT over the workload | `signoff` power |
 | hand-off views | the top's port timing within 10 ps of the block's | 5,130 figures, at most 7.4 ps apart | 5,130 figures, at most 7.4 ps apart | `make handoff-check` |
