@@ -13,11 +13,13 @@ ports do is in the interface specification.
 Unless a passage names another run, every figure here is revision A's and
 comes from the seventh full run's final database (RTL of commit 42e137a,
 which mends four port faults, flow of commit 7785cf0; run record "Seventh
-full run"). Revision A is signed off: the whole ``signoff run`` of that
-database ended SIGNOFF PASS, and the slack, clock, power and drop figures
-come from it. The views and their check come from the hand-off run of the
-same database (``make handoff-A handoff-check-A``). Revision B's figures are
-given in "Revision A or B".
+full run"). The whole ``signoff run`` of that database ended SIGNOFF PASS,
+and the slack, clock, power and drop figures come from it. Revision A is
+not signed off: the revision B headroom check fails on that database, and
+no whole ``make signoff`` run from a clean checkout has passed. The views
+and their check come from the hand-off run of the same database (``make
+handoff-A handoff-check-A``). Revision B's figures are given in "Revision A
+or B".
 
 Hand-off views
 --------------
@@ -441,8 +443,9 @@ revision B's is the patched copy that ``make revb-src`` writes into
 Revision B's ECO (doc/revision_b.rst) on revision A's final database of the
 seventh full run added 279 cells and removed, resized and moved none, and
 routed the 639 nets that it touched with the detailed router on the whole
-design, which ended with no violation. Its whole sign-off ended SIGNOFF
-PASS: it judged the frozen parts equal to revision A's, setup is met by
+design, which ended with no violation. The whole ``signoff run`` of its
+final database ended SIGNOFF PASS (revision B is not signed off, since no
+whole ``make signoff`` run has passed): it judged the frozen parts equal to revision A's, setup is met by
 +21.7 ps (func, SS) and hold by +8.9 ps (FF), the drop is 1.65% and the
 power 76.6 mW. The clock tree's figures on its final database are revision
 A's to 0.1 ps (macro leads 108.3 to 138.3 ps at SS and 67.9 to 98.0 ps at

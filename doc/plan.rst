@@ -127,11 +127,14 @@ The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
 (both 1). There are 16 scan chains, 15 on ``clk`` and one on ``audio_clk``.
 The only crossings are the transcript FIFO's Gray pointers, its words and the
 reset copies. Each reset pin enters its own reset synchronizer, which clears
-that clock's logic at once and releases it on its clock. The FIFO's copy of
-each side's synchronized reset in the other clock goes through a plain
-two-flop synchronizer of that clock, because it reaches logic that the other
-reset does not clear (``word_ready`` into the traceback, and the read side's
-clear). So a reset copy changes only on an edge of the clock that reads it.
+that clock's logic at once and releases it on its clock. The audio reset's
+copy in ``clk`` goes through a plain two-flop synchronizer of ``clk``,
+because ``word_ready`` carries it into traceback registers that the audio
+reset does not clear, so it changes only on a ``clk`` edge. The core reset's
+copy in ``audio_clk`` comes from a reset synchronizer of ``audio_clk``. It
+clears ``transcript_valid`` and the write pointer's synchronizer at once and
+the read pointers at the next edges, and it reaches no other ``audio_clk``
+register.
 
 Floorplan
 ---------

@@ -64,7 +64,9 @@ moved none, with 607 reconnections, and touched 639 nets, none of them a
 clock net. The global router routed 636 of them (4,639 um), and the detailed
 router went from 751 violations after its first pass to 161, 159, 15 and 0
 after the fifth (the session took 20 minutes at 14 threads on 8 cores).
-Its whole sign-off ended SIGNOFF PASS (run record "Seventh full run").
+The whole ``signoff run`` of its final database ended SIGNOFF PASS (run
+record "Seventh full run"). Revision B is not signed off, since no whole
+``make signoff`` run from a clean checkout has passed.
 
 Before that, the edit was tried once on the sixth full run's database after
 the Vt swaps, which was not final: 291 cells, 668 nets, and 7 violations

@@ -19,17 +19,18 @@ and the lanes, merge and records macro in the east part under the notch.
 
 ## Status
 
-The RTL mends four port faults (commit 42e137a, tests of 80e334a), and both
-revisions are laid out again from it.
+Both revisions of the RTL of commit 42e137a are laid out, and neither is
+signed off: the revision B headroom check fails on revision A's final
+database, and no whole `make signoff` run from a clean checkout has passed.
 
-- Revision A: the seventh full run laid it out from the mended RTL, and its
-  whole `signoff run` ended SIGNOFF PASS (flow of commit 7785cf0, run record
-  "Seventh full run"). The project's checks on its final database pass
+- Revision A: the seventh full run laid it out, and the whole `signoff run`
+  of its final database ended SIGNOFF PASS (flow of commit 7785cf0, run
+  record "Seventh full run"). The project's checks on that database pass
   except the revision B headroom check, which reads 145.9 ps of stage C4
   setup slack against its bound of 150 ps.
-- Revision B: its ECO on that final database routed with 0 violations, and
-  its whole `signoff run` ended SIGNOFF PASS as well (run record "Seventh
-  full run"), with the project's checks on its final database passing. The
+- Revision B: its ECO on that final database routed with 0 violations, the
+  whole `signoff run` of its final database ended SIGNOFF PASS as well (run
+  record "Seventh full run"), and the project's checks on it pass. The
   hand-off views of both revisions pass the hand-off check.
 - The cycle reference is the first passing RTL again, and its comparison
   ends OPEN with every difference listed (below). The interface
@@ -41,16 +42,10 @@ d1c0f00 and ccce938. Release 1.0 (commit 7dca81e, tag
 
 ### RTL
 
-The RTL is that of commit 42e137a. It mends four faults that showed at the
-ports of the RTL frozen at ece8047, each with a bench test that fails on
-ece8047's RTL and passes on this one:
-
-| fault | mend | test |
-|---|---|---|
-| a frame of `BEAM` hypotheses read beat-0 lanes 6 and 7 as phantom blank candidates | beat 0 inserts blanks only in lanes below `BEAM` | `blank_lanes` (in the run `corner_cases`); every case fills the unread beat-0 lanes with random values |
-| a start that met its stream's initial return gave two end words, or left the stream in ready without a return | a stream in init counts as busy for its commands while its initial return is taken | `start_on_return` (in `corner_cases`), streams 2 and 3, returns 0 to 6 cycles ahead of the start |
-| the clk-side copy of the audio reset fell at once into `word_ready`, and the audio-side copy of the core reset into the read side's inputs | a two-flop synchronizer of clk for the first, and an asynchronous reset of every read-side register for the second | the bench's reset crossing probe, built on the RTL by `make reset-probe` (sign-off's bench may not read nets inside the design) |
-| after a hash collision, two links on one (A, l) lost the lower B's blank | that blank stands alone as an ordinary candidate (interface specification, "Duplicates") | `shared_links` (in `corner_cases`) |
+The RTL is that of commit 42e137a. The bench's vectors come from
+model/gen_cases.py, one function a run, and the reset crossing probe runs on
+the RTL as `make reset-probe`, since sign-off's bench may not read nets
+inside the design.
 
 `score_tready` and `state_in_tready` rise at the fourth and fifth rising edge
 of `clk` after `rst_n`, one edge after the cycle reference's. Their flops
@@ -66,9 +61,11 @@ first passing RTL in these places:
 
 - `score_tready` and `state_in_tready` rise one edge later after a reset,
   and the bench's transfers, which follow them, move by one cycle with them;
-- the fault fixes above, which change what the ports show where the
-  reference had the fault (in the workload from `clk` cycle 680, where the
-  reference reads the random unread beat-0 lanes);
+- beat-0 lanes at and above `BEAM` are not read, a start that meets an
+  initial return acts as an end first, and a shared (A, l) leaves the lower
+  B's blank standing, where the reference differs (in the workload from
+  `clk` cycle 680, where the reference reads the random unread beat-0
+  lanes);
 - `state_out_tdest` and `state_out_tlast` are reset to 0 by a core reset,
   which the interface requires, where the reference held their last values;
 - the state_out register slice, its queue and its late credit, which timing
@@ -119,9 +116,9 @@ on revision A's final database (doc/revision_b.rst) added 279 SLVT cells,
 15 to 21 a lane, with none removed, resized or moved, and touched 639 nets,
 none of them a clock net. The detailed router on the whole design went from
 751 violations after its first pass to 0 after the fifth (20 minutes).
-Its whole `signoff run` ended SIGNOFF PASS (79 minutes on 8 cores, beside
-other runs): the frozen check found the clock tree, macros, pins, outline
-and ports equal to revision A's and 279 cells added (at most 300), and
+The whole `signoff run` of its final database ended SIGNOFF PASS (79
+minutes on 8 cores, beside other runs): the frozen check found the clock
+tree, macros, pins, outline and ports equal to revision A's and 279 cells added (at most 300), and
 setup is met by +21.7 ps and hold by +8.9 ps. The project's checks on its
 final database pass; the wire comparison lists 104 other nets that the
 router routed again, 3 of them clock nets.
