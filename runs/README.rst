@@ -187,7 +187,8 @@ otherwise.
      - sixth-full-run.rst
    * - seventh full run to GDS and sign-off
      - 42e137a, flow of 7785cf0 (compare_wires.py of 165d2c2)
-     - both revisions of the mended RTL signed off (SIGNOFF PASS); the hold
+     - the whole ``signoff run`` of both revisions' final databases ended
+       SIGNOFF PASS (neither signed off: the headroom check fails); the hold
        ECO routes on the whole design; revision B headroom check misses by
        4.1 ps; both revisions' hand-off views pass their check
      - seventh-full-run.rst
