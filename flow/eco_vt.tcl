@@ -190,72 +190,88 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 
 # Setup margin in the func mode: the cells of each register-to-register path
-# under the margin, from the endpoint back to its launching register, go to a
-# faster Vt one step at a time while hold stays where it was. On the fifth run
-# the hold ECO's clock sink buffers took an ingest path from +12.8 to +2.1 ps,
-# and revision B's rerouted wires took 5.7 ps more, so 20 ps is held here for
-# both. Port paths are left out, since with two corners loaded their budgets
-# are not the ones that sign-off, a corner at a time, gives them.
-# The path search and the pins' slack are in the SDC's unit (ps).
+# under a margin, from the endpoint back to its launching register, go to a
+# faster Vt one step at a time while hold stays where it was. Port paths are
+# left out, since with two corners loaded their budgets are not the ones that
+# sign-off, a corner at a time, gives them. FROM narrows the search to paths
+# from those registers. The path search and the pins' slack are in the SDC's
+# unit (ps).
+proc faster_paths {label margin from} {
+  global hold_floor faster
+  set total 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends [find_timing_paths {*}$from -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set candidates {}
+    foreach path_end $ends {
+      set pins [[$path_end path] pins]
+      if {[string first / [get_full_name [lindex $pins 0]]] < 0 || [string first / [get_full_name [$path_end pin]]] < 0} {
+        continue
+      }
+      set cells {}
+      foreach pin [lreverse [lrange $pins 1 end]] {
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [master_of $cell]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} $master]} {
+          break
+        }
+        lappend cells [get_full_name $cell]
+      }
+      lappend candidates [list [get_full_name [$path_end pin]] $cells]
+    }
+    set ends [llength $candidates]
+    set swapped 0
+    foreach candidate $candidates {
+      lassign $candidate endpoint_name cells
+      set endpoint [get_pins $endpoint_name]
+      foreach cell_name $cells {
+        set slack [get_property $endpoint slack_max]
+        if {$slack >= $margin} {
+          break
+        }
+        set cell [get_cells $cell_name]
+        lassign [vt_of [master_of $cell]] base tag
+        if {$tag eq "" || $tag eq "SL"} {
+          continue
+        }
+        swap_to $cell [dict get $faster $tag]
+        if {[worst min] < $hold_floor || [get_property $endpoint slack_max] <= $slack} {
+          swap_to $cell $tag
+        } else {
+          incr swapped
+        }
+      }
+    }
+    incr total $swapped
+    note "$label round $round: $ends register paths under $margin ps, $swapped cells faster, setup [time_ps [worst max]] ps"
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $total
+}
+
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
-set setup_margin 20.0
-set setup_swaps 0
 set hold_floor [worst min]
 note "func: setup [time_ps [worst max]] ps, hold [time_ps [worst min]] ps"
-for {set round 1} {$round <= 4} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin]
-  if {[llength $ends] == 0} {
-    break
-  }
-  set candidates {}
-  foreach path_end $ends {
-    set pins [[$path_end path] pins]
-    if {[string first / [get_full_name [lindex $pins 0]]] < 0 || [string first / [get_full_name [$path_end pin]]] < 0} {
-      continue
-    }
-    set cells {}
-    foreach pin [lreverse [lrange $pins 1 end]] {
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      set master [master_of $cell]
-      if {[regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} $master]} {
-        break
-      }
-      lappend cells [get_full_name $cell]
-    }
-    lappend candidates [list [get_full_name [$path_end pin]] $cells]
-  }
-  set ends [llength $candidates]
-  set swapped 0
-  foreach candidate $candidates {
-    lassign $candidate endpoint_name cells
-    set endpoint [get_pins $endpoint_name]
-    foreach cell_name $cells {
-      set slack [get_property $endpoint slack_max]
-      if {$slack >= $setup_margin} {
-        break
-      }
-      set cell [get_cells $cell_name]
-      lassign [vt_of [master_of $cell]] base tag
-      if {$tag eq "" || $tag eq "SL"} {
-        continue
-      }
-      swap_to $cell [dict get $faster $tag]
-      if {[worst min] < $hold_floor || [get_property $endpoint slack_max] <= $slack} {
-        swap_to $cell $tag
-      } else {
-        incr swapped
-      }
-    }
-  }
-  incr setup_swaps $swapped
-  note "setup round $round: $ends register paths under $setup_margin ps, $swapped cells faster, setup [time_ps [worst max]] ps"
-  if {$swapped == 0} {
-    break
-  }
-}
+
+# On the fifth run the hold ECO's clock sink buffers took an ingest path from
+# +12.8 to +2.1 ps, and revision B's rerouted wires took 5.7 ps more, so 20 ps
+# is held here for both.
+set setup_swaps [faster_paths setup 20.0 {}]
+
+# Revision B's headroom: scripts/check_revb.tcl wants 150 ps of setup slack on
+# every path from a lane's C4 register. On the seventh run these paths lost
+# 55 ps to the register tree's skew between lane 7's C4 and S5 leaves, and the
+# final database read 145.9 ps where the placed one passed. The swaps aim 15 ps
+# over the bound for the hold ECO's wires, in this session's two corners.
+set c4_registers [get_cells {lanes.lane*.lane_unit.c4_maximum* lanes.lane*.lane_unit.c4_distance*}]
+incr setup_swaps [faster_paths C4 165.0 [list -from $c4_registers]]
 
 note "after: setup [time_ps [worst max]] ps, hold [time_ps [worst min]] ps, $slew_swaps faster for slew, $hold_swaps slower and $setup_swaps faster for setup"
 report_tns -min -digits 1 >> $reports/eco_vt.txt
