@@ -192,3 +192,10 @@ otherwise.
        ECO routes on the whole design; revision B headroom check misses by
        4.1 ps; both revisions' hand-off views pass their check
      - seventh-full-run.rst
+   * - eighth full run: one ``make signoff`` from an empty build folder
+     - 42e137a, flow of 45b07b4
+     - both revisions signed off: SIGNOFF PASS for each and every project
+       check passed; the Vt swaps' C4 step lifts the revision B headroom to
+       163.6 ps; every stage before the Vt swaps repeats the seventh run;
+       both revisions' hand-off views pass their check
+     - eighth-full-run.rst

@@ -10,8 +10,8 @@ beam_search_decoder,exceptions,14
 beam_search_decoder,hold_slack_ns,0.008949
 beam_search_decoder,max_delays_ns,1.25
 beam_search_decoder,period_ns,1.25
-beam_search_decoder,power_mw,76.5291
-beam_search_decoder,setup_slack_ns,0.02157
+beam_search_decoder,power_mw,76.5356
+beam_search_decoder,setup_slack_ns,0.02162
 beam_search_decoder,synth_cells,94679
 beam_search_decoder,timed_endpoints,74735
 beam_search_decoder,wire_length_um,1.00098e+06
@@ -26,8 +26,8 @@ beam_search_decoder_revb,exceptions,14
 beam_search_decoder_revb,hold_slack_ns,0.008949
 beam_search_decoder_revb,max_delays_ns,1.25
 beam_search_decoder_revb,period_ns,1.25
-beam_search_decoder_revb,power_mw,76.5691
-beam_search_decoder_revb,setup_slack_ns,0.021697
+beam_search_decoder_revb,power_mw,76.5756
+beam_search_decoder_revb,setup_slack_ns,0.021748
 beam_search_decoder_revb,synth_cells,95909
 beam_search_decoder_revb,timed_endpoints,74735
 beam_search_decoder_revb,wire_length_um,1.00234e+06
