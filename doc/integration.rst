@@ -11,15 +11,15 @@ what the chip needs to place, connect, time and power the block. What the
 ports do is in the interface specification.
 
 Unless a passage names another run, every figure here is revision A's and
-comes from the seventh full run's final database (RTL of commit 42e137a,
-which mends four port faults, flow of commit 7785cf0; run record "Seventh
-full run"). The whole ``signoff run`` of that database ended SIGNOFF PASS,
-and the slack, clock, power and drop figures come from it. Revision A is
-not signed off: the revision B headroom check fails on that database, and
-no whole ``make signoff`` run from a clean checkout has passed. The views
-and their check come from the hand-off run of the same database (``make
-handoff-A handoff-check-A``). Revision B's figures are given in "Revision A
-or B".
+comes from the eighth full run's final database (RTL of commit 42e137a,
+which mends four port faults, flow of commit 45b07b4; run record "Eighth
+full run"). That run was one ``make signoff`` from an empty build folder: it
+ended SIGNOFF PASS for both revisions and every project check of each
+passed, so both revisions are signed off. The slack, clock, power and drop
+figures come from the whole ``signoff run`` of revision A's final database.
+The views and their check come from the hand-off run of the same database
+(``make handoff-A handoff-check-A``). Revision B's figures are given in
+"Revision A or B".
 
 Hand-off views
 --------------
@@ -64,9 +64,9 @@ kit's Liberty.
      - the revision's RTL and header; ``rtl/files.txt`` gives the order
 
 The kit's extraction rules hold one process corner, so the three SPEF files
-are the same extraction under each corner's name. For the fifth full run's
-database each of them equaled sign-off's parasitics of the same corner line
-for line apart from the date; that was not compared for the seventh.
+are the same extraction under each corner's name. For the eighth full run's
+database each of them equals sign-off's parasitics of the same corner line
+for line apart from the date (compared with ``diff``).
 
 The SDC files are the block's own constraints written out by
 ``write_sdc``, with each port budget's reference register named. The
@@ -94,11 +94,11 @@ Sign-off's timing of the final database gives these worst slacks:
      - +28.1 (``trace.next_frame[2][6]``)
    * - func
      - TT
-     - +228.7
-     - +17.5
+     - +229.1
+     - +17.2
    * - func
      - FF
-     - +329.4
+     - +329.5
      - +8.9 (``gather.spine_data[0][189]``)
    * - shift
      - SS
@@ -107,7 +107,7 @@ Sign-off's timing of the final database gives these worst slacks:
    * - shift
      - TT
      - +353.7
-     - +17.5
+     - +17.2
    * - shift
      - FF
      - +505.9
@@ -208,24 +208,24 @@ budgets count them.
      - ``audio_clk`` at the registers, mean (ps)
      - ``audio_clk`` in the Liberty: min, max (ps)
    * - SS
-     - 397.1, 427.0, 464.1
+     - 397.1, 426.3, 464.1
      - 250.7, 469.8
      - 85.9
      - 59.3, 72.4
    * - TT
-     - 311.6, 330.5, 364.2
+     - 311.6, 330.0, 364.2
      - 193.2, 373.8
      - 65.7
      - 48.0, 59.3
    * - FF
-     - 263.7, 276.2, 308.2
+     - 263.7, 276.0, 308.2
      - 160.2, 319.0
      - 54.2
      - 41.5, 51.5
 
 The ``clk`` figures are over its 17,207 registers and the ``audio_clk``
-figures over its 42 (hand-off check of the seventh full run's database).
-For example, at SS an NPU register whose clock arrives 427.0 ps after the
+figures over its 42 (hand-off check of the eighth full run's database).
+For example, at SS an NPU register whose clock arrives 426.3 ps after the
 edge at the block's ``clk`` pin sees the budgets below exactly. The Liberty
 minimum of ``clk`` lies 146 ps below the earliest register at SS. It is probably set by a clock pin that is not a register's
 (a macro, which leads by design, or a clock gate), but which pin sets it was
@@ -391,7 +391,7 @@ tool must take each chain's polarity from the netlist.
      - 29
 
 The chains are stitched in clock-tree order. ``scripts/scan_shift.py``
-(``make final-scan``) followed every chain of the seventh full run's final
+(``make final-scan``) followed every chain of the eighth full run's final
 netlist from ``scan_in[i]`` to ``scan_out[i]`` through the flops' scan
 inputs, with the lengths above (17,218 flops), and shifted each of them.
 The capture cycle and the patterns are not part of the hand-off.
@@ -441,18 +441,19 @@ revision B's is the patched copy that ``make revb-src`` writes into
 ``build/revb/src/rtl``.
 
 Revision B's ECO (doc/revision_b.rst) on revision A's final database of the
-seventh full run added 279 cells and removed, resized and moved none, and
+eighth full run added 279 cells and removed, resized and moved none, and
 routed the 639 nets that it touched with the detailed router on the whole
 design, which ended with no violation. The whole ``signoff run`` of its
-final database ended SIGNOFF PASS (revision B is not signed off, since no
-whole ``make signoff`` run has passed): it judged the frozen parts equal to revision A's, setup is met by
-+21.7 ps (func, SS) and hold by +8.9 ps (FF), the drop is 1.65% and the
-power 76.6 mW. The clock tree's figures on its final database are revision
-A's to 0.1 ps (macro leads 108.3 to 138.3 ps at SS and 67.9 to 98.0 ps at
-FF), and its scan chains are revision A's. Its views, written by ``make
-handoff-B`` into ``build/handoff/B``, passed the hand-off check: 5,130
-figures within 10 ps of the block's at SS, TT and FF, the largest 7.44 ps
-apart, as for revision A.
+final database ended SIGNOFF PASS within the same ``make signoff``, and
+revision B's project checks passed, so it is signed off: the frozen parts
+are equal to revision A's, setup is met by +21.7 ps (func, SS) and hold by
++8.9 ps (FF), the drop is 1.65% and the power 76.6 mW. The clock tree's
+figures on its final database are revision A's to 0.1 ps (macro leads 108.3
+to 138.4 ps at SS and 67.9 to 98.0 ps at FF), and its scan chains are
+revision A's. Its views, written by ``make handoff-B`` into
+``build/handoff/B``, passed the hand-off check: 5,130 figures within 10 ps
+of the block's at SS, TT and FF, the largest 7.44 ps apart, as for revision
+A.
 
 Estimates
 ---------
@@ -491,7 +492,7 @@ cover the outline on every metal layer.
 
 The tolerance is 10 ps on every figure. It is the hold margin that the
 block's own timing repair keeps, so a model error within it cannot use more
-than that margin. On the views of the seventh full run's database
+than that margin. On the views of the eighth full run's database
 (``make handoff-A handoff-check-A``) the check passed at all three corners,
 with 1,710 figures a corner (5,130 in all) within the tolerance. The largest
 difference of each kind, the top's figure less the block's:
@@ -515,7 +516,7 @@ difference of each kind, the top's figure less the block's:
      - +4.47 ps (``scan_out[7]``)
      - -2.85 ps (``scan_out[15]``)
    * - FF
-     - +5.30 ps (``state_in_tdata[238]``)
+     - +5.29 ps (``state_in_tdata[238]``)
      - +5.87 ps (``scan_in[0]``)
      - +4.38 ps (``scan_out[7]``)
      - +2.22 ps (``state_out_tdata[75]``)
@@ -533,9 +534,8 @@ views, each with a manifest written for it, and passes only if each fails for
 its own reason: the SS models with the setup arc of ``score_tdata[17]``
 30 ps later, the SS models without its hold arc, the SS models offered as
 the FF views, an abstract obstructed over its bounding box, and a folder
-without the TT early model. On the views of the fourth full run's database
-they gave 1, 1, 1,623, 87 and 2 failures. It has not been run on the views
-of later databases.
+without the TT early model. On the views of the eighth full run's database
+they gave 1, 1, 1,501, 87 and 2 failures, and the bad-view check passed.
 
 Open items
 ----------

@@ -33,7 +33,7 @@ distances. It then places each new cell on free sites nearest its pins. The
 edit script eco/revb/eco.tcl dumps the netlist and rows, runs the mapping and
 sources the edits.
 
-On the seventh full run's final database the cell count per lane is 15 to
+On the eighth full run's final database the cell count per lane is 15 to
 21, 279 in all, the most in lanes 6 and 15. On the fifth full run's database
 it was 16 to 26, the most in lane 13, where no net of the low bits carried a
 borrow and both borrows were built bit by bit.
@@ -58,15 +58,15 @@ spacing and shorts, and passes over its markers converged slowly (run records
 "Revision B's ECO on the fifth full run's database" and "Routed ECO: markers
 against kept wires").
 
-On the seventh full run's final database (revision A of the mended RTL,
-flow of commit 7785cf0) the edit added 279 SLVT cells and removed, resized or
+On the eighth full run's final database (revision A of the mended RTL,
+flow of commit 45b07b4) the edit added 279 SLVT cells and removed, resized or
 moved none, with 607 reconnections, and touched 639 nets, none of them a
 clock net. The global router routed 636 of them (4,639 um), and the detailed
 router went from 751 violations after its first pass to 161, 159, 15 and 0
-after the fifth (the session took 20 minutes at 14 threads on 8 cores).
-The whole ``signoff run`` of its final database ended SIGNOFF PASS (run
-record "Seventh full run"). Revision B is not signed off, since no whole
-``make signoff`` run from a clean checkout has passed.
+after the fifth (the session took 21 minutes at 14 threads, within one
+``make signoff`` from an empty build folder). The whole ``signoff run`` of
+its final database ended SIGNOFF PASS and every project check of revision B
+passed, so revision B is signed off (run record "Eighth full run").
 
 Before that, the edit was tried once on the sixth full run's database after
 the Vt swaps, which was not final: 291 cells, 668 nets, and 7 violations

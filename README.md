@@ -10,34 +10,34 @@ flat as one level, `beam_search_decoder`. Two revisions ship. Revision B
 rounds the lanes' log-add table index to nearest instead of truncating it,
 and is built as a functional ECO on revision A's routed database.
 
-![Routed design of revision A, RTL 42e137a](doc/images/routed-seventh-run.png)
+![Routed design of revision A, RTL 42e137a](doc/images/routed-eighth-run.png)
 
-The picture is revision A's final database of the seventh full run (RTL of
-commit 42e137a, flow of 7785cf0): the predictor-state banks in four stream
+The picture is revision A's final database of the eighth full run (RTL of
+commit 42e137a, flow of 45b07b4): the predictor-state banks in four stream
 columns in the south-west, the back-pointer macros against the north edge,
 and the lanes, merge and records macro in the east part under the notch.
 
 ## Status
 
-Both revisions of the RTL of commit 42e137a are laid out, and neither is
-signed off: the revision B headroom check fails on revision A's final
-database, and no whole `make signoff` run from a clean checkout has passed.
+Both revisions of the RTL of commit 42e137a are signed off. One `make
+signoff` from an empty build folder, the eighth full run (commit 45b07b4,
+run record "Eighth full run"), rebuilt revision A from synthesis to GDS and
+revision B's ECO on it, ended SIGNOFF PASS for each, and every project check
+of each passed, with the cycle-reference comparison OPEN on its listed
+differences (below).
 
-- Revision A: the seventh full run laid it out, and the whole `signoff run`
-  of its final database ended SIGNOFF PASS (flow of commit 7785cf0, run
-  record "Seventh full run"). The project's checks on that database pass
-  except the revision B headroom check, which reads 145.9 ps of stage C4
-  setup slack against its bound of 150 ps.
-- Revision B: its ECO on that final database routed with 0 violations, the
-  whole `signoff run` of its final database ended SIGNOFF PASS as well (run
-  record "Seventh full run"), and the project's checks on it pass. The
-  hand-off views of both revisions pass the hand-off check.
+- Revision A: the whole `signoff run` of its final database passed 28
+  checks in 56 minutes on 7 cores. The revision B headroom check reads
+  163.6 ps of stage C4 setup slack against its bound of 150 ps.
+- Revision B: its ECO on that final database routed with 0 violations, and
+  the whole `signoff run` of its final database ended SIGNOFF PASS as well.
+  The hand-off views of both revisions pass the hand-off check.
 - The cycle reference is the first passing RTL again, and its comparison
   ends OPEN with every difference listed (below). The interface
   specification states the mended behaviour.
 
-Figures below name their run; they come from the run records committed in
-d1c0f00 and ccce938. Release 1.0 (commit 7dca81e, tag
+Figures below name their run; they come from the eighth full run at commit
+45b07b4 unless they name another. Release 1.0 (commit 7dca81e, tag
 `release-1.0`) holds older databases of the RTL frozen at ece8047.
 
 ### RTL
@@ -75,33 +75,33 @@ first passing RTL in these places:
 
 ### Revision A
 
-The seventh full run (run record "Seventh full run") laid out the RTL of
-42e137a at 14 threads, with the flow of these commits:
+The eighth full run (run record "Eighth full run") laid out the RTL of
+42e137a at 14 threads from an empty build folder, with the flow of commit
+45b07b4. The flow changes of the seventh and eighth full runs are these:
 
 - deb22c0: the power grid has no M5-M8 stack within 3 um of a macro's signal
   pins, and an M2 obstruction 0.1 um wide runs round each macro, for the
   sixth run's detailed-route markers at bank 7's straps and bank 3's edge.
-  Detailed routing still left 30 markers, at stacks over banks 4 and 5, at
+  Detailed routing still leaves 30 markers, at stacks over banks 4 and 5, at
   the banks' pin edges and within the new obstruction.
 - 7785cf0: the hold ECO is routed by the detailed router on the whole
   design (flow/eco_route_full.tcl), with the nets of the detailed route's
   markers and one scan-enable net on which the router had stopped with
-  DRT-1231 (flow/eco_hold_free_nets.txt). It added 16 cells and removed one,
-  routed 53 nets again and ended with 0 violations after six passes, where
-  the routing passes in scratch windows had left 22, 27 and 16 new markers.
-  The final stage removes the M2 obstructions, which only steer the router.
+  DRT-1231 (flow/eco_hold_free_nets.txt). It adds 16 cells and removes one,
+  routes 53 nets again and ends with 0 violations after six passes. The
+  final stage removes the M2 obstructions, which only steer the router.
 - 165d2c2: the hold ECO's wire comparison lets a net go with the buffer
   that the ECO removed.
-
-After the run, 9f7f5c3 reads the grid stage's supply stacks through one
-procedure; from the run's scan database it gives the same 154,091 supply
-shapes and 82 obstructions, so the databases stand for the flow of today.
+- 9f7f5c3: the grid stage reads its supply stacks through one procedure.
+- 45b07b4: the Vt swaps lift every path from a lane's C4 register to 165 ps
+  of setup slack, for the revision B headroom check's 150 ps on the final
+  database and 15 ps for the hold ECO's wires; 3 cells go faster.
 
 Synthesis gave 94,679 cells (SLVT 9.0%), and global routing left setup
 -1.1 ps and hold +12.0 ps at its estimate with no overflow. The final
 database meets setup by +21.6 ps (func, SS) and hold by +8.9 ps (FF) in
-sign-off's timing, which equals the flow's final timing. Sign-off took 48
-minutes on 7 cores.
+sign-off's timing, and stage C4 by 163.6 ps. Sign-off took 56 minutes on 7
+cores, beside revision B's ECO.
 
 The scratch-window routing of the hold ECO (the eco_route macro with
 flow/eco_route_hold.py, eco_route_detail.tcl, eco_route_splice.py and
@@ -115,19 +115,19 @@ Revision B's patches apply to the mended RTL and its bench passes. Its ECO
 on revision A's final database (doc/revision_b.rst) added 279 SLVT cells,
 15 to 21 a lane, with none removed, resized or moved, and touched 639 nets,
 none of them a clock net. The detailed router on the whole design went from
-751 violations after its first pass to 0 after the fifth (20 minutes).
-The whole `signoff run` of its final database ended SIGNOFF PASS (79
-minutes on 8 cores, beside other runs): the frozen check found the clock
-tree, macros, pins, outline and ports equal to revision A's and 279 cells added (at most 300), and
-setup is met by +21.7 ps and hold by +8.9 ps. The project's checks on its
-final database pass; the wire comparison lists 104 other nets that the
-router routed again, 3 of them clock nets.
+751 violations after its first pass to 0 after the fifth (21 minutes).
+The whole `signoff run` of its final database ended SIGNOFF PASS (94
+minutes on 7 cores, beside other runs): the frozen check found the clock
+tree, macros, pins, outline and ports equal to revision A's and 279 cells
+added (at most 300), and setup is met by +21.7 ps and hold by +8.9 ps. The
+project's checks on its final database pass; the wire comparison lists 104
+other nets that the router routed again, 3 of them clock nets.
 
 ### Targets and results
 
 Figures are from the whole `signoff run` of each revision unless the run
-column names another source: revision A's from the seventh full run's final
-database (flow 7785cf0), revision B's from its ECO on that database.
+column names another source: revision A's from the eighth full run's final
+database (flow 45b07b4), revision B's from its ECO on that database.
 
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
@@ -141,9 +141,9 @@ database (flow 7785cf0), revision B's from its ECO on that database.
 | layout rules | no DRC marker | none on the 154 of 770 windows that the deck ran on | none on the same 154 windows | `signoff` drc |
 | connectivity | no short, no open | none | none | `signoff` lvs |
 | clock slew | at most 60 ps at every clock sink at TT | met: 41.9 ps at worst | met: 41.9 ps at worst | `signoff` clocks |
-| port registers' clock skew | within 62.5 ps of their clock's mean | 25.5 ps | 25.6 ps | `signoff` clocks |
+| port registers' clock skew | within 62.5 ps of their clock's mean | 24.8 ps | 24.9 ps | `signoff` clocks |
 | macros' clock window | lead of 92 to 150 ps over the drivers at SS and at least 45 ps at FF; last read-data capture at most 225 ps after the macro at SS (plan, "Clock tree") | 108.3 to 138.3 ps at SS, last capture 175.1 ps; 67.9 to 98.0 ps at FF | the same to 0.1 ps | scripts/check_clock.tcl on the routed clock tree |
-| revision B headroom | stage C4 setup slack at least 150 ps after routing | missed: 145.9 ps; lanes' worst density 52.6% | (the ECO itself) | scripts/check_revb.tcl |
+| revision B headroom | stage C4 setup slack at least 150 ps after routing | met: 163.6 ps; lanes' worst density 52.6% | (the ECO itself) | scripts/check_revb.tcl |
 | ECO size | at most 300 instances added, resized or moved | | 279 added, 0 resized, 0 moved | `signoff` frozen, scripts/check_eco_size.py |
 | coverage | 90% of lines and branches | 99.9% of lines, 98.8% of branches | 99.9% of lines, 98.8% of branches, on the patched RTL | `signoff` coverage |
 | mutants | at least 85% of those drawn, 70% in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20, on the patched RTL | `signoff` mutants |
@@ -155,10 +155,6 @@ database (flow 7785cf0), revision B's from its ECO on that database.
 
 ## Open items
 
-- Revision B headroom: stage C4's setup slack on revision A's final
-  database is 145.9 ps, 4.1 ps under the check's 150 ps (scripts/check_revb.tcl;
-  the placed database passed it). Revision B's own sign-off judges
-  its timing, and met it (setup +21.7 ps).
 - The cycle reference ends OPEN with 21 listed differences (signoff/pending):
   862 of 63,498 equivalence points unproven (the state_out register slice,
   its queue and credit that timing needs, the reset values of
@@ -180,20 +176,19 @@ database (flow 7785cf0), revision B's from its ECO on that database.
 - Index pairs of shared links with hypotheses 6 and 7 cannot occur at
   BEAM 6, so their comparators are not tested.
 - The drc check's deck runs on 154 of the 770 windows of each layout.
-- `make signoff` from an empty build folder has not been run in one piece;
-  the seventh full run redid every stage from synthesis on in a build
-  folder whose Liberty files were unpacked before, and ran its checks one
-  by one.
 - The register tree's insertion delay and skew goals (300 to 350 ps, under
   50 ps) are missed: 422.8 to 494.7 ps and 71.9 ps at SS on revision A's
   final database (scripts/check_clock.tcl).
 - Detailed routing itself still leaves markers at the macros' pin edges and
-  at the power grid's M6 stack pads over the banks (30 in the seventh full
+  at the power grid's M6 stack pads over the banks (30 in the eighth full
   run); the hold ECO's whole-design route clears them. Why the router comes
   down to M2 beside the pin edges has not been found.
 - Design-review rows C1 to C7 on the stream columns: their fixes are not
   made (doc/design_review.rst).
 - rtl/sync_cell.v writes its two flops twice, once for each kind of reset.
+- flow/eco_vt.tcl's hold loop has the shape of its setup procedure and is
+  not folded into it, since the eighth full run's databases come from the
+  file as it stands.
 - At 17 of the 64 log-add table entries, and at the table's top end, the two
   revisions give the same correction, so no bench can tell them apart
   there.
@@ -242,11 +237,14 @@ same for it. `make handoff` writes the hand-off views of both revisions into
 build/handoff, and `make handoff-check` times a small top on them
 (doc/integration.rst).
 
-The seventh full run took 9 minutes from synthesis to placement, 5 for the
-clock tree, 47 for global routing, 23 for detailed routing, 1 for
-extraction, 9 for the Vt swaps, 13 for the hold ECO and 14 for the final
-stage, GDS and final timing, at 14 threads. The whole `signoff run` of its
-final database took 48 minutes on 7 cores, and revision B's ECO 20 minutes.
+The eighth full run (`make -j2 -k signoff CHECK_THREADS=4 SIGNOFF_ARGS="-j 7
+--record"` from an empty build folder) took 12 minutes from synthesis to
+placement, 7 for the clock tree, 52 for global routing, 34 for detailed
+routing, 1 for extraction, 9 for the Vt swaps, 16 for the hold ECO and 2 for
+the final stage and GDS, at 14 threads. Then the whole `signoff run` of
+revision A took 56 minutes on 7 cores, beside revision B's ECO (21 minutes)
+and revision B's whole `signoff run` (94 minutes). The whole run took 4
+hours 27 minutes. `make final-timing` (12 minutes) is not part of it.
 
 Stages rebuild when the content of their inputs changes: each result has a
 stamp of its files' sums, the make variables and tool versions it follows
@@ -299,7 +297,7 @@ the flow through detailed placement at 14 threads, followed by the SLVT,
 floorplan, constraint, placed-slack and revision B checks, a shift through
 every scan chain of the placed netlist, and `signoff run --early` on the
 placed database. It prints each step's time and fails if any step fails.
-The landing of commit 20a8a74 passed it in 709 s.
+The landing of commit 48128ef passed it in 684 s.
 
 Each unit testbench is built by Verilator with only the RTL that it
 instantiates, and it passes when its log in build/unit/ holds its own pass
