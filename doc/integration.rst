@@ -14,9 +14,12 @@ Unless a passage names another run, every figure here is revision A's and
 comes from the eighth full run's final database (RTL of commit 42e137a,
 which mends four port faults, flow of commit 45b07b4; run record "Eighth
 full run"). That run was one ``make signoff`` from an empty build folder: it
-ended SIGNOFF PASS for both revisions and every project check of each
-passed, so both revisions are signed off. The slack, clock, power and drop
-figures come from the whole ``signoff run`` of revision A's final database.
+ended SIGNOFF PASS for both revisions, and every other project check
+passed, with the four-state check of revision B's RTL run by hand after it.
+Neither revision is signed off: the cycle-reference comparison ends OPEN,
+with its 21 differences listed in signoff/pending. The slack, clock, power
+and drop figures come from the whole ``signoff run`` of revision A's final
+database.
 The views and their check come from the hand-off run of the same database
 (``make handoff-A handoff-check-A``). Revision B's figures are given in
 "Revision A or B".
@@ -445,9 +448,11 @@ eighth full run added 279 cells and removed, resized and moved none, and
 routed the 639 nets that it touched with the detailed router on the whole
 design, which ended with no violation. The whole ``signoff run`` of its
 final database ended SIGNOFF PASS within the same ``make signoff``, and
-revision B's project checks passed, so it is signed off: the frozen parts
-are equal to revision A's, setup is met by +21.7 ps (func, SS) and hold by
-+8.9 ps (FF), the drop is 1.65% and the power 76.6 mW. The clock tree's
+revision B's project checks passed, with the four-state check of its RTL
+run by hand after it. It is not signed off, as revision A is not, while the
+cycle-reference comparison's misses stand in signoff/pending. The frozen
+parts are equal to revision A's, setup is met by +21.7 ps (func, SS) and
+hold by +8.9 ps (FF), the drop is 1.65% and the power 76.6 mW. The clock tree's
 figures on its final database are revision A's to 0.1 ps (macro leads 108.3
 to 138.4 ps at SS and 67.9 to 98.0 ps at FF), and its scan chains are
 revision A's. Its views, written by ``make handoff-B`` into

@@ -66,7 +66,10 @@ router went from 751 violations after its first pass to 161, 159, 15 and 0
 after the fifth (the session took 21 minutes at 14 threads, within one
 ``make signoff`` from an empty build folder). The whole ``signoff run`` of
 its final database ended SIGNOFF PASS and every project check of revision B
-passed, so revision B is signed off (run record "Eighth full run").
+passed, with the four-state check of its RTL run by hand after the run (run
+record "Eighth full run"). Revision B is not signed off, as revision A is
+not, while the cycle-reference comparison's misses stand in
+signoff/pending.
 
 Before that, the edit was tried once on the sixth full run's database after
 the Vt swaps, which was not final: 291 cells, 668 nets, and 7 violations

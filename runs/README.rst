@@ -188,14 +188,17 @@ otherwise.
    * - seventh full run to GDS and sign-off
      - 42e137a, flow of 7785cf0 (compare_wires.py of 165d2c2)
      - the whole ``signoff run`` of both revisions' final databases ended
-       SIGNOFF PASS (neither signed off: the headroom check fails); the hold
-       ECO routes on the whole design; revision B headroom check misses by
-       4.1 ps; both revisions' hand-off views pass their check
+       SIGNOFF PASS (neither signed off: the headroom check fails and the
+       cycle reference ends OPEN); the hold ECO routes on the whole design;
+       revision B headroom check misses by 4.1 ps; both revisions' hand-off
+       views pass their check
      - seventh-full-run.rst
    * - eighth full run: one ``make signoff`` from an empty build folder
      - 42e137a, flow of 45b07b4
-     - both revisions signed off: SIGNOFF PASS for each and every project
-       check passed; the Vt swaps' C4 step lifts the revision B headroom to
-       163.6 ps; every stage before the Vt swaps repeats the seventh run;
-       both revisions' hand-off views pass their check
+     - SIGNOFF PASS for both revisions and every other project check
+       passed (the four-state check of revision B's RTL by hand after the
+       run); neither signed off: the cycle reference ends OPEN with its 21
+       listed differences; the Vt swaps' C4 step lifts the revision B
+       headroom to 163.6 ps; every stage before the Vt swaps repeats the
+       seventh run; both revisions' hand-off views pass their check
      - eighth-full-run.rst

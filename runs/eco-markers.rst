@@ -283,5 +283,5 @@ converged in four passes, though each pass leaves fewer markers.
 
 The make run was stopped by mistake after the second pass's route, and
 the second pass's splice and check and the third and fourth passes were
-run by hand with the recipe's own commands. The ECO has no final database on revision
-A's new one, and revision B was not signed off again.
+run by hand with the recipe's own commands. The ECO has no final database
+on revision A's new one, and revision B's sign-off was not run again.

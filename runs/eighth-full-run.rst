@@ -13,7 +13,11 @@ It built revision A from synthesis to GDS at the pinned 14 threads, ran the
 whole ``signoff run`` and the project's checks on its final database, made
 revision B's ECO on that database, and ran the whole ``signoff run`` and the
 project's checks on revision B's final database. It started at 20:21 and
-ended at 00:48, 4 hours 27 minutes later, with no target failed.
+ended at 00:48, 4 hours 27 minutes later, with no target failed. Both
+``signoff run`` results are SIGNOFF PASS and every other project check
+passed, with the four-state check of revision B's RTL run by hand after
+the run. The cycle-reference comparison ended OPEN with its 21 listed
+differences, so neither revision is signed off.
 
 .. image:: ../doc/images/routed-eighth-run.png
    :alt: Final database of the eighth full run

@@ -114,8 +114,8 @@ base and with 14 threads on 13 cores:
 The whole ECO took 92 minutes, and its views and GDS 7 more.
 
 
-The ECO on revision A's signed-off database
--------------------------------------------
+The ECO on revision A's remade final database
+---------------------------------------------
 
 Revision A's final database was made again with the flow of commit
 5d092e4, whose routed ECO checks the spliced database over the whole die

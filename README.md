@@ -19,22 +19,22 @@ and the lanes, merge and records macro in the east part under the notch.
 
 ## Status
 
-Both revisions of the RTL of commit 42e137a are signed off. One `make
+Neither revision is signed off: the cycle-reference comparison ends OPEN,
+with its 21 differences listed in signoff/pending (below). One `make
 signoff` from an empty build folder, the eighth full run (commit 45b07b4,
-run record "Eighth full run"), rebuilt revision A from synthesis to GDS and
-revision B's ECO on it, ended SIGNOFF PASS for each, and every project check
-of each passed, with the cycle-reference comparison OPEN on its listed
-differences (below).
+RTL of commit 42e137a, run record "Eighth full run"), rebuilt revision A
+from synthesis to GDS and revision B's ECO on it. It ended SIGNOFF PASS for
+both revisions, and every other project check passed. `make signoff` does
+not run the four-state check of revision B's RTL; it ran by hand after the
+run and passed.
 
 - Revision A: the whole `signoff run` of its final database passed 28
   checks in 56 minutes on 7 cores. The revision B headroom check reads
   163.6 ps of stage C4 setup slack against its bound of 150 ps.
 - Revision B: its ECO on that final database routed with 0 violations, and
-  the whole `signoff run` of its final database ended SIGNOFF PASS as well.
-  The hand-off views of both revisions pass the hand-off check.
-- The cycle reference is the first passing RTL again, and its comparison
-  ends OPEN with every difference listed (below). The interface
-  specification states the mended behaviour.
+  the whole `signoff run` of its final database passed 29 checks in 94
+  minutes.
+- The hand-off views of both revisions pass the hand-off check.
 
 Figures below name their run; they come from the eighth full run at commit
 45b07b4 unless they name another. Release 1.0 (commit 7dca81e, tag
@@ -57,7 +57,8 @@ The cycle reference (reference/rtl) is the RTL of commit 68f283e, the first
 that passed the bench. `bash reference/compare.sh` compares the RTL with it
 and ends OPEN: every difference is a listed miss of signoff/pending with its
 figure (run record "Cycle reference"). The port timing differs from the
-first passing RTL in these places:
+first passing RTL in these places, and the interface specification states
+the mended behaviour:
 
 - `score_tready` and `state_in_tready` rise one edge later after a reset,
   and the bench's transfers, which follow them, move by one cycle with them;
@@ -148,9 +149,10 @@ database (flow 45b07b4), revision B's from its ECO on that database.
 | coverage | 90% of lines and branches | 99.9% of lines, 98.8% of branches | 99.9% of lines, 98.8% of branches, on the patched RTL | `signoff` coverage |
 | mutants | at least 85% of those drawn, 70% in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20, on the patched RTL | `signoff` mutants |
 | scan chains | 16 chains, 15 on clk and one on audio_clk | all 16 shift, 17,218 flops | all 16 shift, 17,218 flops | scripts/scan_shift.py on the final netlist |
-| control outputs after reset | never unknown | none unknown | none unknown, on the patched RTL (`scripts/xcheck.py --rtl build/revb/src/rtl`) | scripts/xcheck.py (Icarus) |
+| control outputs after reset | never unknown | none unknown | none unknown, on the patched RTL (`scripts/xcheck.py --rtl build/revb/src/rtl`, run by hand after the eighth full run) | scripts/xcheck.py (Icarus) |
 | static IR drop | at most 2% per rail | 1.65% at worst | 1.65% at worst | `signoff` ir |
 | power | none given | 76.5 mW at TT over the workload | 76.6 mW at TT over the workload | `signoff` power |
+| cycle reference | every port equal to the first passing RTL on every cycle, by equivalence and zero trace differences over the workload | missed: 862 of 63,498 equivalence points unproven, 21 listed differences (signoff/pending) | compared for revision A only | `bash reference/compare.sh` |
 | hand-off views | the top's port timing within 10 ps of the block's | 5,130 figures, at most 7.4 ps apart | 5,130 figures, at most 7.4 ps apart | `make handoff-check` |
 
 ## Open items
@@ -232,10 +234,14 @@ hold ECO at commit deb22c0.
 and the project's checks on its final netlist and layout (SLVT share,
 utilization and floorplan, clock tree, revision B headroom, scan shift, the
 hold ECO's wire comparison, the four-state reset check, the reset crossing
-probe and the cycle reference), then makes revision B's ECO and runs the
-same for it. `make handoff` writes the hand-off views of both revisions into
-build/handoff, and `make handoff-check` times a small top on them
-(doc/integration.rst).
+probe and the cycle reference), then makes revision B's ECO and runs its
+whole `signoff run`, the ECO size check and the project's checks on its
+final database (SLVT share, floorplan, clock tree, scan shift and the wire
+comparison with revision A). The four-state reset check of revision B's
+patched RTL is not part of it and runs by hand
+(`scripts/xcheck.py --rtl build/revb/src/rtl`). `make handoff` writes the
+hand-off views of both revisions into build/handoff, and `make
+handoff-check` times a small top on them (doc/integration.rst).
 
 The eighth full run (`make -j2 -k signoff CHECK_THREADS=4 SIGNOFF_ARGS="-j 7
 --record"` from an empty build folder) took 12 minutes from synthesis to
@@ -297,7 +303,7 @@ the flow through detailed placement at 14 threads, followed by the SLVT,
 floorplan, constraint, placed-slack and revision B checks, a shift through
 every scan chain of the placed netlist, and `signoff run --early` on the
 placed database. It prints each step's time and fails if any step fails.
-The landing of commit 48128ef passed it in 684 s.
+The landing of commit 9262f4c passed it in 1,034 s.
 
 Each unit testbench is built by Verilator with only the RTL that it
 instantiates, and it passes when its log in build/unit/ holds its own pass
